@@ -1,0 +1,408 @@
+Cambrai-PCT specification
+=========================
+
+Cambrai-PCT is the encoder fusion and position-compare trigger engine of one axis of a beamline motion
+controller. Four read heads on one scale deliver sine and cosine samples. Each head is corrected, converted to a
+phase by CORDIC, unwrapped to a 40-bit position and aligned by its own offset. The fusion unit combines the four
+heads, and a tracking filter holds position and velocity. Four trigger channels compare the filter's look-ahead
+position with target tables held in SRAM and drive timed pulses to the delay lines of the I/O block. A fifth SRAM
+logs every firing. The block is one flat macro on IHP SG13G2, clocked at 120 MHz, and is placed once per axis.
+
+The ports, the register port protocol and the register map are given in the interface description
+(doc/interface.rst). This document gives the function, the arithmetic and the timing to the clock edge, so that a
+reference model built from it matches the block bit for bit and cycle for cycle.
+
+Conventions
+-----------
+
+All arithmetic is two's complement. ``sext(x)`` extends a signed value to the width of the operation, ``x >>> n``
+is an arithmetic right shift (rounding toward minus infinity) and a result is taken modulo 2 to the power of its
+width unless saturation is stated. Edges are rising edges of ``clk_core``. The edge at which the input register
+takes a sample set is edge 0 of that set, and "at edge k" means the value that a register holds after edge k of
+that set.
+
+Position is counted in phase units. One signal period of the scale is 65,536 phase units, so a head's 16-bit phase
+is a fraction of a period and a 40-bit position covers 2^24 periods. The filter carries eight further fraction bits
+(48-bit position). A position written as ``P`` in this document is the 48-bit filter value and ``P >>> 8`` its
+whole phase units.
+
+Pipeline
+--------
+
+The lane count ``LANES`` (parameter of ``pct_top``) takes 1, 2 or 4, and the delivered block uses 2. A lane
+converts one head per cycle, so a sample set occupies the lanes for ``D = 4 / LANES`` cycles. The input accepts a
+set at edge t only if it accepted none at edges t-1 to t-D+1. A set that arrives early is dropped: it is counted
+in ``EARLY_COUNT`` and sets ``STATUS.EARLY``. Nothing in the pipeline stalls, so every delay below is fixed.
+
+.. list-table:: Stages of one sample set (edge numbers for LANES = 2)
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Registered result
+   * - 0
+     - ``pct_input``
+     - sample set and its valid bit, at the west edge
+   * - 1
+     - ``pct_input``
+     - heads 0 and 1 at the lane inputs, heads 2 and 3 held
+   * - 2
+     - ``pct_input``
+     - heads 2 and 3 at the lane inputs
+   * - 2, 3
+     - ``pct_correct``
+     - offset-corrected sine and cosine (heads 0 and 1), corrected vector (heads 0 and 1)
+   * - 4 to 9
+     - ``pct_cordic``
+     - three CORDIC iterations per stage, phase and magnitude of heads 0 and 1 at edge 9
+   * - 10
+     - ``pct_lane`` outputs
+     - heads 2 and 3 leave the CORDIC, heads 0 and 1 are held one cycle to align
+   * - 11
+     - ``pct_unwrap``
+     - aligned 40-bit positions and amplitude-window flags of the four heads
+   * - 12
+     - ``pct_fusion``
+     - failed heads substituted, smallest and largest head and the sum of the four
+   * - 13
+     - ``pct_fusion``
+     - fused position, the floor mean of the middle two
+   * - 14
+     - ``pct_filter``
+     - innovation
+   * - 15
+     - ``pct_filter``
+     - position and velocity with the correction applied
+   * - 16
+     - ``pct_filter``
+     - broadcast copy of position and velocity
+   * - 17
+     - ``pct_lookahead``
+     - band copy of position and velocity, at the east band
+   * - 18
+     - ``pct_lookahead``, position stream
+     - look-ahead position, and the position stream beat on ``m_axis_*``
+   * - 19
+     - ``pct_trigger``
+     - crossing decision, divider operands, log record
+   * - 20, 21
+     - ``pct_trigger``
+     - fine-time quotient, three bits then two
+   * - 22
+     - ``pct_trigger``
+     - ``trig_pulse`` and ``trig_fine`` at the east edge
+
+Heads 2 and 3 run one cycle behind heads 0 and 1 through the lanes. In general head h enters a lane at edge
+``1 + (h / LANES)`` (integer division), the last head leaves its lane at edge ``8 + D``, and every later stage is
+``D - 2`` edges later than in the table. The latency from the sample strobe to the trigger pin is therefore
+``20 + D`` cycles: 24 with one lane, 22 with two and 21 with four. The position stream beat of a set leaves at
+edge ``16 + D``.
+
+Edge 17 is a wire stage. It carries position and velocity from the filter at the centre of the block to the band
+between the east SRAM pairs, where the look-ahead, the channels and the output registers are placed.
+
+Correction
+----------
+
+Head h occupies ``s_axis_tdata[28h+27:28h]`` with the sine in the low 14 bits and the cosine in the high 14 bits.
+With the head's offsets ``OS`` and ``OC`` (signed 14 bits), its gain ``G`` (unsigned Q1.15, 0 to just under 2) and
+its phase coefficient ``K`` (signed Q1.15), the corrected vector is::
+
+    s1 = sin - OS                                   (15 bits, edge 2)
+    c1 = cos - OC
+    x  = ((c1 * G + 16384) >>> 15) + ((s1 * K + 16384) >>> 15)   (17 bits, edge 3)
+    y  = s1
+
+Each product is rounded half up on its own before the sum. The phase coefficient acts on the offset-corrected
+sine, so the two products run side by side. Software folds the sine gain into ``K``.
+
+CORDIC
+------
+
+The vectoring CORDIC works on 20-bit signed ``X`` and ``Y`` and a 20-bit angle ``Z`` in units of 2^-20 of a
+period. It starts from ``X = 2x``, ``Y = 2y`` and moves the vector into the right half plane first::
+
+    if X < 0:  X = -X,  Y = -Y,  Z = 0x80000   else  Z = 0
+
+Sixteen iterations follow, for i = 0 to 15::
+
+    if Y < 0:  X, Y, Z = X - (Y >>> i),  Y + (X >>> i),  Z - A[i]
+    else:      X, Y, Z = X + (Y >>> i),  Y - (X >>> i),  Z + A[i]
+
+where ``A[i] = round(2^20 * atan(2^-i) / (2 pi))`` and Z is taken modulo 2^20. The table is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - A[i]
+     - 131072
+     - 77376
+     - 40884
+     - 20753
+     - 10417
+     - 5213
+     - 2607
+     - 1304
+   * - i
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - A[i]
+     - 652
+     - 326
+     - 163
+     - 81
+     - 41
+     - 20
+     - 10
+     - 5
+
+The phase is ``((Z + 8) >> 4) mod 65536`` and the magnitude is ``X >>> 1``, an unsigned 17-bit value scaled by the
+CORDIC gain (about 1.6468). Every intermediate value fits in 20 bits for every input, so nothing saturates. The
+iterations are spread over six stages, the sign swap and iterations 0 and 1 in the first, then three per stage.
+
+Unwrap and alignment
+--------------------
+
+Each head keeps an aligned 40-bit position ``A[h]`` and has an active 40-bit offset ``O[h]``. The offsets that
+software writes go to shadow registers, and a write of ``COMMAND.APPLY`` copies all four shadows to the active
+offsets together, for the next set that reaches the unwrap stage. With phase ``p`` and magnitude ``m`` of the set
+(edge 10), the unwrap stage computes for every head::
+
+    valid[h] = (AMP_MIN <= m) and (m <= AMP_MAX)
+    delta    = sext16(p + O[h][15:0] - A[h][15:0])
+    N[h]     = A[h] + delta + (apply ? S[h] - O[h] : 0)
+
+``S[h]`` is the shadow offset. ``N[h]`` is the head's aligned position for this set. The low term uses the offset
+that was active before the set, so that a new offset moves the head by exactly the difference. A head in its
+amplitude window keeps ``A[h] = N[h]``. A head outside it takes the reference position ``R``, which is ``N[j]``
+of the lowest-numbered head j in its window, or the prediction ``Q`` (below, as it stands during the unwrap stage)
+when no head is in its window. A failed head therefore rejoins from a valid head's position, and its first phase
+after the return is unwrapped against that position without a period slip. After reset every ``A[h]``, ``O[h]``
+and ``S[h]`` is 0.
+
+The unwrap stage samples ``AMP_MIN``, ``AMP_MAX`` and the apply request in the cycle before edge 11.
+``STATUS.HEAD_OUT[h]`` is a sticky record of head h outside its window.
+
+Fusion
+------
+
+The fusion unit replaces each head outside its window with the prediction ``Q``, as it stands during the fusion's
+first stage (the cycle before edge 12), and averages the middle two of the four values::
+
+    F = (V0 + V1 + V2 + V3 - min(V) - max(V)) >>> 1
+
+with ``V[h] = valid[h] ? N[h] : Q``, as signed 40-bit values. When no head is in its window, the set is marked
+``all_out``, which forces its innovation to 0 and sets ``STATUS.ALL_OUT``. The axis range is +-2^39 phase units,
+and values are compared as signed numbers.
+
+The prediction register is updated at every edge from the broadcast copy (``Pb``, ``Vb``)::
+
+    Q = (Pb + 5 * sext48(Vb)) >>> 8          (40 bits)
+
+Q is one cycle older than the broadcast copy, which is one cycle older than the filter, so ``Q`` during the
+fusion's first stage predicts the filter position at the innovation subtract (edge 14), five cycles after the
+broadcast value that it starts from. A failed head then adds no innovation while the axis moves steadily.
+
+Filter
+------
+
+The filter holds position ``P`` (48 bits, 8 fraction bits), velocity ``V`` (24 bits, the same units per cycle),
+the innovation ``I`` (48 bits) and its flag ``Iv``. At every edge::
+
+    P <= P + sext48(V) + (Iv ? I >>> SHIFT_P : 0)
+    V <= V + (Iv ? (I >>> SHIFT_V)[23:0] : 0)
+
+When the fused position F of a set arrives (the cycle before edge 14), the innovation is taken against the
+position that the filter will hold after that edge::
+
+    Pnext = P + sext48(V) + (Iv ? I >>> SHIFT_P : 0)
+    I    <= (sext48(F) << 8) - Pnext
+    Iv   <= 1
+
+In a cycle without a fused position ``Iv <= 0``. The prediction thus includes the correction being applied in
+the same cycle, so no correction is counted twice at any lane count. A set marked ``all_out`` registers
+``I = 0``. Velocity wraps at 24 bits. ``SHIFT_P`` and ``SHIFT_V`` (0 to 31) and the look-ahead count are sampled
+in the cycle in which they are used.
+
+A set tagged by ``COMMAND.PRESET`` (the next set to reach the unwrap stage after the write) loads the filter
+instead: at its edge 14, ``P <= sext48(F) << 8``, ``V <= 0`` and ``Iv <= 0``. The preset marks a discontinuity that
+travels with the position to the channels (below). Used together with ``COMMAND.APPLY`` in one write, the new head
+offsets and the preset act on the same set, so a homing step never sweeps the velocity or the tables.
+
+The update is one cycle: the shift of the registered innovation and the three-input add into position and
+velocity. The position and velocity registers drive only the update, the innovation subtract and the broadcast
+register. Every other reader uses the broadcast copy ``Pb``, ``Vb`` (edge 16 for the set) or the band copy.
+
+Look-ahead and position stream
+------------------------------
+
+The band copy is the broadcast copy one cycle later, with the discontinuity flag. The look-ahead position is::
+
+    L = Pb2 + sext48(Vb2) * LOOKAHEAD      (48 bits, LOOKAHEAD 0 to 63)
+
+where ``Pb2``, ``Vb2`` are the band copy. A set's beat on the position stream carries the band copy at edge 18,
+``m_axis_tdata = {Vb2, Pb2}``, which is the position and velocity right after that set's correction. One beat
+leaves for every accepted set, and ``m_axis_tvalid`` is high for that one cycle.
+
+Trigger channels
+----------------
+
+Each of the four channels owns a 512x64 table SRAM, split into half 0 (entries 0 to 255) and half 1 (entries 256
+to 511). One half is active and the other is idle and can be reloaded through the register port while the channel
+runs. An entry holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 39:0
+     - ``TARGET``
+     - target position in whole phase units, signed
+   * - 41:40
+     - ``DIRECTION``
+     - 1 rising, 2 falling, 0 or 3 either direction
+   * - 42
+     - ``LAST``
+     - last entry of its half
+   * - 46:43
+     - ``WIDTH``
+     - pulse width in cycles, 1 to 15 (0 acts as 1)
+   * - 63:47
+     -
+     - not used, read back as written
+
+Fetch and queue
+~~~~~~~~~~~~~~~
+
+A channel holds a queue of up to four entries in the order of the table. The entry at the front is the head, and
+only the head is compared. Entries are fetched from the SRAM at up to one read per cycle. A read issued in the
+cycle before edge c enters the queue at edge c + 3 (SRAM input register, SRAM, capture register), and a read is
+issued only while the entries held plus the reads in flight, as registered at the last edge, are fewer than four.
+Fetching starts at entry 0 of ``CH_CONTROL.START_HALF`` when the channel is enabled and goes on in order through
+the half. After an entry with ``LAST`` set, or after entry 255 of a half, the next read is entry 0 of the other half
+if that half is ready (``CH_READY``). The fetch then crosses into it, the channel's active half changes when that
+entry reaches the head, and the ready bit of the half that was left is cleared in the same cycle. If the other half
+is not ready, fetching pauses and resumes in the cycle after software sets its ready bit. If the queue is empty
+and no read is in flight while fetching pauses, the channel has run out of entries: it sets ``STATUS.UNDERRUN`` for
+the channel and clears its own ``CH_CONTROL.ENABLE`` at the next edge.
+
+A write of ``CH_CONTROL`` that sets ``ENABLE`` on a disabled channel, at edge W, empties the queue, sets the active
+half to ``START_HALF`` and the last direction to none, and ends any block. The channel issues its first read in the
+cycle after W and takes ``ref`` from ``cur`` in that cycle, so the first entry reaches the head at edge W + 4. A write
+that clears ``ENABLE`` empties the queue at once, and a pulse already leaving completes. A channel that is disabled
+compares nothing and makes no record.
+
+Comparison
+~~~~~~~~~~
+
+Let ``cur`` be the look-ahead position L of this cycle and ``prev`` that of the cycle before, ``T = sext48(TARGET)
+<< 8`` and ``H = max(1, HYSTERESIS) << 8``. A rising crossing is ``prev < T <= cur`` and a falling crossing is
+``prev > T >= cur``, compared as signed 48-bit numbers. The half-open test fires an entry once when the position
+lands exactly on its target.
+
+Hysteresis keeps dither from firing an entry that is opposite in direction to the last crossing. Each head entry has
+an armed flag per allowed direction. When an entry becomes the head, its flags start as::
+
+    armed_rise = rise_ok and (cur <= T - H  or  (cur < T and last_direction != falling))
+    armed_fall = fall_ok and (cur >= T + H  or  (cur > T and last_direction != rising))
+
+and afterwards ``armed_rise`` is set in any cycle with ``cur <= T - H`` and ``armed_fall`` in any cycle with
+``cur >= T + H``. ``last_direction`` is the direction of the last retirement of the channel (none after enable).
+An entry in the same direction as the last crossing and short of its target is thus armed at once, and an entry
+that waits for a return stroke arms only once the axis has gone more than the hysteresis past its target.
+
+A channel keeps the reference position ``ref``, which is ``cur`` at its last retirement or at enable. In the first
+cycle of an entry at the head, the only test is whether the axis has crossed its target in an allowed direction
+since ``ref`` (``ref < T <= cur`` rising or ``ref > T >= cur`` falling). If so, the entry is retired as missed in
+that cycle. Otherwise, in each later cycle:
+
+1. A crossing in a direction whose flag is armed is a hit. A hit with the channel free fires the entry. A hit while
+   the channel is blocked after a fire retires the entry as missed.
+2. A crossing in an allowed direction whose flag is not armed sets a pending flag for that direction. An entry with
+   a pending rising flag that reaches ``cur >= T + H``, or a pending falling flag that reaches ``cur <= T - H``, is
+   retired as missed. The pending flag of a direction is cleared when that direction arms.
+
+At most one entry retires per cycle, a hit before a pending miss. Retirement updates ``ref`` and
+``last_direction``, and the next entry becomes the head at the next edge if it is in the queue. A retired entry is
+never fired later. After a fire the channel is blocked for ``max(4, WIDTH + 1)`` cycles: a fire decided in the
+cycle before edge c allows the next fire no earlier than the cycle before edge ``c + max(4, WIDTH + 1)``. Pulses
+therefore never merge at the pin and a channel fires at most once per four cycles.
+
+An entry becomes the head at the edge at which it enters an empty queue, or at the edge after the head before it
+retires.
+
+The look-ahead sample that first includes a preset carries the discontinuity flag. In that cycle a channel takes no
+crossing, sets ``ref = cur`` and treats its head as new in the next cycle.
+
+Fine time and pulse
+~~~~~~~~~~~~~~~~~~~
+
+For a fire, with ``n = |cur - T|`` and ``d = |cur - prev|`` (both below 2^48 and ``n < d``)::
+
+    code = 31 - floor(32 * n / d)
+
+which lies in 0 to 31. The code is the position of the crossing within the cycle in 32nds, so 31 is a crossing at
+the end of the cycle (``cur = T``). The quotient is found by restoring division, three bits in the cycle before edge
+20 and two in the cycle before edge 21. The pulse leaves at edge 22: ``trig_pulse[c]`` is high for ``WIDTH``
+cycles and ``trig_fine[5c+4:5c]`` takes the code at the first of them and holds it until the next fire.
+
+Log
+---
+
+Every fire and every missed entry makes a 64-bit record at the edge that registers the decision (edge 19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - ``TIMESTAMP`` as it stands in the cycle of the decision
+   * - 33:32
+     - channel
+   * - 42:34
+     - entry index in the table (0 to 511)
+   * - 47:43
+     - fine-time code (0 for a missed entry)
+   * - 48
+     - missed
+   * - 49
+     - direction of the crossing (0 rising, 1 falling)
+   * - 63:50
+     - zero
+
+At the next edge the records of that cycle enter an eight-deep FIFO in channel order, as many as it has free
+places at the last edge. The rest are dropped and counted in ``LOG_DROPPED`` and set ``STATUS.LOG_LOST``. The FIFO
+writes its oldest record into the log SRAM in any cycle in which the log holds fewer than 512 records and no log
+read takes the SRAM. A register read of the log has priority over a FIFO write in the same cycle, so readout never
+starves. The log SRAM is a circular buffer with its own read and write pointers. When it is full, records wait in
+the FIFO, and once the FIFO is full new records are dropped. ``LOG_COUNT`` gives the records in the SRAM, and the
+timing of reads is given with the register map.
+
+Trigger latency
+~~~~~~~~~~~~~~~
+
+The latency from the sample strobe to the trigger pin is fixed at ``20 + D`` edges (22 with two lanes). It is
+measured as follows. A sample set accepted at edge t has its correction in the filter at edge t + 15 and in the
+look-ahead at edge t + 18. A crossing between that look-ahead sample and the one before it is decided at edge
+t + 19, and its pulse rises at edge t + 22. The testbench attributes every pulse to the last sample set whose
+correction the deciding look-ahead sample includes, and requires the same latency for every pulse that a set's
+correction causes, through direction reversals, dither, failed heads and half swaps. A crossing made by
+extrapolation alone, between sets, is decided in the same pipeline and is no later.
