@@ -406,3 +406,109 @@ t + 19, and its pulse rises at edge t + 22. The testbench attributes every pulse
 correction the deciding look-ahead sample includes, and requires the same latency for every pulse that a set's
 correction causes, through direction reversals, dither, failed heads and half swaps. A crossing made by
 extrapolation alone, between sets, is decided in the same pipeline and is no later.
+
+Resets
+------
+
+Each clock domain has its own reset pin and synchronizer, and a reset of one domain alone leaves the other running.
+The interface description gives the outcome at the ports, edge by edge, and the state of a transfer that a reset
+meets. Inside ``clk_core`` the synchronizer's output clears only the output-port registers, which go low at once. All
+other core state takes a synchronous reset that is registered from it, two steps apart: the SRAM enable registers
+are cleared one edge before the logic that drives the SRAM inputs and the clock gate enables. An asynchronous reset
+therefore never changes an SRAM input or a clock gate enable near a clock edge. The registers that drive SRAM
+address and data have no reset, and the SRAM contents are kept.
+
+Clocks, clock gating and scan
+-----------------------------
+
+``clk_core`` enters at the north edge and drives one tree. ``clk_reg`` drives a small tree for the front end, which
+is placed below the north pins. The two clocks are asynchronous. Every crossing is a level through a two-flop
+synchronizer, or data held stable and qualified by such a level, and each crossing path is bounded to one
+``clk_core`` period in the constraints.
+
+Clock gates (the kit's ``sg13g2_slgcp_1`` behind ``pct_clock_gate``) gate each lane, the CORDIC stages, the fusion
+unit, each channel's queue and pulse counter, the log FIFO, every configuration register bank and each SRAM clock.
+Their test enable is ``scan_en``. A gated group with a synchronous reset has its gate enabled during reset.
+
+Every flop is a mux-D scan flop. There are eight chains, seven on ``clk_core`` and one on ``clk_reg``, stitched by
+placement, with no chain crossing a domain and none ending on a synchronizer's first stage. In shift mode
+(``scan_mode`` and ``scan_en`` high, both clocks at 25 MHz) the reset pins drive the flops directly. The scan ports
+are present in the RTL with their outputs tied low and are connected by the scan step after the floorplan.
+
+Timing targets
+--------------
+
+Timing is signed off at the slow corner (1.08 V, 125 C) and, for hold, also at the fast corner, with 5% on-chip
+variation on cells and nets, in the modes ``func`` and ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - ``clk_core``
+     - 8.333 ns in ``func``, 40 ns in ``shift``, setup uncertainty 250 ps, hold 50 ps
+   * - ``clk_reg``
+     - 20 ns in ``func``, 40 ns in ``shift``, setup uncertainty 600 ps, hold 50 ps
+   * - ``s_axis_*``
+     - input delay 3.3 ns
+   * - ``trig_*``
+     - output delay 3.75 ns
+   * - ``m_axis_*``
+     - output delay 4.5 ns
+   * - ``reg_*``
+     - 10 ns each way
+   * - crossings and reset pins
+     - bounded to 8.333 ns
+   * - ``filter_update``
+     - its own path group (into the filter's position and velocity registers) at both corners, one cycle, no
+       exception
+
+A stage of ``clk_core`` has about 7.0 ns for logic at the slow corner: 8.333 ns less the uncertainty, a scan flop's
+setup and clock-to-output, with the derate. One CORDIC iteration takes 1.9 to 2.4 ns there, so three fit in a stage.
+The SRAM read path is the tightest register-to-register path: the slow Liberty gives 6.42 to 6.59 ns from clock to
+``A_DOUT``, 6.92 ns with the derate, so each ``A_DOUT`` bit goes straight into a capture flop near its pin with no
+logic. Address and data need up to about 1.2 ns of hold at the slow corner and 0.4 ns at the fast one, which the
+hold repair covers.
+
+Floorplan
+---------
+
+The starting utilization is the standard-cell area after synthesis and scan replacement plus the macro area, over
+the core area, and is 52%. The outline is 1.6:1 with the long axis east-west and is derived in whole rows (3.78 um)
+from the synthesized area. With about 0.55 mm2 of cells and 0.75 mm2 of SRAM (five macros of 784.48 x 191.34 um)
+the core is about 2.50 mm2, or 2000 x 1250 um.
+
+The data flow runs west to east through the middle of the block, and no SRAM lies across it. The sample pins are on
+the west edge, the lanes in the west third, then unwrap, fusion and the filter at the centre. The four table SRAMs
+stand at the east end in two pairs that face each other across an SRAM channel. Table 0 is at the north edge and
+table 1 below it, with their pin edges toward the channel between them. The south-east pair mirrors this, with table
+3 at the south edge and table 2 above it. The channels hold only the SRAM input and capture registers, their hold
+buffers and tie cells. Between the pairs lies the east band, which holds the look-ahead, the four channels' queues,
+comparators, dividers and pulse logic, and the output registers, next to the trigger and position stream pins. The
+log SRAM stands at the north edge in the north-west corner, with the log controller and the register front end below
+it. The register port, clock and reset pins are on the north edge between the log SRAM and table 0, and the scan
+pins on the south edge west of the south-east pair.
+
+The heights at the east end follow from the core height H. The four SRAMs take 765.4 um, and the rest is shared
+between two SRAM channels of at least 100 um and the band of at least 150 um, with 10 um halos at the band. At
+H = 1250 um this leaves 115 um of margin. The floorplan script computes the heights from H and stops if they do not
+fit.
+
+Power grid and routing
+----------------------
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
+straps, with the block's supply pins on TopMetal1, and TopMetal2 is left to the chip. Metal5 straps cross the SRAMs'
+Metal4 supply pins (VDD, VDDARRAY, VSS), and VDDARRAY joins VDD. The static IR drop must stay within 3% on each
+rail. The block is one flat level, so the whole drop budget is its own, and there is no hierarchy to time flat.
+
+Verification
+------------
+
+The reference model (``pct_model``) is written from this specification and the interface description. It is
+behavioural, bit-exact and cycle-exact at every port, and runs beside the RTL in the self-checking testbench
+(``pct_tb``), which compares every output at every edge. The testbench has twelve runs. The workload run drives sets
+at the full rate with all four channels firing, prints ``FIGURE sets_per_kcycle`` and gives the activity for power.
+Every run that fires prints ``FIGURE trigger_latency_cycles`` and fails if any pulse differs from the specified
+latency.
