@@ -1,0 +1,100 @@
+module pct_reg_front (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        scan_en,
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  output logic        front_request,
+  output logic        front_write,
+  output logic [15:0] front_address,
+  output logic [31:0] front_wdata,
+  input  logic        core_acknowledge,
+  input  logic [31:0] core_rdata,
+  input  logic        core_ready
+);
+
+  logic acknowledge_seen;
+  logic ready_seen;
+  logic read_waiting;
+  logic buffer_free;
+  logic take;
+  logic finish;
+  logic answer;
+  logic retry;
+  logic buffer_clk;
+  logic rdata_clk;
+
+  // both synchronizers keep running through a front-end reset, because the first transfer after it
+  // must see the core's levels as they are.
+  pct_sync #(
+    .WIDTH (2)
+  ) u_core_sync (
+    .clk      (clk),
+    .data_in  ({core_acknowledge, core_ready}),
+    .data_out ({acknowledge_seen, ready_seen})
+  );
+
+  // handshake steps
+  assign buffer_free = !front_request && !read_waiting && !acknowledge_seen;
+  assign take = reg_req && !reg_ack && buffer_free && ready_seen;
+  assign finish = front_request && (acknowledge_seen || !ready_seen);
+  assign answer = front_request && acknowledge_seen && ready_seen && !front_write;
+  assign retry = read_waiting && !front_request && !acknowledge_seen && ready_seen;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      front_request <= 1'b0;
+      read_waiting <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      if (take || retry) begin
+        front_request <= 1'b1;
+      end else if (finish) begin
+        front_request <= 1'b0;
+      end
+
+      if (take) begin
+        read_waiting <= !reg_we;
+      end else if (answer) begin
+        read_waiting <= 1'b0;
+      end
+
+      reg_ack <= (take && reg_we) || answer || (reg_ack && reg_req);
+    end
+  end
+
+  // transfer buffer
+  pct_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    front_write <= reg_we;
+    front_address <= reg_addr;
+    front_wdata <= reg_wdata;
+  end
+
+  // read data
+  pct_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (answer),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      reg_rdata <= '0;
+    end else begin
+      reg_rdata <= core_rdata;
+    end
+  end
+
+endmodule
