@@ -179,8 +179,8 @@ the level changes, and the logic behind it acts at the next edge:
    taken at that same edge.
 
 Transfers are therefore carried out in the order in which they are acknowledged, and a read after a posted write
-sees the write. A posted write costs about six ``clk_reg`` cycles of buffer time, so software can write a table
-entry (two words) about every 250 ns.
+sees the write. A posted write holds the buffer for six to eight ``clk_reg`` cycles, so software can write a table
+entry (two words) about every 300 ns.
 
 Collisions
 ----------
@@ -196,7 +196,7 @@ Collisions
    * - Reload write against a half swap
      - Both act in cycle order. A write that reaches the SRAM before the fetch reads that entry is seen by the
        fetch. A fetched entry is never changed in the queue.
-   * - Ready bit set against its clear at a swap
+   * - Ready bit set against its clear when the fetch crosses into the other half
      - The register write wins: the half stays ready.
    * - ``ENABLE`` written against its clear by an underrun
      - The register write wins.
@@ -210,6 +210,10 @@ Collisions
        places.
    * - ``COMMAND`` against a set at the unwrap stage
      - ``APPLY`` and ``PRESET`` act on the first set whose edge 11 is at least one edge after the write's edge.
+   * - A ``STATUS`` event against a write of 1 that clears its bit
+     - The event wins: the bit stays set.
+   * - A count against a write that clears ``EARLY_COUNT``, ``LOG_DROPPED``, ``FIRE_COUNT`` or ``MISS_COUNT``
+     - The write wins: the counter reads 0 afterwards.
    * - Register access during ``rst_core_n``
      - Not acknowledged until the core is out of reset. It is then served as a new transfer.
    * - Register access during ``rst_reg_n``
@@ -274,7 +278,7 @@ registers ignore writes except where a write clears them, and W1S bits are set b
      - ``POSITION_LO``
      - RO
      - 0
-     - a read takes a snapshot of the broadcast position and velocity and returns position bits 31:0
+     - returns bits 31:0 of the broadcast position, and takes a snapshot of its bits 47:32 and of the velocity
    * - 0x0024
      - ``POSITION_HI``
      - RO
@@ -372,12 +376,12 @@ registers ignore writes except where a write clears them, and W1S bits are set b
      - ``FIRE_COUNT``
      - RO
      - 0
-     - entries fired, wrapping; a write clears it
+     - entries fired, wrapping, counted at the decision edge; a write clears it and wins over a count in the same cycle
    * - 0x20
      - ``MISS_COUNT``
      - RO
      - 0
-     - entries retired as missed, wrapping; a write clears it
+     - entries retired as missed, wrapping, counted like ``FIRE_COUNT``
 
 .. list-table:: Log registers
    :header-rows: 1
@@ -427,8 +431,8 @@ A read of ``LOG_DATA_LO`` with records in the log reads the SRAM at the read poi
 takes priority over the FIFO, lowers ``LOG_COUNT`` at edge ``c + 1`` and is acknowledged at edge ``c + 4`` with the
 record's low word. With the log empty it returns 0 at edge ``c + 1``, takes nothing and leaves ``LOG_DATA_HI`` as it
 was. The FIFO writes its oldest record into the SRAM in a cycle without a log read in which ``LOG_COUNT`` is below
-512, and ``LOG_COUNT`` rises at the end of that cycle. A record made at edge 19 of a set can thus be counted at
-edge 21 at the earliest.
+512, and ``LOG_COUNT`` rises at the end of that cycle. A record registered at edge 21 of a set enters the FIFO at
+edge 22 and can be counted at edge 23 at the earliest.
 
 Software
 --------
@@ -458,7 +462,9 @@ directly.
        edge after the pin falls and the rest at the third. SRAM contents are kept, but the table address, the queues
        and the log pointers are cleared, so the log reads empty. The front end takes no transfer while the core is
        in reset. A posted write that it had acknowledged but the core had not carried out is discarded. A read that
-       it has not acknowledged is served again once the core is ready. A channel comes out of reset disabled.
+       it has not acknowledged is served again once the core is ready. The core completes no access from the second
+       edge after the pin falls. A read that it completed before then can still be acknowledged with its data if the
+       front end had not yet seen the reset. A channel comes out of reset disabled.
    * - ``rst_reg_n`` low
      - The front end is cleared and ``reg_ack`` and ``reg_rdata`` are low. The core abandons a transfer whose request
        level falls before it has acknowledged it, and a table or log access that has not yet taken the SRAM is not
@@ -469,7 +475,7 @@ directly.
        after edge 20.
    * - ``rst_reg_n`` rises
      - The front end takes the first transfer at the third ``clk_reg`` edge after the pin rises, if the core's
-       acknowledge level is low by then.
+       acknowledge level is low by then. The pin must be held low for at least two ``clk_reg`` cycles.
 
-The front end sees a core reset of any length, because the core holds its ready flag low for fifteen cycles after
-the reset has ended, which is longer than the front end's synchronizer needs.
+The front end sees a core reset of any length, because the core holds its ready flag low until edge 20 after the
+pin rises, which is longer than the front end's synchronizer needs.

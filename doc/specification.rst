@@ -84,10 +84,10 @@ in ``EARLY_COUNT`` and sets ``STATUS.EARLY``. Nothing in the pipeline stalls, so
      - look-ahead position, and the position stream beat on ``m_axis_*``
    * - 19
      - ``pct_trigger``
-     - crossing decision, divider operands, log record
+     - crossing decision, first quotient bit
    * - 20, 21
      - ``pct_trigger``
-     - fine-time quotient, three bits then two
+     - remaining fine-time quotient bits, log record at edge 21
    * - 22
      - ``pct_trigger``
      - ``trig_pulse`` and ``trig_fine`` at the east edge
@@ -296,10 +296,14 @@ only the head is compared. Entries are fetched from the SRAM at up to one read p
 cycle before edge c enters the queue at edge c + 3 (SRAM input register, SRAM, capture register), and a read is
 issued only while the entries held plus the reads in flight, as registered at the last edge, are fewer than four.
 Fetching starts at entry 0 of ``CH_CONTROL.START_HALF`` when the channel is enabled and goes on in order through
-the half. After an entry with ``LAST`` set, or after entry 255 of a half, the next read is entry 0 of the other half
-if that half is ready (``CH_READY``). The fetch then crosses into it, the channel's active half changes when that
-entry reaches the head, and the ready bit of the half that was left is cleared in the same cycle. If the other half
-is not ready, fetching pauses and resumes in the cycle after software sets its ready bit. If the queue is empty
+the half. The ``LAST`` flag is seen when its entry returns from the SRAM into the capture register (edge c + 2 of its
+read). Reads issued after it until then are cancelled: their entries are discarded as they return, and they hold
+their place in the count of reads in flight until they do. The next read after a ``LAST`` entry, or after entry 255
+of a half, is entry 0 of the other half if that half is ready (``CH_READY``), issued at the earliest in the cycle
+after the capture edge. When that read is issued the fetch crosses into the other half: ``CH_STATUS`` shows it as
+active and the ready bit of the half that was left is cleared, in the same cycle. Entries of the old half that are
+already in the queue are not affected by later writes to it. If the other half is not ready, fetching pauses and
+resumes in the cycle after software sets its ready bit. If the queue is empty
 and no read is in flight while fetching pauses, the channel has run out of entries: it sets ``STATUS.UNDERRUN`` for
 the channel and clears its own ``CH_CONTROL.ENABLE`` at the next edge.
 
@@ -328,19 +332,23 @@ and afterwards ``armed_rise`` is set in any cycle with ``cur <= T - H`` and ``ar
 An entry in the same direction as the last crossing and short of its target is thus armed at once, and an entry
 that waits for a return stroke arms only once the axis has gone more than the hysteresis past its target.
 
-A channel keeps the reference position ``ref``, which is ``cur`` at its last retirement or at enable. In the first
+A channel keeps the reference position ``ref``. It is ``prev`` of the last hit (below), ``cur`` of the first cycle after
+the channel was enabled, or ``cur`` of a cycle with a discontinuity. Other retirements leave it unchanged, so every
+entry that the axis passed since the last hit is found in turn. In the first
 cycle of an entry at the head, the only test is whether the axis has crossed its target in an allowed direction
 since ``ref`` (``ref < T <= cur`` rising or ``ref > T >= cur`` falling). If so, the entry is retired as missed in
 that cycle. Otherwise, in each later cycle:
 
 1. A crossing in a direction whose flag is armed is a hit. A hit with the channel free fires the entry. A hit while
    the channel is blocked after a fire retires the entry as missed.
-2. A crossing in an allowed direction whose flag is not armed sets a pending flag for that direction. An entry with
-   a pending rising flag that reaches ``cur >= T + H``, or a pending falling flag that reaches ``cur <= T - H``, is
-   retired as missed. The pending flag of a direction is cleared when that direction arms.
+2. A crossing in an allowed direction whose flag is not armed sets a pending flag for that direction at the next
+   edge. An entry with a pending rising flag, as registered, in a cycle with ``cur >= T + H``, or a pending falling
+   flag in a cycle with ``cur <= T - H``, is retired as missed. The pending flag of a direction is cleared when that
+   direction arms. With both pending misses at once, the rising one is taken.
 
-At most one entry retires per cycle, a hit before a pending miss. Retirement updates ``ref`` and
-``last_direction``, and the next entry becomes the head at the next edge if it is in the queue. A retired entry is
+At most one entry retires per cycle, a hit before a pending miss. Every retirement sets ``last_direction`` to the
+direction of its crossing, and the next entry becomes the head at the next edge if it is in the queue. ``H`` is
+taken from ``HYSTERESIS`` as it stands in the cycle before the entry becomes the head. A retired entry is
 never fired later. After a fire the channel is blocked for ``max(4, WIDTH + 1)`` cycles: a fire decided in the
 cycle before edge c allows the next fire no earlier than the cycle before edge ``c + max(4, WIDTH + 1)``. Pulses
 therefore never merge at the pin and a channel fires at most once per four cycles.
@@ -359,14 +367,15 @@ For a fire, with ``n = |cur - T|`` and ``d = |cur - prev|`` (both below 2^48 and
     code = 31 - floor(32 * n / d)
 
 which lies in 0 to 31. The code is the position of the crossing within the cycle in 32nds, so 31 is a crossing at
-the end of the cycle (``cur = T``). The quotient is found by restoring division, three bits in the cycle before edge
-20 and two in the cycle before edge 21. The pulse leaves at edge 22: ``trig_pulse[c]`` is high for ``WIDTH``
+the end of the cycle (``cur = T``). The quotient bits are found in the cycles before edges 19, 20 and 21, and are those of
+restoring division. The pulse leaves at edge 22: ``trig_pulse[c]`` is high for ``WIDTH``
 cycles and ``trig_fine[5c+4:5c]`` takes the code at the first of them and holds it until the next fire.
 
 Log
 ---
 
-Every fire and every missed entry makes a 64-bit record at the edge that registers the decision (edge 19):
+Every fire and every missed entry makes a 64-bit record. The record is registered at edge 21, when the fine-time
+code of a fire is known, two edges after the decision:
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +397,7 @@ Every fire and every missed entry makes a 64-bit record at the edge that registe
    * - 63:50
      - zero
 
-At the next edge the records of that cycle enter an eight-deep FIFO in channel order, as many as it has free
+At the next edge (22) the records of that cycle enter an eight-deep FIFO in channel order, as many as it has free
 places at the last edge. The rest are dropped and counted in ``LOG_DROPPED`` and set ``STATUS.LOG_LOST``. The FIFO
 writes its oldest record into the log SRAM in any cycle in which the log holds fewer than 512 records and no log
 read takes the SRAM. A register read of the log has priority over a FIFO write in the same cycle, so readout never
