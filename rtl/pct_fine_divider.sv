@@ -26,14 +26,12 @@ module pct_fine_divider (
   logic [48:0] first_addend;
   logic [48:0] first_operand;
   logic        first_subtract;
-  logic [49:0] first_sum;
   logic [48:0] first_result;
   logic        first_bit;
   logic [48:0] second_addend;
   logic [48:0] second_operand;
   logic        second_subtract;
   logic        second_carry;
-  logic [49:0] second_sum;
   logic [48:0] second_result;
   logic        second_bit;
 
@@ -64,8 +62,7 @@ module pct_fine_divider (
     end
   end
 
-  assign first_sum = {first_addend, 1'b1} + {first_operand ^ {49{first_subtract}}, first_subtract};
-  assign first_result = first_sum[49:1];
+  assign first_result = first_addend + (first_operand ^ {49{first_subtract}}) + 49'(first_subtract);
   assign first_bit = first_result[48] ^ held_rising;
 
   // second adder
@@ -83,8 +80,7 @@ module pct_fine_divider (
     end
   end
 
-  assign second_sum = {second_addend, 1'b1} + {second_operand ^ {49{second_subtract}}, second_carry};
-  assign second_result = second_sum[49:1];
+  assign second_result = second_addend + (second_operand ^ {49{second_subtract}}) + 49'(second_carry);
   assign second_bit = second_result[48] ^ (stepping ? held_rising : rising);
 
   // registers

@@ -746,7 +746,7 @@ module pct_trigger #(
   // block after a fire
   pct_clock_gate u_block_gate (
     .clk         (clk),
-    .enable      (decided_fire | (block_count != 4'd0) | channel_request | core_srst),
+    .enable      (decided_fire | (block_count != 4'd0) | enable_start | core_srst),
     .test_enable (scan_en),
     .gated_clk   (block_clk)
   );
