@@ -82,7 +82,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "Makefile",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/pct.sdc"
     ]

@@ -1,0 +1,198 @@
+source [file join [file dirname [info script]] setup.tcl]
+read_views
+read_verilog [env_or NETLIST $build_dir/1_synth.v]
+link_design pct_top
+
+# scan flops first
+# The swap is an odb edit that needs no rows, and the outline below must be sized from the scan cells.
+# The constraints are read after it, because the swap replaces the register instances that they name.
+source $flow_dir/scan_swap.tcl
+read_constraints
+
+# area of the netlist
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# outline in whole rows and sites
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite CoreSite]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set core_area [expr {($cell_area + $macro_area) / $floorplan_utilization}]
+set rows [expr {round(sqrt($core_area / $floorplan_aspect_ratio) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {round($core_area / $core_height / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+
+set margin_x [expr {ceil($floorplan_core_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($floorplan_core_margin / $row_height) * $row_height}]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$margin_x + $core_width}]
+set core_y1 [expr {$margin_y + $core_height}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows), utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $rows \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# tracks on the cell grid
+# The platform's Metal1 to Metal5 pitches miss the 0.48 um site and the 3.78 um row, so every routing layer gets both.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_signal_layers
+
+set srams [sram_instances]
+
+# east stack heights
+set sram_master_db [[ord::get_db] findMaster $sram_master]
+set sram_width [expr {double([$sram_master_db getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master_db getHeight]) / $dbu}]
+set stack_min [expr {4 * $sram_height + 2 * $sram_channel_min + $sram_band_min + 2 * $sram_band_halo}]
+if {$core_height < $stack_min} {
+  error [format "the east stack needs %.2f um (four SRAMs, two channels of %.0f, a band of %.0f and its halos), the core is %.2f um high: the netlist is too small for the plan's floorplan" \
+    $stack_min $sram_channel_min $sram_band_min $core_height]
+}
+
+# The channels keep their minimum, because they hold only the SRAM registers, and the band takes the rest.
+set east_x [expr {$core_x0 + floor(($core_width - $sram_width) / $site_width) * $site_width}]
+set table_y(0) [expr {$core_y1 - $sram_height}]
+set table_y(1) [expr {$core_y0 + floor(($table_y(0) - $sram_channel_min - $sram_height - $core_y0) / $row_height) * $row_height}]
+set table_y(3) $core_y0
+set table_y(2) [expr {$core_y0 + $core_y1 - $table_y(1) - $sram_height}]
+set band_bottom [expr {$table_y(2) + $sram_height + $sram_band_halo}]
+set band_top [expr {$table_y(1) - $sram_band_halo}]
+if {$band_top - $band_bottom < $sram_band_min} {
+  error [format "the band is %.2f um once the SRAMs sit on rows, less than %.0f" [expr {$band_top - $band_bottom}] $sram_band_min]
+}
+puts [format "east stack: channels %.2f and %.2f um, band %.2f um between halos" \
+  [expr {$table_y(0) - $table_y(1) - $sram_height}] [expr {$table_y(2) - $table_y(3) - $sram_height}] \
+  [expr {$band_top - $band_bottom}]]
+
+# place the SRAMs
+# Their signal pins lie along the LEF's bottom edge, so R0 faces them south and MX faces them north.
+foreach {channel orientation} {0 R0 1 MX 2 R0 3 MX} {
+  place_macro -macro_name [[dict get $srams $channel] getName] \
+    -location [list $east_x $table_y($channel)] -orientation $orientation -exact
+}
+place_macro -macro_name [[dict get $srams log] getName] -location [list $core_x0 [expr {$core_y1 - $sram_height}]] -orientation R0 -exact
+
+# halos
+cut_rows -halo_width_x $sram_end_halo -halo_width_y $sram_pin_halo
+foreach {y0 y1} [list [expr {$band_bottom - $sram_band_halo}] $band_bottom $band_top [expr {$band_top + $sram_band_halo}]] {
+  odb::dbBlockage_create $block [expr {round(($east_x - $sram_end_halo) * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($core_x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
+# SRAM register strips
+# A_DOUT has under 1 ns of slack at the slow corner, so the flops that capture it, and those that drive the SRAM's inputs, are fenced into a strip along its pin edge.
+# The fence is exclusive, and ties and hold buffers are left to the rest of the channel.
+dict for {role inst} $srams {
+  lassign [box_microns $inst] x0 y0 x1 y1
+  if {[$inst getOrient] eq "R0"} {
+    set strip [list $x0 [expr {$y0 - $sram_pin_halo - $sram_register_strip}] $x1 [expr {$y0 - $sram_pin_halo}]]
+  } else {
+    set strip [list $x0 [expr {$y1 + $sram_pin_halo}] $x1 [expr {$y1 + $sram_pin_halo + $sram_register_strip}]]
+  }
+  set region [odb::dbRegion_create $block sram_${role}_registers]
+  odb::dbBox_create $region {*}[lmap value $strip {expr {round($value * $dbu)}}]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region sram_${role}_registers]
+
+  set members 0
+  set member_area 0.0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set flop [$other getInst]
+      set master [$flop getMaster]
+      if {![regexp {^sg13g2_s?df} [$master getName]] || [$flop getGroup] ne "NULL"} {
+        continue
+      }
+      set captures [expr {[$iterm isOutputSignal] && [[$other getMTerm] getName] eq "D"}]
+      set drives [expr {[$iterm isInputSignal] && [$other isOutputSignal]}]
+      if {$captures || $drives} {
+        $group addInst $flop
+        incr members
+        set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      }
+    }
+  }
+  puts [format "SRAM %s: %d registers in a %.0f um strip, %.0f%% full" $role $members $sram_register_strip \
+    [expr {100.0 * $member_area / (($x1 - $x0) * $sram_register_strip)}]]
+}
+
+# capture flops at their pins
+# Each A_DOUT flop is fixed on the first free site under its pin, so that neither placement nor repair stretches the read path.
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+dict for {role inst} $srams {
+  lassign [box_microns $inst] x0 y0 x1 y1
+  set facing_south [expr {[$inst getOrient] eq "R0"}]
+  if {$facing_south} {
+    set first_row [expr {$core_y0 + (floor(($y0 - $sram_pin_halo - $core_y0) / $row_height) - 1) * $row_height}]
+  } else {
+    set first_row [expr {$core_y0 + ceil(($y1 + $sram_pin_halo - $core_y0) / $row_height) * $row_height}]
+  }
+  set captures {}
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D" && [[$load getInst] getGroup] ne "NULL"} {
+        lappend captures [list [expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}] [$load getInst]]
+      }
+    }
+  }
+  set row_end [dict create]
+  foreach capture [lsort -real -index 0 $captures] {
+    lassign $capture pin_x flop
+    set width [expr {double([[$flop getMaster] getWidth]) / $dbu}]
+    set x [expr {$core_x0 + round(($pin_x - $width / 2 - $core_x0) / $site_width) * $site_width}]
+    set step 0
+    while {[dict exists $row_end $step] && $x < [dict get $row_end $step]} {
+      incr step
+    }
+    if {($step + 1) * $row_height > $sram_register_strip} {
+      error "the A_DOUT flops of SRAM $role need more than [expr {$step + 1}] rows of their strip"
+    }
+    dict set row_end $step [expr {$x + $width}]
+    set y [expr {$facing_south ? $first_row - $step * $row_height : $first_row + $step * $row_height}]
+    set y_dbu [expr {round($y * $dbu)}]
+    $flop setOrient [dict get $row_orient $y_dbu]
+    $flop setLocation [expr {round($x * $dbu)}] $y_dbu
+    $flop setPlacementStatus FIRM
+  }
+  puts "SRAM $role: [llength $captures] A_DOUT flops fixed in [dict size $row_end] rows under their pins"
+}
+
+source $flow_dir/grid.tcl
+source $flow_dir/pins.tcl
+
+write_db $build_dir/2_floorplan.odb
+write_def $build_dir/2_floorplan.def

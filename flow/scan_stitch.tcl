@@ -1,0 +1,174 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc driver_of {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list cell $iterm]
+    }
+  }
+  return [list none {}]
+}
+
+# clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    lassign [driver_of $net] kind driver
+    if {$kind eq "port"} {
+      return $driver
+    }
+    if {$kind eq "none"} {
+      break
+    }
+    set inst [$driver getInst]
+    set clock_input [$inst findITerm CLK]
+    if {$clock_input eq "NULL"} {
+      set inputs {}
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend inputs $input
+        }
+      }
+      if {[llength $inputs] != 1} {
+        error "cannot follow the clock of [$iterm getName] through [$inst getName]"
+      }
+      set clock_input [lindex $inputs 0]
+    }
+    set net [$clock_input getNet]
+  }
+  error "the clock pin [$iterm getName] has no clock port behind it"
+}
+
+proc is_scan_flop {inst} {
+  return [expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"}]
+}
+
+# first stages of synchronizers, and flops loaded from a port or a tie
+proc takes_outside_data {inst domain} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  lassign [driver_of $net] kind driver
+  if {$kind ne "cell"} {
+    return 1
+  }
+  set source [$driver getInst]
+  if {[string match sg13g2_tie* [[$source getMaster] getName]]} {
+    return 1
+  }
+  if {[is_scan_flop $source] && [clock_port [$source findITerm CLK]] ne $domain} {
+    return 1
+  }
+  return 0
+}
+
+proc q_net {inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $q connect $net
+  }
+  return $net
+}
+
+# flops by clock domain
+set domain_flops [dict create clk_core {} clk_reg {}]
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst]} {
+    continue
+  }
+  set domain [clock_port [$inst findITerm CLK]]
+  if {![dict exists $domain_flops $domain]} {
+    error "flop [$inst getName] is clocked from $domain, which has no scan chain"
+  }
+  dict lappend domain_flops $domain $inst
+}
+
+# serpentine order over horizontal stripes
+# Stripes of 40 um keep neighbours in a chain within a few rows of each other.
+set stripe [expr {40.0 * $dbu}]
+proc serpentine {flops stripe} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $stripe)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# eight chains, seven on clk_core and one on clk_reg
+set chains {}
+set core_flops [serpentine [dict get $domain_flops clk_core] $stripe]
+set core_count [llength $core_flops]
+for {set chain 0} {$chain < 7} {incr chain} {
+  set first [expr {$chain * $core_count / 7}]
+  set last [expr {($chain + 1) * $core_count / 7 - 1}]
+  lappend chains [list clk_core [lrange $core_flops $first $last]]
+}
+lappend chains [list clk_reg [serpentine [dict get $domain_flops clk_reg] $stripe]]
+
+set report [open $build_dir/reports/scan_chains.txt w]
+set index 0
+foreach chain $chains {
+  lassign $chain domain flops
+  if {[llength $flops] == 0} {
+    error "scan chain $index on $domain has no flops"
+  }
+
+  # The last flop drives scan_out, so it must not be a synchronizer's first stage.
+  set end [expr {[llength $flops] - 1}]
+  while {$end >= 0 && [takes_outside_data [lindex $flops $end] $domain]} {
+    incr end -1
+  }
+  if {$end < 0} {
+    error "scan chain $index on $domain has no flop that may end it"
+  }
+  set flops [concat [lreplace $flops $end $end] [list [lindex $flops $end]]]
+
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $net
+  }
+  foreach inst $flops {
+    [$inst findITerm SCD] connect $net
+    set net [q_net $inst]
+  }
+
+  # scan_out is tied low until now
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set old_net [$scan_out getNet]
+  if {$old_net ne "NULL"} {
+    $scan_out disconnect
+    if {[llength [$old_net getITerms]] == 1} {
+      set tie [[lindex [$old_net getITerms] 0] getInst]
+      if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $scan_out connect $net
+
+  puts $report "chain $index $domain [llength $flops] flops from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+  incr index
+}
+close $report
+puts "scan stitch: [llength $chains] chains, [dict size $domain_flops] clocks"
