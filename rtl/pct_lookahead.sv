@@ -57,12 +57,15 @@ module pct_lookahead (
 
   pct_clock_gate u_stream_gate (
     .clk         (clk),
-    .enable      (band_valid),
+    .enable      (band_valid | core_srst),
     .test_enable (scan_en),
     .gated_clk   (stream_clk)
   );
 
   always_ff @(posedge stream_clk)
-    m_axis_tdata <= {band_velocity, band_position};
+    if (core_srst)
+      m_axis_tdata <= '0;
+    else
+      m_axis_tdata <= {band_velocity, band_position};
 
 endmodule
