@@ -421,6 +421,10 @@ write of the high word writes the whole entry at ``TBL_ADDR`` and then adds 1 to
 read of ``TBL_DATA_HI`` returns the held high word and adds 1 to ``TBL_ADDR``. Reading ``TBL_DATA_LO`` without an SRAM
 access is not possible, so the two reads of one entry come as a pair.
 
+Only the accesses that use the SRAM have the timing below: a write of ``TBL_DATA_HI``, a read of ``TBL_DATA_LO``
+and a read of ``LOG_DATA_LO`` with records in the log. Every other access, ``TBL_DATA_LO`` writes, ``TBL_DATA_HI``
+reads and ``LOG_DATA_HI`` reads included, completes at edge ``c + 1``.
+
 With request edge ``c`` as in the handshake above, let ``k`` be the first cycle from the one after edge ``c`` in which
 the channel's fetch issues no read, and ``e`` the edge at its end. A table write is acknowledged at edge ``e``, and the
 SRAM holds the entry from edge ``e + 1``. A table read is acknowledged at edge ``e + 3``. A log or table read that
@@ -429,8 +433,8 @@ acknowledge, so a log record read that way is lost.
 
 A read of ``LOG_DATA_LO`` with records in the log reads the SRAM at the read pointer in the cycle after edge ``c``,
 takes priority over the FIFO, lowers ``LOG_COUNT`` at edge ``c + 1`` and is acknowledged at edge ``c + 4`` with the
-record's low word. With the log empty it returns 0 at edge ``c + 1``, takes nothing and leaves ``LOG_DATA_HI`` as it
-was. The FIFO writes its oldest record into the SRAM in a cycle without a log read in which ``LOG_COUNT`` is below
+record's low word. With the log empty it returns 0 at edge ``c + 1``, takes nothing, leaves ``LOG_DATA_HI`` as it
+was and does not hold off a FIFO write in that cycle. The FIFO writes its oldest record into the SRAM in a cycle without a log read in which ``LOG_COUNT`` is below
 512, and ``LOG_COUNT`` rises at the end of that cycle. A record registered at edge 21 of a set enters the FIFO at
 edge 22 and can be counted at edge 23 at the earliest.
 
@@ -462,8 +466,10 @@ directly.
        edge after the pin falls and the rest at the third. SRAM contents are kept, but the table address, the queues
        and the log pointers are cleared, so the log reads empty. The front end takes no transfer while the core is
        in reset. A posted write that it had acknowledged but the core had not carried out is discarded. A read that
-       it has not acknowledged is served again once the core is ready. The core completes no access from the second
-       edge after the pin falls. A read that it completed before then can still be acknowledged with its data if the
+       it has not acknowledged is served again once the core is ready. The core's ready flag falls at the third edge
+       after the pin falls, and the front end drops its buffered transfer when its synchronizer shows the flag low.
+       The core completes no access from the second edge after the pin falls, so a table write acknowledged at the
+       first edge reaches the SRAM and none later does. A read that it completed before then can still be acknowledged with its data if the
        front end had not yet seen the reset. A channel comes out of reset disabled.
    * - ``rst_reg_n`` low
      - The front end is cleared and ``reg_ack`` and ``reg_rdata`` are low. The core abandons a transfer whose request
@@ -477,5 +483,7 @@ directly.
      - The front end takes the first transfer at the third ``clk_reg`` edge after the pin rises, if the core's
        acknowledge level is low by then. The pin must be held low for at least two ``clk_reg`` cycles.
 
-The front end sees a core reset of any length, because the core holds its ready flag low until edge 20 after the
+The synchronizers that bring the core's acknowledge and ready levels into the front end are not cleared by
+``rst_reg_n``, so the front end knows the core's state at its first edge out of reset. The front end sees a core
+reset of any length, because the core holds its ready flag low until edge 20 after the
 pin rises, which is longer than the front end's synchronizer needs.

@@ -196,7 +196,12 @@ after the return is unwrapped against that position without a period slip. After
 and ``S[h]`` is 0.
 
 The unwrap stage samples ``AMP_MIN``, ``AMP_MAX`` and the apply request in the cycle before edge 11.
-``STATUS.HEAD_OUT[h]`` is a sticky record of head h outside its window.
+``STATUS.HEAD_OUT[h]`` is a sticky record of head h outside its window, set at edge 11. ``STATUS.ALL_OUT`` is set
+at edge 11 of a set with no head in its window, ``STATUS.EARLY`` at the edge that drops an early set, ``STATUS.UNDERRUN``
+at the edge after the underrun, and ``STATUS.LOG_LOST`` at the edge at which a record is refused by the FIFO.
+
+The correction coefficients are sampled in the cycle in which they are used: the offsets in the cycle before edge
+``2 + h / LANES`` of head h and the gain and phase coefficient in the cycle before edge ``3 + h / LANES``.
 
 Fusion
 ------
@@ -311,13 +316,16 @@ A write of ``CH_CONTROL`` that sets ``ENABLE`` on a disabled channel, at edge W,
 half to ``START_HALF`` and the last direction to none, and ends any block. The channel issues its first read in the
 cycle after W and takes ``ref`` from ``cur`` in that cycle, so the first entry reaches the head at edge W + 4. A write
 that clears ``ENABLE`` empties the queue at once, and a pulse already leaving completes. A channel that is disabled
-compares nothing and makes no record.
+compares nothing and makes no record. A fire decided before the disabling edge still leaves its pulse and
+its record. A fire that meets a pulse still high on its channel (possible only after a new enable) restarts the
+pulse with the new width and code.
 
 Comparison
 ~~~~~~~~~~
 
 Let ``cur`` be the look-ahead position L of this cycle and ``prev`` that of the cycle before, ``T = sext48(TARGET)
-<< 8`` and ``H = max(1, HYSTERESIS) << 8``. A rising crossing is ``prev < T <= cur`` and a falling crossing is
+<< 8`` and ``h = max(1, HYSTERESIS)``. The bounds ``T - H`` and ``T + H`` below stand for ``sext48(TARGET - h) << 8``
+and ``sext48(TARGET + h) << 8``, with the sums taken modulo 2^40. A rising crossing is ``prev < T <= cur`` and a falling crossing is
 ``prev > T >= cur``, compared as signed 48-bit numbers. The half-open test fires an entry once when the position
 lands exactly on its target.
 
@@ -421,7 +429,8 @@ Resets
 
 Each clock domain has its own reset pin and synchronizer, and a reset of one domain alone leaves the other running.
 The interface description gives the outcome at the ports, edge by edge, and the state of a transfer that a reset
-meets. Inside ``clk_core`` the synchronizer's output clears only the output-port registers, which go low at once. All
+meets. Inside ``clk_core`` the synchronizer's output clears only the ``m_axis_tvalid`` and ``trig_pulse`` registers, which
+go low at once. ``m_axis_tdata`` and ``trig_fine`` clear with the rest of the core state. All
 other core state takes a synchronous reset that is registered from it, two steps apart: the SRAM enable registers
 are cleared one edge before the logic that drives the SRAM inputs and the clock gate enables. An asynchronous reset
 therefore never changes an SRAM input or a clock gate enable near a clock edge. The registers that drive SRAM

@@ -175,6 +175,8 @@ package pct_model_pkg;
     decision_t decision;
     longint T;
     longint H;
+    longint lower;
+    longint upper;
     longint now;
     longint earlier;
     longint since;
@@ -187,6 +189,8 @@ package pct_model_pkg;
 
     T = longint'(signed'(entry[39:0])) * 256;
     H = (hysteresis == 16'd0 ? 64'd1 : longint'(hysteresis)) * 256;
+    lower = longint'(signed'(40'(entry[39:0] - 40'(H / 256)))) * 256;
+    upper = longint'(signed'(40'(entry[39:0] + 40'(H / 256)))) * 256;
     now = longint'(signed'(cur));
     earlier = longint'(signed'(prev));
     since = longint'(signed'(reference));
@@ -204,8 +208,8 @@ package pct_model_pkg;
         decision.falling = 1'b1;
       end else begin
         decision.flags = '0;
-        decision.flags.armed_rise = rise_ok && (now <= T - H || (now < T && last_direction != FALLING));
-        decision.flags.armed_fall = fall_ok && (now >= T + H || (now > T && last_direction != RISING));
+        decision.flags.armed_rise = rise_ok && (now <= lower || (now < T && last_direction != FALLING));
+        decision.flags.armed_fall = fall_ok && (now >= upper || (now > T && last_direction != RISING));
       end
       return decision;
     end
@@ -219,14 +223,14 @@ package pct_model_pkg;
       decision.fire = !blocked;
       decision.falling = falling;
       if (!blocked) decision.code = fine_code(now, earlier, T);
-    end else if (flags.pending_rise && now >= T + H) begin
+    end else if (flags.pending_rise && now >= upper) begin
       decision.retire = 1'b1;
-    end else if (flags.pending_fall && now <= T - H) begin
+    end else if (flags.pending_fall && now <= lower) begin
       decision.retire = 1'b1;
       decision.falling = 1'b1;
     end else begin
-      arm_rise = rise_ok && now <= T - H;
-      arm_fall = fall_ok && now >= T + H;
+      arm_rise = rise_ok && now <= lower;
+      arm_fall = fall_ok && now >= upper;
       decision.flags.armed_rise = flags.armed_rise || arm_rise;
       decision.flags.armed_fall = flags.armed_fall || arm_fall;
       decision.flags.pending_rise = (flags.pending_rise || (rising && rise_ok && !flags.armed_rise))

@@ -1,0 +1,128 @@
+Cambrai-PCT design review
+=========================
+
+The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it
+and who worked concrete cases through it. A second reading of the plan added the cases R14 to R19. Each finding is
+fixed in the specification, and the table names the testbench run (``+test=NAME``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A reset of one domain during a register transfer writes 0 to address 0, pairs a late read acknowledge with the
+       next read, or raises ``reg_ack`` with zero data during a core reset.
+     - high
+     - Crossing data registers have no reset, each domain's reset state crosses to the other, the core abandons a
+       request whose level falls, and the front end acknowledges nothing while the core is not ready.
+     - ``core_reset``, ``reg_reset``
+   * - R2
+     - One prefetched entry cannot follow entries crossed inside the block after a fire, or a half swap, so the
+       channel goes dead until the axis reverses.
+     - high
+     - Four-entry queue refilled at one read per cycle, reload writes in free cycles, a last-entry flag, and
+       retirement of a missed entry in its own cycle.
+     - ``dense_targets``, ``reload``
+   * - R3
+     - The fine-time code reaches 32 when the position lands on the target, and divides by zero when the axis rests
+       there.
+     - high
+     - Half-open crossing test, code ``31 - floor(32 n / d)`` with ``n < d``, hysteresis of at least 1.
+     - ``exact_hits``
+   * - R4
+     - Four CORDIC iterations do not fit in one cycle at the slow corner.
+     - high
+     - Three iterations per stage in six stages, products in parallel, the latency table recounted to 22 cycles.
+     - placed timing of the trial netlist, ``workload`` latency figure
+   * - R5
+     - The east SRAM stack is taller than a core derived from a smaller synthesis result.
+     - high
+     - Channel and band heights derived from the core height with stated minimums, and the floorplan script stops
+       if they do not fit.
+     - floorplan check in CI
+   * - R6
+     - Heads rejoin with a period slip after three or four fail during a long deceleration.
+     - high
+     - A failed head's unwrap state is reloaded from the lowest-numbered valid head, from the prediction only when no
+       head is valid, and ``STATUS.ALL_OUT`` records the loss of all four.
+     - ``failed_heads``
+   * - R7
+     - The innovation counts a correction twice when sets arrive every cycle.
+     - medium
+     - The innovation is taken against the position that the filter holds after the same edge.
+     - ``workload``, model filter step
+   * - R8
+     - Pulses of four cycles or more merge at the pin.
+     - medium
+     - A channel is blocked for ``max(4, WIDTH + 1)`` cycles after a fire, and crossings inside the block are missed.
+     - ``wide_pulses``
+   * - R9
+     - Reset-tree skew corrupts an SRAM write in progress.
+     - medium
+     - SRAM address and data registers have no reset, and every clear near the SRAMs is synchronous.
+     - ``core_reset`` (read-back of both entries)
+   * - R10
+     - The register port is too slow to refill an idle half before the active one ends.
+     - medium
+     - Posted writes, auto-incrementing table address, ready bit per half, underrun flag.
+     - ``reload``
+   * - R11
+     - A homing step overflows the velocity and sweeps the tables.
+     - medium
+     - Shadow offsets applied together, a preset on the same set, channels disabled after reset, and no crossing
+       taken across a preset.
+     - ``homing``
+   * - R12
+     - The SRAM channels are packed while the band is nearly empty, and the address hold figure was understated.
+     - medium
+     - The channels hold only SRAM registers, hold buffers and ties, and the trigger logic is in the band.
+     - congestion map at placement
+   * - R13
+     - Log readout starves under sustained firing.
+     - medium
+     - A log read has priority over a FIFO write, and drops are counted.
+     - ``log_overflow``
+   * - R14
+     - Falling entries enabled below their targets are retired as missed at once, so a downward scan after an upward
+       one fires nothing.
+     - high
+     - An entry is missed only if the axis has crossed it in an allowed direction since the last retirement, and an
+       entry waiting for a return stroke arms once the axis is past it by the hysteresis.
+     - ``reversals``
+   * - R15
+     - An entry crossed before it arms neither fires nor retires and blocks its channel.
+     - high
+     - Hysteresis applies only against the direction of the last crossing, and an unarmed entry passed by the
+       hysteresis is retired as missed.
+     - ``reversals``
+   * - R16
+     - The prediction substituted for failed heads is three cycles old, so two failed heads hold the filter behind the
+       axis and four make the velocity decay.
+     - high
+     - The substitute is advanced by five cycles of velocity to the innovation subtract, and a set with no head in its
+       window forces the innovation to 0.
+     - ``failed_heads``
+   * - R17
+     - The prefetch past the last entry of a half stops the channel before its queued triggers fire.
+     - high
+     - Fetching pauses without a ready half and resumes when one is marked ready, and underrun is flagged only when the
+       queue has emptied.
+     - ``reload``
+   * - R18
+     - An asynchronous core reset changes the inputs of the SRAM input registers at a clock edge and writes a table
+       word to a wrong address.
+     - high
+     - Only the output-port registers take the asynchronous reset. The SRAM enables are cleared synchronously one edge
+       before the logic that drives them.
+     - ``core_reset``
+   * - R19
+     - A posted write replayed after a core reset lands at the reset table address or re-enables a channel.
+     - high
+     - The front end discards a posted write that the core had not carried out, and serves again only transfers it had
+       not acknowledged.
+     - ``core_reset``
