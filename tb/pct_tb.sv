@@ -1136,7 +1136,14 @@ module pct_tb;
     repeat (count) @(negedge clk_core);
   endtask
 
+  // motion starts at an edge that takes a set to keep its phase against the stream independent of the setup time.
+  task automatic align_to_sets();
+    if (set_mode != SET_EVERY) return;
+    do @(posedge clk_core); while ((core_cycle + 1 - last_presented) % set_interval != 0);
+  endtask
+
   task automatic move_to(input real goal, input real speed);
+    align_to_sets();
     axis_goal = goal;
     axis_speed = speed;
     axis_mode = AXIS_MOVE;
@@ -1286,8 +1293,9 @@ module pct_tb;
     rst_core_n = 0;
     rst_reg_n = 0;
     core_reset_bookkeeping();
-    repeat (12) @(posedge clk_core);
+    repeat (8) @(posedge clk_core);
     checks_on = 1;
+    repeat (8) @(posedge clk_core);
     release_reg_reset();
     release_core_reset();
     repeat (24) @(posedge clk_core);

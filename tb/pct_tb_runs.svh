@@ -1,5 +1,4 @@
   int serviced_half [4];
-
   int worst_log_latency;
 
   // half the channel is in
@@ -56,8 +55,8 @@
   endtask
 
   task automatic expect_misses(input int c, input int count);
-    if (misses_logged[c] != count) fail($sformatf("channel %0d logged %0d missed entries, expected %0d",
-                                                  c, misses_logged[c], count));
+    if (misses_logged[c] != count)
+      fail($sformatf("channel %0d logged %0d missed entries, expected %0d", c, misses_logged[c], count));
   endtask
 
   task automatic run_workload();
@@ -72,6 +71,7 @@
     bring_up(3, 7, 20, 0, 0);
     axis_goal = -28000.0;
     axis_speed = 60.0;
+    align_to_sets();
     axis_mode = AXIS_MOVE;
 
     for (int c = 0; c < 4; c++) begin
@@ -96,6 +96,7 @@
     sine_amp = 28000.0;
     sine_period = 1600.0;
     sine_phase = -TWO_PI / 4.0;
+    align_to_sets();
     sine_start = core_cycle + 1;
     axis_mode = AXIS_SINE;
     track_on = 1;
@@ -163,6 +164,7 @@
     sine_amp = 3.0;
     sine_period = 24.0;
     sine_phase = 0.0;
+    align_to_sets();
     sine_start = core_cycle + 1;
     axis_mode = AXIS_SINE;
     wait_cycles(240);
@@ -193,6 +195,7 @@
 
     axis_vel_goal = 150.0;
     axis_acc = 0.5;
+    align_to_sets();
     axis_mode = AXIS_VELOCITY;
     wait_cycles(400);
     track_on = 1;
@@ -302,6 +305,7 @@
     enable_channel(1, 0, 8);
     axis_goal = 8000.0;
     axis_speed = 20.0;
+    align_to_sets();
     axis_mode = AXIS_MOVE;
     wait_position(4200.0, 1);
     if (fired_n[0] + fired_n[1] < 3) fail("channels not firing before the core reset");
@@ -343,6 +347,7 @@
     enable_channel(1, 0, 8);
     axis_goal = 9000.0;
     axis_speed = 20.0;
+    align_to_sets();
     axis_mode = AXIS_MOVE;
     wait_position(4500.0, 1);
     reg_start(1, channel_addr(2, CH_CONTROL), 32'h1);
@@ -396,7 +401,7 @@
     logic [31:0] data;
     int  acknowledged;
     bit  outcome [4];
-    int  delays [4] = '{0, 1, 2, 4};
+    real delays [4] = '{0.5, 6.0, 12.0, 24.0};
     int  probe [3] = '{0, 260, 261};
     bring_up(0, 3, 0, 1, 0);
     track_on = 1;
@@ -410,6 +415,7 @@
     for (int c = 0; c < 4; c++) enable_channel(c, 0, 8);
     axis_goal = 8500.0;
     axis_speed = 4.0;
+    align_to_sets();
     axis_mode = AXIS_MOVE;
 
     // reset during a table write
@@ -418,12 +424,15 @@
       value = entry(1, 260, 66000 + d, DIR_FALLING, 0, 6);
       if (tbl_addr_shadow[1] != 260) reg_write(channel_addr(1, CH_TBL_ADDR), 32'd260);
       reg_write(channel_addr(1, CH_TBL_LO), value[31:0]);
-        reg_start(1, channel_addr(1, CH_TBL_HI), value[63:32]);
-      while (reg_ack !== 1'b1) @(negedge clk_reg);
-      repeat (delays[d]) @(negedge clk_reg);
-      assert_reg_reset();
+      reg_start(1, channel_addr(1, CH_TBL_HI), value[63:32]);
+      do begin
+        @(posedge clk_reg);
+        #(0.1);
+      end while (reg_ack !== 1'b1);
+      #(delays[d] - 0.0997);
+      rst_reg_n = 0;
       reg_req = 0;
-        repeat (8) @(posedge clk_core);
+      repeat (8) @(posedge clk_core);
       release_reg_reset();
       tbl_addr_shadow[1] = -1;
       read_entry(1, 260, value);
@@ -436,7 +445,7 @@
       read_entry(1, 0, value);
       if (value !== old_entry[0]) fail("entry 0 changed by a register reset during a write of entry 260");
     end
-    $display("reg_reset: write kept with the reset 0, 1, 2, 4 clk_reg cycles after its acknowledge: %b%b%b%b",
+    $display("reg_reset: write kept with the reset 0.5, 6, 12, 24 ns after its acknowledge: %b%b%b%b",
              outcome[0], outcome[1], outcome[2], outcome[3]);
 
     // abandoned log read
@@ -501,6 +510,7 @@
     // reload while running
     axis_goal = 4950.0;
     axis_speed = 1.0;
+    align_to_sets();
     axis_mode = AXIS_MOVE;
     reg_write(channel_addr(0, CH_TBL_ADDR), 32'd256);
     tbl_addr_shadow[0] = 256;
@@ -737,6 +747,7 @@
     for (strokes = 0; strokes < 10; strokes++) begin
       axis_goal = base + 16 * 40 + 300;
       axis_speed = 10.0;
+      align_to_sets();
       axis_mode = AXIS_MOVE;
       while (axis_pos != axis_goal) service_port(0, 0);
       axis_goal = base - 400;
@@ -844,6 +855,7 @@
     for (int c = 0; c < 4; c++) enable_channel(c, 0, 8);
     axis_goal = 9000.0;
     axis_speed = 25.0;
+    align_to_sets();
     axis_mode = AXIS_MOVE;
 
     // early and irregular sets
@@ -893,7 +905,7 @@
     longint back;
     far = (longint'(1) <<< 35) + 12345;
     back = -5000;
-    bring_up(0, 4, 0, 1, 0);
+    bring_up(0, 31, 0, 1, 0);
     track_on = 1;
     track_tol = 40.0;
     write_entry(0, 0, entry(0, 0, 1000, DIR_RISING, 0, 2));
