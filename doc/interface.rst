@@ -273,7 +273,8 @@ registers ignore writes except where a write clears them, and W1S bits are set b
      - ``TIMESTAMP``
      - RO
      - 0
-     - ``clk_core`` cycle counter, 0 in reset and one higher after every edge out of reset
+     - ``clk_core`` cycle counter, 0 in reset and up to edge 4 after ``rst_core_n`` rises, then one higher after
+       every edge, so it reads n - 4 after edge n
    * - 0x0020
      - ``POSITION_LO``
      - RO

@@ -325,8 +325,8 @@ Comparison
 
 Let ``cur`` be the look-ahead position L of this cycle and ``prev`` that of the cycle before, ``T = sext48(TARGET)
 << 8`` and ``h = max(1, HYSTERESIS)``. The bounds ``T - H`` and ``T + H`` below stand for ``sext48(TARGET - h) << 8``
-and ``sext48(TARGET + h) << 8``, with the sums taken modulo 2^40. A rising crossing is ``prev < T <= cur`` and a falling crossing is
-``prev > T >= cur``, compared as signed 48-bit numbers. The half-open test fires an entry once when the position
+and ``sext48(TARGET + h) << 8``, with the sums taken modulo 2^40. A rising crossing is ``prev < T <= cur`` and a
+falling crossing is ``prev > T >= cur``, compared as signed 48-bit numbers. The half-open test fires an entry once when the position
 lands exactly on its target.
 
 Hysteresis keeps dither from firing an entry that is opposite in direction to the last crossing. Each head entry has
@@ -342,10 +342,13 @@ that waits for a return stroke arms only once the axis has gone more than the hy
 
 A channel keeps the reference position ``ref``. It is ``prev`` of the last hit (below), ``cur`` of the first cycle after
 the channel was enabled, or ``cur`` of a cycle with a discontinuity. Other retirements leave it unchanged, so every
-entry that the axis passed since the last hit is found in turn. In the first
-cycle of an entry at the head, the only test is whether the axis has crossed its target in an allowed direction
-since ``ref`` (``ref < T <= cur`` rising or ``ref > T >= cur`` falling). If so, the entry is retired as missed in
-that cycle. Otherwise, in each later cycle:
+entry that the axis passed since the last hit is found in turn.
+
+In the first cycle of an entry at the head, a crossing in this cycle (from ``prev`` to ``cur``) in an allowed direction
+is a hit if the entry would have been armed for that direction at ``prev``, that is with ``prev`` in place of ``cur`` in
+the starting rules above. Otherwise, if the axis has crossed the target in an allowed direction since ``ref``
+(``ref < T <= cur`` rising or ``ref > T >= cur`` falling), the entry is retired as missed in that cycle. Otherwise the
+armed flags start as given above. In each later cycle:
 
 1. A crossing in a direction whose flag is armed is a hit. A hit with the channel free fires the entry. A hit while
    the channel is blocked after a fire retires the entry as missed.
