@@ -20,7 +20,23 @@ set pin_distance 2.5
 # placement
 set place_density 0.62
 
+# clock tree
+# The registers at the ports must stay near the mean arrival, so the skew is bounded under 2% of the period.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+
+# timing repair
+# The SRAM address and data inputs need up to 1.2 ns of hold, so a small error in the wire estimate fails them.
+set setup_margin 0.0
+set hold_margin 0.1
+
 # routing
 set signal_layer_bottom Metal2
 set signal_layer_top Metal5
 set supply_layer_top TopMetal1
+# All traffic of an SRAM channel leaves by its west mouth, where Metal3 and Metal5 are the only horizontal
+# layers and the traffic turns on Metal2 at the corners of the band. Both lower layers keep more tracks than a
+# uniform reserve would leave them.
+set route_adjustment {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
