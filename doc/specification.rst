@@ -299,7 +299,9 @@ Fetch and queue
 A channel holds a queue of up to four entries in the order of the table. The entry at the front is the head, and
 only the head is compared. Entries are fetched from the SRAM at up to one read per cycle. A read issued in the
 cycle before edge c enters the queue at edge c + 3 (SRAM input register, SRAM, capture register), and a read is
-issued only while the entries held plus the reads in flight, as registered at the last edge, are fewer than four.
+issued only while the entries held plus the reads in flight, as registered at the last edge, less an entry that
+retires in this cycle, are fewer than four. The queue can thus take one entry in every cycle while the head retires
+one in every cycle.
 Fetching starts at entry 0 of ``CH_CONTROL.START_HALF`` when the channel is enabled and goes on in order through
 the half. The ``LAST`` flag is seen when its entry returns from the SRAM into the capture register (edge c + 2 of its
 read). Reads issued after it until then are cancelled: their entries are discarded as they return, and they hold
@@ -348,7 +350,8 @@ In the first cycle of an entry at the head, a crossing in this cycle (from ``pre
 is a hit if the entry would have been armed for that direction at ``prev``, that is with ``prev`` in place of ``cur`` in
 the starting rules above. Otherwise, if the axis has crossed the target in an allowed direction since ``ref``
 (``ref < T <= cur`` rising or ``ref > T >= cur`` falling), the entry is retired as missed in that cycle. Otherwise the
-armed flags start as given above. In each later cycle:
+armed flags start as given above, and a crossing in this cycle in an allowed direction that is not armed sets its
+pending flag as in rule 2 below. In each later cycle:
 
 1. A crossing in a direction whose flag is armed is a hit. A hit with the channel free fires the entry. A hit while
    the channel is blocked after a fire retires the entry as missed.
