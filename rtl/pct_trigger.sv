@@ -159,22 +159,29 @@ module pct_trigger #(
   logic              reference_fraction;
   logic [39:0]       current_whole;
   logic              current_fraction;
+  logic [39:0]       previous_whole;
+  logic              previous_fraction;
   logic              rise_allowed;
   logic              fall_allowed;
   logic              current_below;
   logic              current_level;
   logic              current_above;
   logic              previous_below;
+  logic              previous_level;
   logic              previous_above;
   logic              reference_below;
   logic              reference_level;
   logic              reference_above;
   logic              current_at_lower;
   logic              current_at_upper;
+  logic              previous_at_lower;
+  logic              previous_at_upper;
   logic              rise_crossing;
   logic              fall_crossing;
   logic              passed_rise;
   logic              passed_fall;
+  logic              hit_armed_rise;
+  logic              hit_armed_fall;
   logic              hit_rise;
   logic              hit_fall;
   logic              hit;
@@ -595,25 +602,36 @@ module pct_trigger #(
   assign current = lookahead_position;
   assign current_whole = current[47:8];
   assign current_fraction = current[7:0] != 8'd0;
+  assign previous_whole = previous[47:8];
+  assign previous_fraction = previous[7:0] != 8'd0;
   assign rise_allowed = head_direction != 2'd2;
   assign fall_allowed = head_direction != 2'd1;
   assign current_below = $signed(current_whole) < $signed(head_target);
   assign current_level = current_whole == head_target;
   assign current_above = !current_below & !(current_level & !current_fraction);
+  assign previous_below = $signed(previous_whole) < $signed(head_target);
+  assign previous_level = previous_whole == head_target;
+  assign previous_above = !previous_below & !(previous_level & !previous_fraction);
   assign reference_below = $signed(reference) < $signed(head_target);
   assign reference_level = reference == head_target;
   assign reference_above = !reference_below & !(reference_level & !reference_fraction);
   assign current_at_lower = $signed({current_whole, current_fraction}) < $signed({head_lower, 1'b1});
   assign current_at_upper = $signed(current_whole) >= $signed(head_upper);
+  assign previous_at_lower = $signed({previous_whole, previous_fraction}) < $signed({head_lower, 1'b1});
+  assign previous_at_upper = $signed(previous_whole) >= $signed(head_upper);
 
   // crossings
   assign rise_crossing = rise_allowed & previous_below & !current_below;
   assign fall_crossing = fall_allowed & previous_above & !current_above;
   assign passed_rise = rise_allowed & reference_below & !current_below;
   assign passed_fall = fall_allowed & reference_above & !current_above;
-  assign hit_rise = armed_rise & rise_crossing;
-  assign hit_fall = armed_fall & fall_crossing;
-  assign hit = decide & !head_new & (hit_rise | hit_fall);
+
+  // a new head is armed as it would have started at prev, so a crossing in its first cycle can hit
+  assign hit_armed_rise = head_new ? (previous_at_lower | !last_falling) : armed_rise;
+  assign hit_armed_fall = head_new ? (previous_at_upper | !last_rising) : armed_fall;
+  assign hit_rise = hit_armed_rise & rise_crossing;
+  assign hit_fall = hit_armed_fall & fall_crossing;
+  assign hit = decide & (hit_rise | hit_fall);
   assign overshoot_rise = pending_rise & current_at_upper;
   assign overshoot_fall = pending_fall & current_at_lower;
 
@@ -623,8 +641,8 @@ module pct_trigger #(
 
   always_comb begin
     if (head_new) begin
-      retire = decide & (passed_rise | passed_fall);
-      retire_falling = passed_fall;
+      retire = decide & (hit_rise | hit_fall | passed_rise | passed_fall);
+      retire_falling = hit_fall | (!hit_rise & passed_fall);
     end else begin
       retire = decide & (hit_rise | hit_fall | overshoot_rise | overshoot_fall);
       retire_falling = hit_fall | (!hit_rise & !overshoot_rise);
@@ -685,11 +703,8 @@ module pct_trigger #(
     .gated_clk   (previous_clk)
   );
 
-  // prev against the head target is last cycle's result, since a head makes no crossing test in its first cycle
   always_ff @(posedge previous_clk) begin
     previous <= current;
-    previous_below <= current_below;
-    previous_above <= current_above;
   end
 
   assign reference_restart = starting | lookahead_jump;
