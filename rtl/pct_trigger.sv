@@ -81,6 +81,9 @@ module pct_trigger #(
 
   // fetch and table SRAM
   logic [2:0]        fetch_count;
+  logic              fetch_room;
+  logic              fetch_full;
+  logic              fetch_allowed;
   logic              half_end;
   logic              crossing_due;
   logic              fetch_paused;
@@ -380,7 +383,13 @@ module pct_trigger #(
   assign half_end = fetch_captured & (captured_entry[42] | captured_ends);
   assign crossing_due = half_end | fetch_crossing;
   assign fetch_paused = crossing_due & !half_ready[!active_half];
-  assign fetch_issue = enable & (fetch_count < 3'd4) & !fetch_paused & (crossing_due | !fetch_hold);
+  assign fetch_allowed = enable & !fetch_paused & (crossing_due | !fetch_hold);
+  assign fetch_room = fetch_count < 3'd4;
+  assign fetch_full = fetch_count == 3'd4;
+
+  // a full queue still issues in a cycle in which its head retires. retire is the latest signal of the channel,
+  // so it gates only the full case
+  assign fetch_issue = fetch_allowed & (fetch_room | (fetch_full & retire));
   assign cross_issue = fetch_issue & crossing_due;
   assign fetch_address = crossing_due ? {!active_half, 8'd0} : {active_half, fetch_entry};
   assign underrun = enable & fetch_paused & (fetch_count == 3'd0);
@@ -657,8 +666,8 @@ module pct_trigger #(
     if (head_new) begin
       next_armed_rise = rise_allowed & (current_at_lower | (current_below & !last_falling));
       next_armed_fall = fall_allowed & (current_at_upper | (current_above & !last_rising));
-      next_pending_rise = 1'b0;
-      next_pending_fall = 1'b0;
+      next_pending_rise = rise_crossing & !next_armed_rise;
+      next_pending_fall = fall_crossing & !next_armed_fall;
     end else begin
       next_armed_rise = armed_rise | (rise_allowed & current_at_lower);
       next_armed_fall = armed_fall | (fall_allowed & current_at_upper);
