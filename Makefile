@@ -1,5 +1,7 @@
 LANES ?= 2
 THREADS ?= 4
+# The detailed route runs at its own fixed thread count, so that its result never depends on THREADS.
+ROUTE_THREADS := 8
 BUILD ?= build/pct
 FLOW ?= flow
 
@@ -13,11 +15,19 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: test synth floorplan global-place place ci-flow check-placed check-floorplan test-check-floorplan picture equivalence equivalence-synth FORCE
+.PHONY: cts global-route route final gds clock-report
+.PHONY: views update-views scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan signoff
 
 synth: $(BUILD)/1_synth.v $(BUILD)/synth_cells.txt
 floorplan: $(BUILD)/2_floorplan.odb
 global-place: $(BUILD)/3_gpl.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+global-route: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+clock-report: $(BUILD)/reports/clock_report.txt
 ci-flow: place
 
 # content stamps
@@ -42,6 +52,8 @@ $(BUILD)/synth_cells.txt: $(BUILD)/1_synth.v tools/cell_counts.tcl
 # layout
 # Scripts in the flow folder other than the stage scripts are settings that every stage reads.
 STAGE_SCRIPTS := $(FLOW)/floorplan.tcl $(FLOW)/global_place.tcl $(FLOW)/place.tcl
+STAGE_SCRIPTS += $(FLOW)/cts.tcl $(FLOW)/global_route.tcl $(FLOW)/route.tcl $(FLOW)/finish.tcl
+STAGE_SCRIPTS += $(FLOW)/views.tcl $(FLOW)/views_timing.tcl $(FLOW)/views_sdc.tcl
 LAYOUT_SETTINGS := $(filter-out $(STAGE_SCRIPTS),$(sort $(shell find $(FLOW) -type f 2>/dev/null)))
 
 $(BUILD)/2_floorplan.md5: $(BUILD)/1_synth.v $(SDC) $(FLOW)/floorplan.tcl $(LAYOUT_SETTINGS) FORCE
@@ -61,6 +73,39 @@ $(BUILD)/3_place.md5: $(BUILD)/3_gpl.odb $(SDC) $(FLOW)/place.tcl $(LAYOUT_SETTI
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(BUILD)/3_place.md5
 	$(call layout,$(FLOW)/place.tcl,place)
+
+$(BUILD)/4_cts.md5: $(BUILD)/3_place.odb $(SDC) $(FLOW)/cts.tcl $(LAYOUT_SETTINGS) $(LAYOUT_HOOKS) FORCE
+	$(call stamp,$(LAYOUT_TOOL) THREADS=$(THREADS))
+
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.def $(BUILD)/4_cts.v &: $(BUILD)/4_cts.md5
+	$(call layout,$(FLOW)/cts.tcl,cts)
+
+$(BUILD)/5_1_grt.md5: $(BUILD)/4_cts.odb $(SDC) $(FLOW)/global_route.tcl $(LAYOUT_SETTINGS) FORCE
+	$(call stamp,$(LAYOUT_TOOL) THREADS=$(THREADS))
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.md5
+	$(call layout,$(FLOW)/global_route.tcl,global_route)
+
+$(BUILD)/5_route.md5: $(BUILD)/5_1_grt.odb $(SDC) $(FLOW)/route.tcl $(LAYOUT_SETTINGS) FORCE
+	$(call stamp,$(LAYOUT_TOOL) THREADS=$(ROUTE_THREADS))
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.md5
+	$(call layout,$(FLOW)/route.tcl,route,$(ROUTE_THREADS))
+
+$(BUILD)/6_final.md5: $(BUILD)/5_route.odb $(SDC) $(FLOW)/finish.tcl $(LAYOUT_SETTINGS) FORCE
+	$(call stamp,$(LAYOUT_TOOL) THREADS=$(THREADS))
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/6_final.md5
+	$(call layout,$(FLOW)/finish.tcl,finish)
+
+# GDS of the final layout, with the kit's cells and SRAM merged in
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$< -rd gds_file=$@ > $(BUILD)/gds.log 2>&1 \
+		|| { grep -v '^Warning' $(BUILD)/gds.log | tail -20; exit 1; }
+
+# skew and insertion delay of each clock on the routed layout
+$(BUILD)/reports/clock_report.txt: $(BUILD)/6_final.odb scripts/clock_report.tcl
+	$(call layout,scripts/clock_report.tcl,clock_report)
 
 # checks of the placed design
 check-placed: $(BUILD)/3_gpl.odb
@@ -82,8 +127,74 @@ check-floorplan: $(BUILD)/3_place.odb
 test-check-floorplan: $(BUILD)/3_place.odb
 	FLOORPLAN_DEF=$(BUILD)/2_floorplan.def PLACED_DEF=$(BUILD)/3_place.def $(OPENROAD) tests/check_floorplan_turned_sram.tcl
 
+# the committed picture in doc/images is this one, reduced to a few colours
 picture: $(BUILD)/3_place.odb
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/3_place.def IMAGE_FILE=$(BUILD)/3_place.png $(OPENROAD) $(FLOW)/picture.tcl
+	convert $(BUILD)/3_place.png -resize 560x -colors 6 -depth 4 PNG8:$(BUILD)/pct_placed.png
+
+# hand-off views
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_FILES := $(VIEWS)/pct_top.gds $(VIEWS)/pct_top.lef $(VIEWS)/pct_top.v $(VIEWS)/pct_top_func.sdc \
+	$(VIEWS)/pct_top_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/pct_top_$(corner).lib $(VIEWS)/pct_top_$(corner).spef)
+views: $(VIEW_FILES)
+
+$(VIEWS)/views.md5: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(SDC) $(FLOW)/views.tcl $(FLOW)/views_timing.tcl \
+		$(FLOW)/views_sdc.tcl $(LAYOUT_SETTINGS) FORCE
+	$(call stamp,$(LAYOUT_TOOL) THREADS=$(THREADS))
+
+$(VIEWS)/pct_top.gds: $(VIEWS)/views.md5
+	cp $(BUILD)/6_final.gds $@
+
+$(VIEWS)/pct_top.lef $(VIEWS)/pct_top.v &: $(VIEWS)/views.md5
+	$(call layout,$(FLOW)/views.tcl,views)
+
+# The timing models read a copy of the constraints without driving cells, made here so that it follows them.
+$(VIEWS)/pct_views.sdc: $(SDC)
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEWS)/pct_top_%.lib $(VIEWS)/pct_top_%.spef: $(VIEWS)/views.md5 $(VIEWS)/pct_views.sdc
+	CORNER=$* MODE=func TIMING_SDC=$(VIEWS)/pct_views.sdc $(call layout,$(FLOW)/views_timing.tcl,views_$*)
+
+$(VIEWS)/pct_top_%.sdc: $(VIEWS)/views.md5 $(VIEWS)/pct_top_slow_1p08V_125C.spef
+	MODE=$* $(call layout,$(FLOW)/views_sdc.tcl,views_$*)
+
+# committed copies, which sign-off compares with every rebuild
+update-views: $(VIEW_FILES)
+	mkdir -p lef lib sdc
+	cp $(VIEWS)/pct_top.lef lef/
+	cp $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/pct_top_$(corner).lib) lib/
+	cp $(VIEWS)/pct_top_func.sdc $(VIEWS)/pct_top_shift.sdc sdc/
+
+# own checks of the final layout
+GATE_NETLIST ?= $(VIEWS)/pct_top.v
+CHECKS ?= $(BUILD)/checks
+
+scan-shift: $(GATE_NETLIST)
+	tclsh scripts/scan_shift.tcl $(GATE_NETLIST) $(BUILD)/reports/scan_chains.txt $(CHECKS)/scan_shift
+	$(call simulate,$(CHECKS)/scan_shift,pct_scan_tb,$(GATE_NETLIST) $(CHECKS)/scan_shift/pct_scan_tb.sv)
+
+reset-known: $(GATE_NETLIST)
+	$(call simulate,$(CHECKS)/reset_known,pct_reset_tb,$(GATE_NETLIST) scripts/pct_reset_tb.sv)
+
+check-final-floorplan: $(BUILD)/6_final.def
+	FLOORPLAN_DEF=$(BUILD)/2_floorplan.def PLACED_DEF=$(BUILD)/6_final.def $(OPENROAD) scripts/check_floorplan.tcl
+
+# each own check must fail on a netlist or layout with a planted fault
+test-scan-shift: $(GATE_NETLIST)
+	tclsh tests/scan_shift_faults.tcl $(GATE_NETLIST) $(BUILD)/reports/scan_chains.txt $(BUILD)/tests
+
+test-reset-known: $(GATE_NETLIST)
+	tclsh tests/reset_known_fault.tcl $(GATE_NETLIST) $(BUILD)/tests
+
+test-check-final-floorplan: $(BUILD)/6_final.def
+	FLOORPLAN_DEF=$(BUILD)/2_floorplan.def PLACED_DEF=$(BUILD)/6_final.def $(OPENROAD) tests/check_floorplan_turned_sram.tcl
+
+# sign-off
+# The script runs every item even after one fails, and fails at the end if any did.
+signoff:
+	+MAKE="$(MAKE)" BUILD=$(BUILD) sh scripts/signoff.sh
 
 # the test that every landing runs
 test:

@@ -47,6 +47,42 @@ output_ns = [0.0, 10.0]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_front.front_request", "u_regs.core_acknowledge", "u_regs.core_ready"]
+reason = "request, acknowledge and core-ready levels of the register port handshake, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_front.front_address", "u_front.front_wdata", "u_front.front_write"]
+reason = "transfer held in the front end's buffer from before the request level rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "read data held in the core from the edge that raises the acknowledge level until the request level falls"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_regs.u_reset_sync.stage"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset.stage"]
+modes = ["func"]
+reason = "register port reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode passes both reset pins straight to the flops, which hold still while the chains shift"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
