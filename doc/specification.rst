@@ -487,6 +487,8 @@ variation on cells and nets, in the modes ``func`` and ``shift``.
    * - ``filter_update``
      - its own path group (into the filter's position and velocity registers) at both corners, one cycle, no
        exception
+   * - clock tree
+     - spread of the register clock arrivals of each clock at most 0.3 ns at every corner
 
 A stage of ``clk_core`` has about 7.0 ns for logic at the slow corner: 8.333 ns less the uncertainty, a scan flop's
 setup and clock-to-output, with the derate. One CORDIC iteration takes 1.9 to 2.4 ns there, so three fit in a stage.

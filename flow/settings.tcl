@@ -24,6 +24,8 @@ set place_density 0.62
 # The registers at the ports must stay near the mean arrival, so the skew is bounded under 2% of the period.
 set cts_cluster_size 8
 set cts_max_skew 0.15
+# The routed spread of register clock arrivals is held to 0.3 ns at every corner, 3.6% of the clk_core period.
+set clock_spread_limit 0.30
 
 # timing repair
 # The SRAM address and data inputs need up to 1.2 ns of hold, so a small error in the wire estimate fails them.

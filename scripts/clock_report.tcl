@@ -31,6 +31,7 @@ proc arrival {pin clock scene} {
 set report [open $build_dir/reports/clock_report.txt w]
 puts $report [format "%-9s %-16s %9s %9s %9s %9s %9s" clock corner registers earliest latest mean spread]
 set means [dict create]
+set verdicts {}
 dict for {clock pins} $registers {
   foreach scene $timing_scenes {
     set times [lmap pin $pins {arrival $pin $clock $scene}]
@@ -40,7 +41,15 @@ dict for {clock pins} $registers {
     dict set means $clock $scene $mean
     puts $report [format "%-9s %-16s %9d %9.3f %9.3f %9.3f %9.3f" $clock $scene [llength $times] \
       $earliest $latest $mean [expr {$latest - $earliest}]]
+    lappend verdicts [list $clock $scene [expr {$latest - $earliest}]]
   }
+}
+
+puts $report ""
+foreach verdict $verdicts {
+  lassign $verdict clock scene spread
+  set result [expr {$spread <= $clock_spread_limit ? "PASS" : "FAIL"}]
+  puts $report [format "%s spread %s %s: %.3f ns, limit %.3f ns" $result $clock $scene $spread $clock_spread_limit]
 }
 
 puts $report ""
