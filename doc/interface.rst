@@ -2,7 +2,7 @@ Cambrai-PCT interface
 =====================
 
 This document gives what is seen at the ports and registers of the ``pct_top`` macro, fully enough to verify the
-block from. The function behind the registers is in the specification (doc/specification.rst).
+block from. The function behind the registers is given in the Cambrai-PCT specification.
 
 Ports
 -----

@@ -8,8 +8,8 @@ heads, and a tracking filter holds position and velocity. Four trigger channels 
 position with target tables held in SRAM and drive timed pulses to the delay lines of the I/O block. A fifth SRAM
 logs every firing. The block is one flat macro on IHP SG13G2, clocked at 120 MHz, and is placed once per axis.
 
-The ports, the register port protocol and the register map are given in the interface description
-(doc/interface.rst). This document gives the function, the arithmetic and the timing to the clock edge, so that a
+The ports, the register port protocol and the register map are given in the Cambrai-PCT interface
+description. This document gives the function, the arithmetic and the timing to the clock edge, so that a
 reference model built from it matches the block bit for bit and cycle for cycle.
 
 Conventions
@@ -496,6 +496,15 @@ The SRAM read path is the tightest register-to-register path: the slow Liberty g
 ``A_DOUT``, 6.92 ns with the derate, so each ``A_DOUT`` bit goes straight into a capture flop near its pin with no
 logic. Address and data need up to about 1.2 ns of hold at the slow corner and 0.4 ns at the fast one, which the
 hold repair covers.
+
+Size
+----
+
+The block is built with two lanes. Synthesis at the slow corner gave 40,187 cells with one lane, 46,964 with two and
+59,775 with four (run record "Trial netlist through placement"). One lane is nearest the statement of work's 32,000 cells, but it delivers
+250 sample sets per 1000 cycles, half of the 500 that the throughput target requires, so two lanes are the smallest
+count that meets the targets. The trigger channels (about 4,400 cells each), the unwrap unit (4,600) and the log
+(3,000) are the units furthest above their first estimates.
 
 Floorplan
 ---------
