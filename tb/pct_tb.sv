@@ -144,12 +144,16 @@ module pct_tb;
   int    last_presented;
   int    last_accepted;
   int    oneshot_edge;
+  int    scheduled_edge [$];
+  real   scheduled_position [$];
   int    burst_from;
   int    burst_until;
   int    random_gap;
   int    sets_accepted;
   int    early_expected;
   bit    exact_mode;
+  bit    forced;
+  logic [111:0] forced_data;
   real   noise_amplitude;
   real   head_scale [4];
   int    tag_next_set;
@@ -241,8 +245,6 @@ module pct_tb;
   int          records_read;
   int          log_gaps;
   int          log_gaps_allowed;
-  bit          timestamp_known;
-  longint      timestamp_offset;
   longint      last_timestamp;
   int          last_record_channel;
 
@@ -390,7 +392,6 @@ module pct_tb;
       fires_total[c] = 0;
       misses_logged[c] = 0;
     end
-    timestamp_known = 0;
     last_timestamp = -1;
   endtask
 
@@ -709,6 +710,11 @@ module pct_tb;
       default: ;
     endcase
     if (next_edge == oneshot_edge) present = 1;
+    if (scheduled_edge.size() > 0 && scheduled_edge[0] == next_edge) begin
+      void'(scheduled_edge.pop_front());
+      axis_pos = scheduled_position.pop_front();
+      present = 1;
+    end
     if (next_edge >= burst_from && next_edge <= burst_until) present = 1;
     if (present) begin
       last_presented = next_edge;
@@ -755,6 +761,11 @@ module pct_tb;
         end
       end
       data[28 * h +: 28] = word;
+    end
+    if (forced) begin
+      data = forced_data;
+      forced = 0;
+      flags = 0;
     end
     if (exact_mode && !any_out && inexact <= 2 && calibrated && aligned) flags |= FLAG_EXACT;
     if (inexact > 2) inexact_sets++;
@@ -1010,6 +1021,7 @@ module pct_tb;
 
   task automatic enable_channel(input int c, input int half, input int hysteresis);
     reg_write(channel_addr(c, CH_HYSTERESIS), 32'(hysteresis));
+    check_read(channel_addr(c, CH_HYSTERESIS), 32'(hysteresis), "HYSTERESIS after its write");
     reg_write(channel_addr(c, CH_CONTROL), 32'(half * 2 + 1));
     clear_channel(c);
     append_half(c, half);
@@ -1068,13 +1080,12 @@ module pct_tb;
       if (falling != fired_fall[c][f])
         fail($sformatf("log direction of channel %0d entry %0d differs from its crossing",
                                                       c, index));
-      if (!timestamp_known) begin
-        timestamp_known = 1;
-        timestamp_offset = ts - fired_edge[c][f];
-      end else if (ts - fired_edge[c][f] != timestamp_offset) begin
-        fail($sformatf("log timestamp of channel %0d entry %0d is %0d cycles off its pulse",
-                       c, index, ts - fired_edge[c][f] - timestamp_offset));
-      end
+
+      // the decision reads TIMESTAMP in the cycle after the look-ahead edge, which is n - 4 after edge n of the release
+      if (ts != longint'(fired_edge[c][f] - SAMPLE_TO_PIN - core_release_edge - 4))
+        fail($sformatf("log timestamp of channel %0d entry %0d is %0d, its pulse at edge %0d after the reset gives %0d",
+                       c, index, ts, fired_edge[c][f] - core_release_edge,
+                       fired_edge[c][f] - SAMPLE_TO_PIN - core_release_edge - 4));
     end else begin
       misses_logged[c]++;
       if (f < fired_n[c] && fired_pos[c][f] == p)
@@ -1222,6 +1233,8 @@ module pct_tb;
     random_gap = 1;
     sets_accepted = 0;
     exact_mode = 0;
+    forced = 0;
+    forced_data = '0;
     noise_amplitude = 1.0;
     for (int h = 0; h < 4; h++) head_scale[h] = 1.0;
     axis_mode = AXIS_HOLD;
@@ -1320,9 +1333,6 @@ module pct_tb;
                                             core_mismatches));
     if (reg_mismatches > 0) fail($sformatf("%0d clk_reg cycles with outputs different from the model", reg_mismatches));
     if (inexact_sets > 0) $display("note: %0d sets could not be given an exact fused position", inexact_sets);
-    if (timestamp_known)
-      $display("note: log timestamps count from 0 after core edge %0d of the last reset release",
-               -4 - timestamp_offset - core_release_edge);
     $display("%s: %0d cycles, %0d sets, %0d beats, %0d pulses (%0d from corrections), %0d log records", test_name,
              core_cycle, sets_accepted, beats_total, pulses_total, pulses_corrected, records_read);
     if (failure_log::count == 0) $display("BENCH PASS");

@@ -160,19 +160,14 @@ package pct_tb_pkg;
   localparam int ANGLE_STEP [16] = '{131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
                               652, 326, 163, 81, 41, 20, 10, 5};
 
-  function automatic int decoded_phase(int h, logic [27:0] word, output int magnitude);
-    int s1;
-    int c1;
-    int x;
+  // vectoring cordic, phase and magnitude
+  function automatic int cordic_phase(int x, int y, output int magnitude);
     int vector_x;
     int vector_y;
     int angle;
     int next_x;
-    s1 = int'($signed(word[13:0])) - head_os(h);
-    c1 = int'($signed(word[27:14])) - head_oc(h);
-    x = ((c1 * head_gain(h) + 16384) >>> 15) + ((s1 * head_phase_coef(h) + 16384) >>> 15);
     vector_x = 2 * x;
-    vector_y = 2 * s1;
+    vector_y = 2 * y;
     angle = 0;
     if (vector_x < 0) begin
       vector_x = -vector_x;
@@ -193,6 +188,16 @@ package pct_tb_pkg;
     end
     magnitude = vector_x >>> 1;
     return ((angle + 8) >> 4) & 'hFFFF;
+  endfunction
+
+  function automatic int decoded_phase(int h, logic [27:0] word, output int magnitude);
+    int s1;
+    int c1;
+    int x;
+    s1 = int'($signed(word[13:0])) - head_os(h);
+    c1 = int'($signed(word[27:14])) - head_oc(h);
+    x = ((c1 * head_gain(h) + 16384) >>> 15) + ((s1 * head_phase_coef(h) + 16384) >>> 15);
+    return cordic_phase(x, s1, magnitude);
   endfunction
 
   // samples with an exact phase

@@ -127,6 +127,7 @@
   endtask
 
   task automatic run_reversals();
+    int hysteresis [4] = '{7, 2, 0, 9};
     bring_up(0, 3, 0, 1, 0);
     track_on = 1;
     track_tol = 40.0;
@@ -179,15 +180,64 @@
     finish_log(0);
     check_counts(1);
     for (int c = 0; c < 4; c++) expect_misses(c, 0);
+
+    // half 1 loaded and selected while disabled
+    for (int c = 0; c < 4; c++) begin
+      write_entry(c, 256, entry(c, 256, 3350, DIR_FALLING, 0, 2));
+      write_entry(c, 257, entry(c, 257, 3360, DIR_RISING, 0, 2));
+      write_entry(c, 258, entry(c, 258, 3364, DIR_FALLING, 0, 2));
+      write_entry(c, 259, entry(c, 259, 3330, DIR_FALLING, 1, 2));
+      reg_write(channel_addr(c, CH_CONTROL), 32'h2);
+    end
+    move_to(3420.0, 4.0);
+    move_to(3350.0, 4.0);
+    for (int c = 0; c < 4; c++) begin
+      check_read(channel_addr(c, CH_CONTROL), 32'h2, "CH_CONTROL written with START_HALF alone");
+      check_read(channel_addr(c, CH_STATUS), 32'h0, "CH_STATUS after a write of START_HALF alone");
+    end
+    check_read(ADDR_LOG_COUNT, 32'h0, "LOG_COUNT with every channel disabled");
+
+    // enabled with the look-ahead exactly on a falling target
+    command(COMMAND_PRESET, home);
+    wait_cycles(BEAT_DELAY + 8);
+    for (int c = 0; c < 4; c++) enable_channel(c, 1, hysteresis[c]);
+    wait_cycles(40);
+    check_read(ADDR_LOG_COUNT, 32'h0, "LOG_COUNT after enabling on a target");
+
+    // the peak at 3368 arms entry 258 only for a hysteresis of 4 or less
+    move_to(3410.0, 1.0);
+    move_to(3300.0, 1.0);
+    move_to(3368.0, 1.0);
+    move_to(3320.0, 1.0);
+    hold_axis();
+    wait_cycles(40);
+    expect_fires(0, 3, "FRF");
+    expect_fires(1, 4, "FRFF");
+    expect_fires(2, 4, "FRFF");
+    expect_fires(3, 3, "FRF");
+    for (int c = 0; c < 4; c++) check_read(channel_addr(c, CH_STATUS), 32'h1, "CH_STATUS after starting in half 1");
+    finish_log(0);
+    check_counts(1);
+    expect_misses(0, 1);
+    expect_misses(1, 0);
+    expect_misses(2, 0);
+    expect_misses(3, 1);
   endtask
 
   task automatic run_failed_heads();
     logic [31:0] status;
+    int   magnitude;
+    int   vector_x [4] = '{0, -1, 1, 0};
+    int   vector_y [4] = '{6000, 6000, 6001, 6001};
+    int   window_y [4] = '{6000, 6000, 6001, 6000};
     longint targets [4][3] = '{'{40000, 80000, 130000}, '{55000, 95000, 145000},
                                '{100000, 334000, 0}, '{160000, 200000, 250000}};
     int   counts [4] = '{3, 3, 2, 3};
     bring_up(2, 6, 10, 0, 0);
-    reg_write(ADDR_AMP_MIN, 32'd4000);
+
+    // the window is within 2048 of every head's magnitude (9700 to 10100), so an error in bit 11 takes a head out
+    reg_write(ADDR_AMP_MIN, 32'd9000);
+    reg_write(ADDR_AMP_MAX, 32'd11000);
     for (int c = 0; c < 4; c++)
       for (int j = 0; j < counts[c]; j++)
         write_entry(c, j, entry(c, j, targets[c][j], DIR_RISING, j == counts[c] - 1, 2));
@@ -202,6 +252,7 @@
     track_tol = 30.0;
     wait_cycles(200);
     $display("failed_heads: all heads in, worst %0.1f units", track_worst);
+    expect_status(32'h0, "with every head in its window");
 
     head_scale[1] = 0.1;
     track_worst = 0.0;
@@ -251,6 +302,30 @@
     for (int c = 0; c < 4; c++) expect_fires(c, counts[c], "RRR");
     finish_log(0);
     check_counts(1);
+
+    // corrected x of -1, 0 and 1 with a window of one magnitude, where rounding makes the sign test visible
+    set_mode = SET_OFF;
+    wait_cycles(BEAT_DELAY + 4);
+    for (int h = 0; h < 4; h++) begin
+      reg_write(head_addr(h, HEAD_GAIN), 32'h8000);
+      reg_write(head_addr(h, HEAD_PHASE), 32'h0);
+    end
+    for (int k = 0; k < 4; k++) begin
+      void'(cordic_phase(vector_x[k], window_y[k], magnitude));
+      reg_write(ADDR_AMP_MIN, 32'(magnitude));
+      reg_write(ADDR_AMP_MAX, 32'(magnitude));
+      reg_write(ADDR_STATUS, 32'hFFFFFFFF);
+      for (int h = 0; h < 4; h++) begin
+        forced_data[28 * h +: 14] = 14'(head_os(h) + vector_y[k]);
+        forced_data[28 * h + 14 +: 14] = 14'(head_oc(h) + vector_x[k]);
+      end
+      forced = 1;
+      oneshot_edge = core_cycle + 2;
+      wait_cycles(BEAT_DELAY + 4);
+      expect_status(vector_y[k] == window_y[k] ? 32'h0 : 32'h00000F02,
+                    $sformatf("after a set with x = %0d, y = %0d and a window at %0d", vector_x[k], vector_y[k],
+                              magnitude));
+    end
   endtask
 
   task automatic write_entry_core_reset(input int c, input int index, input logic [63:0] value, input real delay_ns);
@@ -279,6 +354,22 @@
     if (acknowledged != reg_edge_at_core_ready + 3)
       fail($sformatf("first transfer after the core reset taken at clk_reg edge %0d, expected %0d", acknowledged,
                      reg_edge_at_core_ready + 3));
+  endtask
+
+  // the decision of a crossing at look-ahead edge k is registered at edge k + 1
+  task automatic reset_after_decision(input int c, input int delay);
+    bit falling;
+    bit exact;
+    int code;
+    do begin
+      @(negedge clk_core);
+      #(0.1);
+    end while (fire_next[c] >= fetch_count[c] ||
+               !sample_crossing(look_edge, fetch_entry[c][fire_next[c]], falling, code, exact));
+    repeat (delay + 1) @(posedge clk_core);
+    #(1.0006);
+    assert_core_reset_now();
+    release_core_reset();
   endtask
 
   task automatic run_core_reset();
@@ -379,6 +470,21 @@
     if (data !== ID_VALUE) fail($sformatf("read of ID across a core reset returned 0x%08h", data));
     if (acknowledged < reg_edge_at_core_ready + 3)
       fail("read across a core reset acknowledged before the core was ready");
+
+    // shortest reset between a fire decision and its pulse
+    for (int d = 0; d < 3; d++) begin
+      bring_up(0, 3, 0, 1, 0);
+      move_to(1000.0, 60.0);
+      enable_channel(1, 0, 8);
+      axis_goal = 9000.0;
+      axis_speed = 20.0;
+      align_to_sets();
+      axis_mode = AXIS_MOVE;
+      reset_after_decision(1, d);
+      wait_cycles(40);
+      check_read(ADDR_LOG_COUNT, 32'h0, "LOG_COUNT after a reset that met a fire decision");
+      check_read(channel_addr(1, CH_FIRE_COUNT), 32'h0, "FIRE_COUNT after a reset that met a fire decision");
+    end
 
     // kept tables fire again
     move_to(9000.0, 20.0);
@@ -552,6 +658,7 @@
   endtask
 
   task automatic run_dense_targets();
+    int base;
     bring_up(0, 2, 0, 1, 0);
     track_on = 1;
     track_tol = 40.0;
@@ -570,15 +677,43 @@
     hold_axis();
     wait_cycles(40);
 
-    expect_fires(0, 2, "RR");
+    expect_fires(0, 5, "RRRRR");
     expect_fires(1, 3, "RRR");
     expect_fires(2, 5, "RRRRR");
     expect_fires(3, 5, "FFFFF");
     finish_log(0);
-    expect_misses(0, 15);
+    expect_misses(0, 12);
     expect_misses(1, 6);
     expect_misses(2, 4);
     expect_misses(3, 4);
+    check_counts(1);
+
+    // every channel at the full rate, then pairs crossed in one cycle and targets three cycles apart
+    // the channels take turns, so their records never overflow the log fifo
+    for (int c = 0; c < 4; c++) begin
+      base = 450 * c;
+      for (int j = 0; j < 16; j++) begin
+        write_entry(c, 256 + j, entry(c, 256 + j, base + 3005 + 10 * j, DIR_RISING, 0, 1));
+      end
+      write_entry(c, 272, entry(c, 272, base + 3305, DIR_RISING, 0, 1));
+      write_entry(c, 273, entry(c, 273, base + 3303, DIR_RISING, 0, 1));
+      for (int j = 0; j < 4; j++) write_entry(c, 274 + j, entry(c, 274 + j, base + 3345 + 30 * j, DIR_RISING, 0, 1));
+      write_entry(c, 278, entry(c, 278, 3995 - base, DIR_FALLING, 0, 1));
+      write_entry(c, 279, entry(c, 279, 3993 - base, DIR_FALLING, 0, 1));
+      write_entry(c, 280, entry(c, 280, 3905 - base, DIR_FALLING, 1, 1));
+    end
+    for (int c = 0; c < 4; c++) enable_channel(c, 1, 8);
+    move_to(5000.0, 10.0);
+    move_to(2400.0, 10.0);
+    hold_axis();
+    wait_cycles(40);
+
+    for (int c = 0; c < 4; c++) expect_fires(c, 9, "RRRRRRRFF");
+    finish_log(0);
+    expect_misses(0, 28);
+    expect_misses(1, 22);
+    expect_misses(2, 20);
+    expect_misses(3, 20);
     check_counts(1);
   endtask
 
@@ -642,6 +777,18 @@
     send_set_at(edge_number, position);
   endtask
 
+  // the pair reaches the look-ahead in two cycles one set apart
+  task automatic send_pair(input longint first, input longint second);
+    int edge_number;
+    edge_number = core_cycle + 2;
+    axis_mode = AXIS_HOLD;
+    scheduled_edge.push_back(edge_number);
+    scheduled_position.push_back(real'(first));
+    scheduled_edge.push_back(edge_number + SET_SPACING);
+    scheduled_position.push_back(real'(second));
+    while (core_cycle <= edge_number + SET_SPACING + BEAT_DELAY) @(negedge clk_core);
+  endtask
+
   task automatic expect_codes(input int c, input int first, input bit first_exact, input int second,
                               input bit second_exact);
     if (fired_n[c] != 2) begin
@@ -657,6 +804,7 @@
   endtask
 
   task automatic run_exact_hits();
+    int misses_before [4];
     bring_up(0, 8, 0, 1, 0);
     write_entry(0, 0, entry(0, 0, 10002, DIR_RISING, 0, 1));
     write_entry(0, 1, entry(0, 1, 10003, DIR_RISING, 1, 1));
@@ -709,6 +857,35 @@
     expect_fires(2, 2, "RF");
     expect_fires(3, 2, "RF");
     finish_log(0);
+    check_counts(1);
+
+    // crossings in a head's first cycle, right after a pending miss in the other direction
+    for (int c = 0; c < 4; c++) begin
+      write_entry(c, 256, entry(c, 256, 50000, DIR_RISING, 0, 1));
+      write_entry(c, 257, entry(c, 257, 50005, DIR_FALLING, 0, 1));
+      write_entry(c, 258, entry(c, 258, 50012, DIR_FALLING, 0, 1));
+      write_entry(c, 259, entry(c, 259, 49995, DIR_RISING, 1, 1));
+    end
+    command(COMMAND_PRESET, home);
+    send_set_at(core_cycle + 2, 50000);
+    for (int c = 0; c < 4; c++) begin
+      misses_before[c] = misses_logged[c];
+      enable_channel(c, 1, 4);
+    end
+    wait_cycles(20);
+    send_set_at(core_cycle + 2, 49998);
+    send_pair(50010, 50000);
+    send_set_at(core_cycle + 2, 50014);
+    send_pair(49990, 50000);
+    wait_cycles(20);
+
+    for (int c = 0; c < 4; c++) begin
+      expect_fires(c, 2, "FR");
+      if (fired_n[c] == 2 && (fired_pos[c][0] != 1 || fired_pos[c][1] != 3))
+        fail($sformatf("channel %0d fired other entries than 257 and 259", c));
+    end
+    finish_log(0);
+    for (int c = 0; c < 4; c++) expect_misses(c, misses_before[c] + 2);
     check_counts(1);
   endtask
 
@@ -888,8 +1065,12 @@
     reg_read(ADDR_VELOCITY, data);
     if ($signed(data) > 512 || $signed(data) < -512) fail($sformatf("velocity snapshot %0d at rest", $signed(data)));
 
-    // timestamp rate
+    // timestamp rate and zero point
+    first_edge = core_cycle;
     reg_read(ADDR_TIMESTAMP, first);
+    if (int'(first) < first_edge - core_release_edge - 4 || int'(first) > core_cycle - core_release_edge - 4)
+      fail($sformatf("TIMESTAMP reads %0d between edges %0d and %0d after the reset", first,
+                     first_edge - core_release_edge, core_cycle - core_release_edge));
     first_edge = core_cycle;
     wait_cycles(500);
     reg_read(ADDR_TIMESTAMP, data);

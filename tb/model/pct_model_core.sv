@@ -198,6 +198,7 @@ module pct_model_core
   logic        end_seen [4];
   logic        underrun [4];
   logic        retire [4];
+  logic        fired [4];
   sram_op_t    table_request [4];
   sram_op_t    table_result [4];
   sram_op_t    log_request;
@@ -528,7 +529,8 @@ module pct_model_core
                && (table_capture[c].data[42] || table_capture[c].address[7:0] == 8'd255);
     next_read = end_seen[c] ? {~table_capture[c].address[8], 8'd0} : fetch_pointer[c];
     paused = (end_seen[c] || crossing[c]) && !ready_bits[c][next_read[8]];
-    fetch_issue[c] = enable[c] && !paused && (end_seen[c] || !end_pending[c]) && queue_length[c] + in_flight < 4;
+    fetch_issue[c] = enable[c] && !paused && (end_seen[c] || !end_pending[c])
+                  && queue_length[c] - int'(retire[c]) + in_flight < 4;
     underrun[c] = enable[c] && paused && queue_length[c] == 0 && in_flight == 0;
   endtask
 
@@ -675,10 +677,8 @@ module pct_model_core
       pulse_due[c][slot] = 1'b1;
       pulse_code[c][slot] = decision.code;
       pulse_length[c][slot] = width;
-      fire_count[c]++;
-    end else begin
-      miss_count[c]++;
     end
+    fired[c] = decision.fire;
   endtask
 
   // fifo and log sram
@@ -960,13 +960,21 @@ module pct_model_core
     for (int c = 0; c < 4; c++) begin
       enable_before[c] = enable[c];
       table_request[c] = '0;
+    end
+
+    // a head that retires in this cycle frees its place for a read in the same cycle
+    for (int c = 0; c < 4; c++) begin
+      compare_channel(c, cur, prev, discontinuity);
       plan_fetch(c);
     end
 
-    // the core completes no access from the second edge of a reset
+    // the core completes no access from the second edge of a reset, and a read sees the counts before this edge
     if (sram_reset_n) serve_access();
 
-    for (int c = 0; c < 4; c++) compare_channel(c, cur, prev, discontinuity);
+    for (int c = 0; c < 4; c++) begin
+      if (retire[c] && fired[c]) fire_count[c]++;
+      if (retire[c] && !fired[c]) miss_count[c]++;
+    end
     step_log();
     for (int c = 0; c < 4; c++) begin
       step_table(c);

@@ -199,24 +199,36 @@ package pct_model_pkg;
     decision = '0;
     decision.flags = flags;
 
+    rising = earlier < T && T <= now;
+    falling = earlier > T && T >= now;
+
     // first cycle at the head
+    // a crossing in this cycle is judged with the flags the entry would have started with at prev
     if (flags.first) begin
-      if (rise_ok && since < T && T <= now) begin
+      decision.flags = '0;
+      arm_rise = rise_ok && (earlier <= lower || (earlier < T && last_direction != FALLING));
+      arm_fall = fall_ok && (earlier >= upper || (earlier > T && last_direction != RISING));
+      if ((rising && arm_rise) || (falling && arm_fall)) begin
+        decision.retire = 1'b1;
+        decision.hit = 1'b1;
+        decision.fire = !blocked;
+        decision.falling = falling;
+        if (!blocked) decision.code = fine_code(now, earlier, T);
+      end else if (rise_ok && since < T && T <= now) begin
         decision.retire = 1'b1;
       end else if (fall_ok && since > T && T >= now) begin
         decision.retire = 1'b1;
         decision.falling = 1'b1;
       end else begin
-        decision.flags = '0;
         decision.flags.armed_rise = rise_ok && (now <= lower || (now < T && last_direction != FALLING));
         decision.flags.armed_fall = fall_ok && (now >= upper || (now > T && last_direction != RISING));
+        decision.flags.pending_rise = rising && rise_ok && !decision.flags.armed_rise;
+        decision.flags.pending_fall = falling && fall_ok && !decision.flags.armed_fall;
       end
       return decision;
     end
 
     // later cycles
-    rising = earlier < T && T <= now;
-    falling = earlier > T && T >= now;
     if ((rising && rise_ok && flags.armed_rise) || (falling && fall_ok && flags.armed_fall)) begin
       decision.retire = 1'b1;
       decision.hit = 1'b1;
