@@ -53,7 +53,7 @@ module pct_lookahead (
     if (!core_reset_n)
       m_axis_tvalid <= 1'b0;
     else
-      m_axis_tvalid <= band_valid;
+      m_axis_tvalid <= band_valid & !core_srst;
 
   pct_clock_gate u_stream_gate (
     .clk         (clk),
