@@ -44,6 +44,11 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+[power]
+workload = "test=workload"
+from_ns = "activity_from_ns"
+to_ns = "activity_to_ns"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

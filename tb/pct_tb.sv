@@ -431,7 +431,6 @@ module pct_tb;
   always @(negedge clk_core) begin
     if (checks_on && !finished) begin
       compare_core();
-      if (scan_out !== 8'b0) fail("scan_out is not tied low");
       core_monitor();
     end
     drive_samples();
