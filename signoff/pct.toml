@@ -93,3 +93,16 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# committed hand-off views, written by make update-views from the final layout
+[[rebuilt]]
+committed = "lef/pct_top.lef"
+built = "build/pct/views/pct_top.lef"
+
+[[rebuilt]]
+committed = "lib/pct_top_*.lib"
+built = "build/pct/views/pct_top_*.lib"
+
+[[rebuilt]]
+committed = "sdc/pct_top_*.sdc"
+built = "build/pct/views/pct_top_*.sdc"
