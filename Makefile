@@ -14,7 +14,7 @@ SDC := constraints/pct.sdc
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: test synth floorplan global-place place ci-flow check-placed check-floorplan test-check-floorplan picture equivalence equivalence-synth FORCE
+.PHONY: test synth floorplan global-place place ci-flow check-placed check-floorplan test-check-floorplan picture picture-final equivalence equivalence-synth FORCE
 .PHONY: cts global-route route final gds clock-report
 .PHONY: views update-views scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan signoff
 
@@ -127,10 +127,14 @@ check-floorplan: $(BUILD)/3_place.odb
 test-check-floorplan: $(BUILD)/3_place.odb
 	FLOORPLAN_DEF=$(BUILD)/2_floorplan.def PLACED_DEF=$(BUILD)/3_place.def $(OPENROAD) tests/check_floorplan_turned_sram.tcl
 
-# the committed picture in doc/images is this one, reduced to a few colours
+# the committed pictures in doc/images are these, reduced to a few colours
 picture: $(BUILD)/3_place.odb
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/3_place.def IMAGE_FILE=$(BUILD)/3_place.png $(OPENROAD) $(FLOW)/picture.tcl
 	convert $(BUILD)/3_place.png -resize 560x -colors 6 -depth 4 PNG8:$(BUILD)/pct_placed.png
+
+picture-final: $(BUILD)/6_final.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/6_final.def IMAGE_FILE=$(BUILD)/6_final.png $(OPENROAD) $(FLOW)/picture.tcl
+	convert $(BUILD)/6_final.png -resize 560x -colors 6 -depth 4 PNG8:$(BUILD)/pct_routed.png
 
 # hand-off views
 VIEWS := $(BUILD)/views
@@ -204,5 +208,5 @@ signoff:
 
 # the test that every landing runs
 test:
-	signoff run signoff/pct.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_function
+	signoff run signoff/pct.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 	sh scripts/ci_flow.sh
