@@ -27,7 +27,7 @@ item() {
 # Only SIGNOFF PASS counts, so an open verdict fails here although the command exits 0.
 run_signoff() {
     signoff run signoff/pct.toml -j $cores ${SIGNOFF_ARGS:-} 2>&1 | tee $build/checks/signoff.log
-    tail -n 1 $build/checks/signoff.log | grep -qx 'SIGNOFF PASS'
+    tail -n 1 $build/checks/signoff.log | grep -q '^SIGNOFF PASS '
 }
 
 # The clock report must judge the skew itself, so a report without a PASS or FAIL line fails.
