@@ -38,13 +38,14 @@ fixed in the specification, and the table names the testbench run (``+test=NAME`
      - Four CORDIC iterations do not fit in one cycle at the slow corner.
      - high
      - Three iterations per stage in six stages, products in parallel, the latency table recounted to 22 cycles.
-     - placed timing of the trial netlist, ``workload`` latency figure
+     - placed and routed timing at the slow corner (run records "Trial netlist through placement" and "First
+       full pass"), ``workload`` latency figure
    * - R5
      - The east SRAM stack is taller than a core derived from a smaller synthesis result.
      - high
      - Channel and band heights derived from the core height with stated minimums, and the floorplan script stops
        if they do not fit.
-     - floorplan check in CI
+     - floorplan check in CI and on the final layout
    * - R6
      - Heads rejoin with a period slip after three or four fail during a long deceleration.
      - high
@@ -81,7 +82,8 @@ fixed in the specification, and the table names the testbench run (``+test=NAME`
      - The SRAM channels are packed while the band is nearly empty, and the address hold figure was understated.
      - medium
      - The channels hold only SRAM registers, hold buffers and ties, and the trigger logic is in the band.
-     - congestion map at placement
+     - global route of the first full pass: overflow at the channel mouths cleared by the Metal2 and Metal3
+       reserves, 1,165 hold buffers, routed with no violation
    * - R13
      - Log readout starves under sustained firing.
      - medium

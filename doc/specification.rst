@@ -547,3 +547,9 @@ behavioural, bit-exact and cycle-exact at every port, and runs beside the RTL in
 at the full rate with all four channels firing, prints ``FIGURE sets_per_kcycle`` and gives the activity for power.
 Every run that fires prints ``FIGURE trigger_latency_cycles`` and fails if any pulse differs from the specified
 latency.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 28d4bcb, the RTL of the first whole sign-off run. A later change to the RTL needs a reason
+from a report, a review or a failing test, given in its commit message.
