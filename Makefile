@@ -16,7 +16,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: test synth floorplan global-place place ci-flow check-placed check-floorplan test-check-floorplan picture picture-final equivalence equivalence-synth FORCE
 .PHONY: cts global-route route final gds clock-report
-.PHONY: views update-views scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan signoff
+.PHONY: views update-views scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan test-clock-report signoff
 
 synth: $(BUILD)/1_synth.v $(BUILD)/synth_cells.txt
 floorplan: $(BUILD)/2_floorplan.odb
@@ -197,6 +197,12 @@ test-scan-shift: $(GATE_NETLIST)
 
 test-reset-known: $(GATE_NETLIST)
 	tclsh tests/reset_known_fault.tcl $(GATE_NETLIST) $(BUILD)/tests
+
+# the spread check must fail against a limit that no tree meets
+test-clock-report: $(BUILD)/6_final.odb
+	mkdir -p $(BUILD)/tests
+	CLOCK_REPORT=$(BUILD)/tests/clock_report_tight.txt CLOCK_SPREAD_LIMIT=0.005 $(call layout,scripts/clock_report.tcl,clock_report_tight)
+	grep -q '^FAIL spread clk_core' $(BUILD)/tests/clock_report_tight.txt
 
 test-check-final-floorplan: $(BUILD)/6_final.def
 	FLOORPLAN_DEF=$(BUILD)/2_floorplan.def PLACED_DEF=$(BUILD)/6_final.def $(OPENROAD) tests/check_floorplan_turned_sram.tcl

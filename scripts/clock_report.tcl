@@ -28,7 +28,9 @@ proc arrival {pin clock scene} {
   return [expr {($early + $late) / 2.0}]
 }
 
-set report [open $build_dir/reports/clock_report.txt w]
+set report_file [env_or CLOCK_REPORT $build_dir/reports/clock_report.txt]
+set clock_spread_limit [env_or CLOCK_SPREAD_LIMIT $clock_spread_limit]
+set report [open $report_file w]
 puts $report [format "%-9s %-16s %9s %9s %9s %9s %9s" clock corner registers earliest latest mean spread]
 set means [dict create]
 set verdicts {}
@@ -66,5 +68,5 @@ puts $report ""
 close $report
 
 foreach scene $timing_scenes {
-  report_clock_skew -scenes $scene -digits 3 >> $build_dir/reports/clock_report.txt
+  report_clock_skew -scenes $scene -digits 3 >> $report_file
 }
