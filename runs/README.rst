@@ -44,3 +44,13 @@ Runs
      - 0
      - 48,749
      - ``first_full_pass.rst``
+   * - Clean-checkout sign-off
+     - 1fdcc11
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +0.626 (setup, func, slow)
+     - 0.000
+     - +0.099 (func, fast)
+     - 7 tracks over the reserves, no edge short
+     - 0
+     - 48,749
+     - ``first_full_pass.rst``

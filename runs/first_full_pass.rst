@@ -12,8 +12,11 @@ The project's own checks passed as well: the shift through all eight chains (963
 ``clk_core`` chain, 90 on the ``clk_reg`` chain, every flop holding its bit), the four-state run after reset
 (``m_axis_tvalid``, ``trig_pulse`` and ``reg_ack`` known in every sample), the floorplan targets on the final layout
 and the clock spread. The script's own verdict was FAIL, because it matched the bare words ``SIGNOFF PASS`` against
-the whole last line, which carries the level's name and counts. The match was corrected, and the level was then
-built again from a clean checkout by ``make signoff``.
+the whole last line, which carries the level's name and counts. The match was corrected (commit 1fdcc11), and the level was
+then built again by ``make signoff`` from a clean checkout of that commit in an empty build folder. That run ended
+``SIGNOFF PASS pct: 30 passed; not applicable: lock, frozen, levels, faults``, with the record check holding every
+main figure within 2% of ``runs/signoff.csv`` (they were equal), the committed views rebuilt equal, and all six own
+items passed. Its DRC took 3,877 s of the run's 70 minutes.
 
 Two faults found on the way were fixed before this run. An earlier whole run had failed gate-level simulation and
 power because the bench required ``scan_out`` to be tied low, which holds only before the scan step, and had failed
