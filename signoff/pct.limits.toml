@@ -68,10 +68,10 @@ modes = ["func"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# throughput with two lanes, from the workload run
+# throughput with one lane, one sample set every four cycles, from the workload run
 [[goal]]
 figure = "bench_sets_per_kcycle"
-min = 500
+min = 250
 
 # sample strobe to trigger pin, over every run
 [[goal]]
@@ -82,3 +82,8 @@ max = 24
 figure = "trigger_latency_spread_cycles"
 value = "bench_max_trigger_latency_cycles - bench_min_trigger_latency_cycles"
 max = 0
+
+# outline at 52% starting utilization with one lane, die 2168.64 x 1364.58 um
+[[goal]]
+figure = "die_area_um2"
+max = 2959283
