@@ -123,9 +123,10 @@ OPENROAD := openroad -exit -no_init -no_splash
 check-floorplan: $(BUILD)/3_place.odb
 	FLOORPLAN_DEF=$(BUILD)/2_floorplan.def PLACED_DEF=$(BUILD)/3_place.def $(OPENROAD) scripts/check_floorplan.tcl
 
-# the check must fail on a placed design with a table SRAM turned
+# the check must fail on a placed design with a table SRAM turned, and on a floorplan with a tenth of the cells gone
 test-check-floorplan: $(BUILD)/3_place.odb
 	FLOORPLAN_DEF=$(BUILD)/2_floorplan.def PLACED_DEF=$(BUILD)/3_place.def $(OPENROAD) tests/check_floorplan_turned_sram.tcl
+	FLOORPLAN_DEF=$(BUILD)/2_floorplan.def PLACED_DEF=$(BUILD)/3_place.def $(OPENROAD) tests/check_floorplan_utilization.tcl
 
 # the committed pictures in doc/images are these, reduced to a few colours
 picture: $(BUILD)/3_place.odb

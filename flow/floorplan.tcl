@@ -33,12 +33,14 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $floorplan_utilization}]
-set rows [expr {round(sqrt($core_area / $floorplan_aspect_ratio) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-
+# The outline is fixed in the settings. It was derived once from the synthesized area at the target utilization,
+# in whole rows and sites at the target aspect ratio, and is no longer derived here.
+lassign $floorplan_core_size core_width core_height
+set rows [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / $site_width)}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+  error "the core $core_width x $core_height um is not a whole number of rows and sites"
+}
 set margin_x [expr {ceil($floorplan_core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($floorplan_core_margin / $row_height) * $row_height}]
 set core_x0 $margin_x
@@ -73,10 +75,14 @@ if {$core_height < $stack_min} {
     $stack_min $sram_channel_min $sram_band_min $core_height]
 }
 
-# The channels keep their minimum, because they hold only the SRAM registers, and the band takes the rest.
+# The channels take a fixed height, above their minimum, because the first layout overflowed at their west mouths,
+# and the band takes the rest.
+if {$sram_channel_height < $sram_channel_min} {
+  error "the SRAM channel height $sram_channel_height um is under its minimum of $sram_channel_min um"
+}
 set east_x [expr {$core_x0 + floor(($core_width - $sram_width) / $site_width) * $site_width}]
 set table_y(0) [expr {$core_y1 - $sram_height}]
-set table_y(1) [expr {$core_y0 + floor(($table_y(0) - $sram_channel_min - $sram_height - $core_y0) / $row_height) * $row_height}]
+set table_y(1) [expr {$core_y0 + floor(($table_y(0) - $sram_channel_height - $sram_height - $core_y0) / $row_height) * $row_height}]
 set table_y(3) $core_y0
 set table_y(2) [expr {$core_y0 + $core_y1 - $table_y(1) - $sram_height}]
 set band_bottom [expr {$table_y(2) + $sram_height + $sram_band_halo}]

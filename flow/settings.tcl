@@ -1,4 +1,7 @@
 # floorplan
+# The core is fixed at the outline that the one-lane netlist gave at 52% starting utilization and 1.6:1, in whole
+# rows (355 of 3.78 um) and sites (4476 of 0.48 um). The die adds the margin on each side: 2168.64 x 1364.58 um.
+set floorplan_core_size {2148.48 1341.90}
 set floorplan_utilization 0.52
 set floorplan_aspect_ratio 1.6
 set floorplan_core_margin 10.0
@@ -6,6 +9,7 @@ set floorplan_core_margin 10.0
 # macros
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_channel_min 100.0
+set sram_channel_height 140.0
 set sram_band_min 150.0
 set sram_band_halo 10.0
 set sram_end_halo 10.0

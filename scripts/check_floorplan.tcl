@@ -79,22 +79,35 @@ set tolerance 0.01
 
 # outline
 item outline {
+  lassign $floorplan_core_size width height
+  set margin_x [expr {$core_x0 - $die_x0}]
+  set margin_y [expr {$core_y0 - $die_y0}]
+  if {abs($core_x1 - $core_x0 - $width) > $tolerance || abs($core_y1 - $core_y0 - $height) > $tolerance} {
+    error [format "core %.2f x %.2f um, the fixed outline is %.2f x %.2f um" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $width $height]
+  }
+  if {$margin_x < $floorplan_core_margin || $margin_y < $floorplan_core_margin || abs($die_x1 - $core_x1 - $margin_x) > $tolerance || abs($die_y1 - $core_y1 - $margin_y) > $tolerance} {
+    error [format "die %.2f x %.2f um does not leave the %.0f um margin evenly around the core" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $floorplan_core_margin]
+  }
   set ratio [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
   if {abs($ratio - $floorplan_aspect_ratio) > 0.02} {
     error [format "core %.2f x %.2f um is %.3f:1, not %.1f:1 east-west" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $ratio $floorplan_aspect_ratio]
   }
-  format "core %.2f x %.2f um, %.3f:1 east-west" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $ratio
+  format "core %.2f x %.2f um, die %.2f x %.2f um (%.0f um2), %.3f:1 east-west" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
+    [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}] $ratio
 }
 
-# utilization at the floorplan
+# starting utilization on the fixed outline
+# The tolerance of half a point lets the netlist's area move by about 1% before the outline must be sized again.
+set utilization_tolerance 0.5
 item utilization {
   lassign [area $floorplan] cells macros
   lassign [microns [$floorplan getCoreArea]] x0 y0 x1 y1
   set percent [expr {100.0 * ($cells + $macros) / (($x1 - $x0) * ($y1 - $y0))}]
-  if {abs($percent - 100.0 * $floorplan_utilization) > 0.5} {
-    error [format "%.2f%% at the floorplan, target %.0f%%" $percent [expr {100.0 * $floorplan_utilization}]]
+  if {abs($percent - 100.0 * $floorplan_utilization) > $utilization_tolerance} {
+    error [format "%.2f%% at the floorplan, target %.0f%% within %.1f points" $percent [expr {100.0 * $floorplan_utilization}] $utilization_tolerance]
   }
-  format "%.2f%% at the floorplan (cells %.0f um2, macros %.0f um2)" $percent $cells $macros
+  format "%.2f%% at the floorplan, target %.0f%% within %.1f points (cells %.0f um2, macros %.0f um2)" $percent \
+    [expr {100.0 * $floorplan_utilization}] $utilization_tolerance $cells $macros
 }
 
 # SRAMs by master and instance path
@@ -206,8 +219,8 @@ item channels_and_band {
   set upper [expr {[lindex $box(0) 1] - [lindex $box(1) 3]}]
   set lower [expr {[lindex $box(2) 1] - [lindex $box(3) 3]}]
   set band [expr {[lindex $box(1) 1] - [lindex $box(2) 3] - 2 * $sram_band_halo}]
-  if {$upper < $sram_channel_min - $tolerance || $lower < $sram_channel_min - $tolerance} {
-    error [format "channels %.2f and %.2f um, at least %.0f needed" $upper $lower $sram_channel_min]
+  if {$upper < $sram_channel_height - $tolerance || $lower < $sram_channel_height - $tolerance} {
+    error [format "channels %.2f and %.2f um, at least %.0f set" $upper $lower $sram_channel_height]
   }
   if {$band < $sram_band_min - $tolerance} {
     error [format "band %.2f um between its halos, at least %.0f needed" $band $sram_band_min]
