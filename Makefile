@@ -1,4 +1,4 @@
-LANES ?= 2
+LANES ?= 1
 THREADS ?= 4
 # The detailed route runs at its own fixed thread count, so that its result never depends on THREADS.
 ROUTE_THREADS := 8

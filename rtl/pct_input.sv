@@ -1,5 +1,5 @@
 module pct_input #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic                   clk,
   input  logic                   core_srst,

@@ -1,5 +1,5 @@
 module pct_lane #(
-  parameter int LANES = 2,
+  parameter int LANES = 1,
   parameter int LANE  = 0
 ) (
   input  logic                           clk,

@@ -1,5 +1,5 @@
 module pct_model #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

@@ -1,10 +1,12 @@
-module pct_tb;
+// LANES is the design's lane count; the default is the signed-off value, and a bench pass overrides it.
+module pct_tb #(
+  parameter int LANES = 1
+);
   import pct_tb_pkg::*;
 
   timeunit 1ns;
   timeprecision 100fs;
 
-  localparam int LANES = 2;
   localparam int SET_SPACING = 4 / LANES;
   localparam int BEAT_DELAY = 16 + SET_SPACING;
   localparam int PULSE_DELAY = 20 + SET_SPACING;
@@ -56,7 +58,9 @@ module pct_tb;
   logic [31:0]  model_reg_rdata;
   logic [7:0]   model_scan_out;
 
-  pct_top dut (
+  pct_top #(
+    .LANES (LANES)
+  ) dut (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .clk_reg       (clk_reg),
@@ -79,7 +83,9 @@ module pct_tb;
     .scan_out      (scan_out)
   );
 
-  pct_model model (
+  pct_model #(
+    .LANES (LANES)
+  ) model (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .clk_reg       (clk_reg),
