@@ -12,11 +12,12 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/pct.sdc
 
 include tools/tools.mk
+include tools/bench.mk
 
 .DELETE_ON_ERROR:
 .PHONY: test synth floorplan global-place place ci-flow check-placed check-floorplan test-check-floorplan picture picture-final equivalence equivalence-synth FORCE
 .PHONY: cts global-route route final gds clock-report
-.PHONY: views update-views scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan test-clock-report signoff
+.PHONY: bench-lanes views update-views scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan test-clock-report signoff
 
 synth: $(BUILD)/1_synth.v $(BUILD)/synth_cells.txt
 floorplan: $(BUILD)/2_floorplan.odb
@@ -213,7 +214,14 @@ test-check-final-floorplan: $(BUILD)/6_final.def
 signoff:
 	+MAKE="$(MAKE)" BUILD=$(BUILD) sh scripts/signoff.sh
 
+# the testbench at other lane counts, which keeps the parameter working
+BENCH_RUNS := $(patsubst +test=%,%,$(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"])'))
+BENCH_LANES ?= 2
+bench-lanes:
+	$(foreach lanes,$(BENCH_LANES),($(call bench_lanes,$(lanes),$(BENCH_RUNS),$(BUILD)/bench_lanes$(lanes))) &&) true
+
 # the test that every landing runs
 test:
 	signoff run signoff/pct.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+	$(MAKE) bench-lanes
 	sh scripts/ci_flow.sh

@@ -1,4 +1,3 @@
-// LANES is the design's lane count; the default is the signed-off value, and a bench pass overrides it.
 module pct_tb #(
   parameter int LANES = 1
 );
@@ -58,9 +57,14 @@ module pct_tb #(
   logic [31:0]  model_reg_rdata;
   logic [7:0]   model_scan_out;
 
+  // a netlist of pct_top has no parameters, so the lane count reaches the DUT only in RTL runs that define RTL_DUT
+`ifdef RTL_DUT
   pct_top #(
     .LANES (LANES)
   ) dut (
+`else
+  pct_top dut (
+`endif
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .clk_reg       (clk_reg),

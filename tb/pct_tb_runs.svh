@@ -100,7 +100,11 @@
     sine_start = core_cycle + 1;
     axis_mode = AXIS_SINE;
     track_on = 1;
-    track_tol = 250.0;
+
+    // the velocity takes 2^-7 of each innovation once per set, so the sine's peak acceleration of
+    // 28000 (2 pi / 1600)^2 = 0.43 units per cycle squared holds the beats about 0.43 * 2^7 = 55 units behind the axis
+    // per cycle of set spacing, and the limit is a little over twice that
+    track_tol = 125.0 * SET_SPACING;
     start_edge = core_cycle;
     window_from = start_edge + 1000;
     window_to = start_edge + 3000;
@@ -154,7 +158,9 @@
     expect_fires(0, 3, "FFF");
     expect_fires(1, 2, "RF");
 
-    move_to(980.0, 10.0);
+    // the look-ahead runs on ten units per cycle of set spacing past the end of the fast move, so the move ends
+    // twelve sets of creep below 1000, and the crossings of 1000 and 1006 come six cycles apart, after the block
+    move_to(1000.0 - 12.0 * SET_SPACING, 10.0);
     move_to(1030.0, 1.0);
     move_to(2050.0, 10.0);
     wait_cycles(30);
@@ -204,10 +210,11 @@
     wait_cycles(40);
     check_read(ADDR_LOG_COUNT, 32'h0, "LOG_COUNT after enabling on a target");
 
-    // the peak at 3368 arms entry 258 only for a hysteresis of 4 or less
+    // the look-ahead runs on one unit per cycle of set spacing past the turn and peaks just below 3370, which arms
+    // entry 258 only for a hysteresis of 5 or less
     move_to(3410.0, 1.0);
     move_to(3300.0, 1.0);
-    move_to(3368.0, 1.0);
+    move_to(3370.0 - SET_SPACING, 1.0);
     move_to(3320.0, 1.0);
     hold_axis();
     wait_cycles(40);
@@ -286,7 +293,7 @@
     track_on = 0;
     for (int h = 0; h < 4; h++) head_scale[h] = 0.1;
     coast_beats = 0;
-    wait_cycles(60);
+    wait_cycles(BEAT_DELAY + 21 * SET_SPACING);
     if (coast_beats < 20) fail($sformatf("only %0d beats coasted with all heads out", coast_beats));
     for (int h = 0; h < 4; h++) head_scale[h] = 1.0;
     wait_cycles(300);
@@ -603,7 +610,10 @@
     logic [31:0] status;
     bring_up(0, 2, 0, 1, 0);
     track_on = 1;
-    track_tol = 40.0;
+
+    // the first set after the move starts or stops is 60 units per cycle of set spacing off the filter, and the beat
+    // keeps the quarter of that which the velocity takes
+    track_tol = 20.0 * SET_SPACING;
     move_to(4800.0, 60.0);
     for (int j = 0; j < 6; j++) write_entry(0, j, entry(0, j, 5000 + 400 * j, DIR_RISING, j == 5, 2));
     for (int j = 0; j < 3; j++) write_entry(1, j, entry(1, j, 5200 + 400 * j, DIR_RISING, j == 2, 2));
