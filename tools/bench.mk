@@ -1,0 +1,24 @@
+# testbench in the simulator
+# bench_lanes runs the bench runs $(2) at the lane count $(1) and writes one log per run into $(3). RTL_DUT passes
+# the lane count on to the RTL of the DUT. A run passes only when the simulator exits 0 and the last line of the
+# bench's output is its pass line. The simulator's own warnings go to a second file, because they are printed after
+# the bench has finished.
+BENCH_SOURCES := $(shell python3 -c 'import json; design = json.load(open("design.json")); \
+	print(*design["bench"]["files"], *design["files"])')
+BENCH_INCLUDES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["inc"])')
+BENCH_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+bench_lanes = mkdir -p $(3) && failed=0; \
+	for run in $(2); do \
+		start=$$(date +%s.%N); \
+		poppy sim --threads 1 -G LANES=$(1) -D RTL_DUT --top pct_tb $(addprefix -I ,$(BENCH_INCLUDES)) \
+			$(BENCH_SOURCES) $(BENCH_MODELS) -nospecify +test=$$run > $(3)/$$run.log 2> $(3)/$$run.warnings; \
+		status=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(3)/$$run.log)" = "BENCH PASS" ]; then verdict=pass; \
+		else verdict=fail; failed=1; grep -E '^FAIL|error' $(3)/$$run.log $(3)/$$run.warnings | head -10; fi; \
+		latency=$$(sed -n 's/^FIGURE trigger_latency_cycles //p' $(3)/$$run.log); \
+		printf '%s LANES=%s %s, exit %s, %.1f s, trigger latency %s cycles\n' $$verdict $(1) $$run $$status $$seconds "$${latency:-none}"; \
+	done; \
+	exit $$failed
