@@ -10,11 +10,22 @@ read_liberty $kit_dir/libs.ref/sg13g2_sram/lib/${sram_master}_[string map {m40C 
 read_db $build_dir/6_final.odb
 
 # parasitics at this corner's RC
-# The kit's extraction rules come in minimum, nominal and maximum sets, while the platform's single file has no RC corners.
-set rc [dict get {slow_1p08V_125C max typ_1p20V_25C nom fast_1p32V_m40C min} $corner]
-extract_parasitics -ext_model_file $kit_dir/libs.tech/librelane/openrcx/ihp-sg13g2.$rc.magic.rules
-write_spef $build_dir/views/pct_top_$corner.spef
-read_spef $build_dir/views/pct_top_$corner.spef
+# The kit's pattern rules, which the layout and sign-off use, are nominal only. The slow and fast views scale every
+# wire capacitance by 1.12 and 0.88, the RC corners that the block is signed off at.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $build_dir/views/pct_top_$corner.spef
+write_spef $spef.nominal
+set scale [dict get {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88} $corner]
+exec awk -v scale=$scale {
+  /^\*D_NET/ { $3 = $3 * scale; print; next }
+  /^\*CAP/ { capacitance = 1; print; next }
+  /^\*/ { capacitance = 0 }
+  capacitance && NF >= 3 { $NF = $NF * scale }
+  { print }
+} $spef.nominal > $spef
+file delete $spef.nominal
+read_spef $spef
 
 # functional constraints without port drivers
 # A driving cell on the clock port would be counted into every arc of the model.
