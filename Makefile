@@ -216,7 +216,7 @@ signoff:
 
 # the testbench at other lane counts, which keeps the parameter working
 BENCH_RUNS := $(patsubst +test=%,%,$(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"])'))
-BENCH_LANES ?= 2
+BENCH_LANES ?= 2 4
 bench-lanes:
 	$(foreach lanes,$(BENCH_LANES),($(call bench_lanes,$(lanes),$(BENCH_RUNS),$(BUILD)/bench_lanes$(lanes))) &&) true
 

@@ -787,16 +787,17 @@
     send_set_at(edge_number, position);
   endtask
 
-  // the pair reaches the look-ahead in two cycles one set apart
-  task automatic send_pair(input longint first, input longint second);
+  // the pair reaches the look-ahead in two cycles gap edges apart
+  task automatic send_pair(input longint first, input longint second, input int gap);
     int edge_number;
+    if (gap < SET_SPACING) fail("pair of sets closer than the set spacing");
     edge_number = core_cycle + 2;
     axis_mode = AXIS_HOLD;
     scheduled_edge.push_back(edge_number);
     scheduled_position.push_back(real'(first));
-    scheduled_edge.push_back(edge_number + SET_SPACING);
+    scheduled_edge.push_back(edge_number + gap);
     scheduled_position.push_back(real'(second));
-    while (core_cycle <= edge_number + SET_SPACING + BEAT_DELAY) @(negedge clk_core);
+    while (core_cycle <= edge_number + gap + BEAT_DELAY) @(negedge clk_core);
   endtask
 
   task automatic expect_codes(input int c, input int first, input bit first_exact, input int second,
@@ -815,6 +816,7 @@
 
   task automatic run_exact_hits();
     int misses_before [4];
+    int gap;
     bring_up(0, 8, 0, 1, 0);
     write_entry(0, 0, entry(0, 0, 10002, DIR_RISING, 0, 1));
     write_entry(0, 1, entry(0, 1, 10003, DIR_RISING, 1, 1));
@@ -869,7 +871,10 @@
     finish_log(0);
     check_counts(1);
 
-    // crossings in a head's first cycle, right after a pending miss in the other direction
+    // crossings in a head's first cycle, right after a pending miss in the other direction. The return comes two
+    // edges after the overshoot, so that the miss retires in between. One lane cannot take sets that close and
+    // gets them one set apart.
+    gap = (SET_SPACING > 2) ? SET_SPACING : 2;
     for (int c = 0; c < 4; c++) begin
       write_entry(c, 256, entry(c, 256, 50000, DIR_RISING, 0, 1));
       write_entry(c, 257, entry(c, 257, 50005, DIR_FALLING, 0, 1));
@@ -884,9 +889,9 @@
     end
     wait_cycles(20);
     send_set_at(core_cycle + 2, 49998);
-    send_pair(50010, 50000);
+    send_pair(50010, 50000, gap);
     send_set_at(core_cycle + 2, 50014);
-    send_pair(49990, 50000);
+    send_pair(49990, 50000, gap);
     wait_cycles(20);
 
     for (int c = 0; c < 4; c++) begin
@@ -896,6 +901,32 @@
     end
     finish_log(0);
     for (int c = 0; c < 4; c++) expect_misses(c, misses_before[c] + 2);
+    check_counts(1);
+
+    // first-cycle return after a rising fire and three passed entries, with prev beyond the hysteresis on channel 0
+    // and inside it on channel 1
+    for (int c = 0; c < 2; c++) begin
+      for (int j = 0; j < 4; j++) write_entry(c, j, entry(c, j, 60010 + j, DIR_RISING, 0, 1));
+      write_entry(c, 4, entry(c, 4, 60015 + 13 * c, DIR_FALLING, 1, 1));
+    end
+    command(COMMAND_PRESET, home);
+    send_set_at(core_cycle + 2, 60000);
+    for (int c = 0; c < 2; c++) begin
+      misses_before[c] = misses_logged[c];
+      enable_channel(c, 0, 4);
+    end
+    wait_cycles(20);
+    send_pair(60030, 60000, 4);
+    wait_cycles(20);
+
+    expect_fires(0, 2, "RF");
+    expect_fires(1, 1, "R");
+    if (fired_n[0] == 2 && fired_edge[0][1] - fired_edge[0][0] != 4)
+      fail($sformatf("falling fire of channel 0 came %0d edges after the rising one, expected 4",
+                     fired_edge[0][1] - fired_edge[0][0]));
+    finish_log(0);
+    expect_misses(0, misses_before[0] + 3);
+    expect_misses(1, misses_before[1] + 4);
     check_counts(1);
   endtask
 
@@ -1057,7 +1088,13 @@
     wait_cycles(60);
     check_read(ADDR_EARLY_COUNT, 32'(early_expected), "EARLY_COUNT");
     read_status(data);
-    if (!data[STATUS_EARLY]) fail("STATUS.EARLY not set after early sets");
+
+    // four lanes take a set at every edge, so none can be early
+    if (SET_SPACING == 1) begin
+      if (data[STATUS_EARLY]) fail("STATUS.EARLY set with four lanes, which take a set at every edge");
+    end else if (!data[STATUS_EARLY]) begin
+      fail("STATUS.EARLY not set after early sets");
+    end
     reg_write(ADDR_EARLY_COUNT, 32'h0);
     check_read(ADDR_EARLY_COUNT, 32'h0, "EARLY_COUNT after a write");
     reg_write(ADDR_STATUS, 32'h1 << STATUS_EARLY);
