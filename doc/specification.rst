@@ -29,12 +29,12 @@ whole phase units.
 Pipeline
 --------
 
-The lane count ``LANES`` (parameter of ``pct_top``) takes 1, 2 or 4, and the delivered block uses 2. A lane
-converts one head per cycle, so a sample set occupies the lanes for ``D = 4 / LANES`` cycles. The input accepts a
-set at edge t only if it accepted none at edges t-1 to t-D+1. A set that arrives early is dropped: it is counted
+The lane count ``LANES`` (parameter of ``pct_top``) takes 1, 2 or 4, and the delivered block uses 1 (see Size). A
+lane converts one head per cycle, so a sample set occupies the lanes for ``D = 4 / LANES`` cycles. The input accepts
+a set at edge t only if it accepted none at edges t-1 to t-D+1. A set that arrives early is dropped: it is counted
 in ``EARLY_COUNT`` and sets ``STATUS.EARLY``. Nothing in the pipeline stalls, so every delay below is fixed.
 
-.. list-table:: Stages of one sample set (edge numbers for LANES = 2)
+.. list-table:: Stages of one sample set (edge numbers for LANES = 1)
    :header-rows: 1
 
    * - Edge
@@ -43,60 +43,57 @@ in ``EARLY_COUNT`` and sets ``STATUS.EARLY``. Nothing in the pipeline stalls, so
    * - 0
      - ``pct_input``
      - sample set and its valid bit, at the west edge
-   * - 1
+   * - 1 to 4
      - ``pct_input``
-     - heads 0 and 1 at the lane inputs, heads 2 and 3 held
-   * - 2
-     - ``pct_input``
-     - heads 2 and 3 at the lane inputs
-   * - 2, 3
+     - head h at the lane input at edge 1 + h, the later heads held
+   * - 2 to 6
      - ``pct_correct``
-     - offset-corrected sine and cosine (heads 0 and 1), corrected vector (heads 0 and 1)
-   * - 4 to 9
+     - offset-corrected sine and cosine, then the corrected vector, of each head in turn
+   * - 4 to 12
      - ``pct_cordic``
-     - three CORDIC iterations per stage, phase and magnitude of heads 0 and 1 at edge 9
-   * - 10
+     - three CORDIC iterations per stage, phase and magnitude of head h at edge 9 + h
+   * - 12
      - ``pct_lane`` outputs
-     - heads 2 and 3 leave the CORDIC, heads 0 and 1 are held one cycle to align
-   * - 11
+     - head 3 leaves the CORDIC, heads 0 to 2 are held to align
+   * - 13
      - ``pct_unwrap``
      - aligned 40-bit positions and amplitude-window flags of the four heads
-   * - 12
+   * - 14
      - ``pct_fusion``
      - failed heads substituted, smallest and largest head and the sum of the four
-   * - 13
+   * - 15
      - ``pct_fusion``
      - fused position, the floor mean of the middle two
-   * - 14
-     - ``pct_filter``
-     - innovation
-   * - 15
-     - ``pct_filter``
-     - position and velocity with the correction applied
    * - 16
      - ``pct_filter``
-     - broadcast copy of position and velocity
+     - innovation
    * - 17
+     - ``pct_filter``
+     - position and velocity with the correction applied
+   * - 18
+     - ``pct_filter``
+     - broadcast copy of position and velocity
+   * - 19
      - ``pct_lookahead``
      - band copy of position and velocity, at the east band
-   * - 18
+   * - 20
      - ``pct_lookahead``, position stream
      - look-ahead position, and the position stream beat on ``m_axis_*``
-   * - 19
+   * - 21
      - ``pct_trigger``
      - crossing decision, first quotient bit
-   * - 20, 21
+   * - 22, 23
      - ``pct_trigger``
-     - remaining fine-time quotient bits, log record at edge 21
-   * - 22
+     - remaining fine-time quotient bits, log record at edge 23
+   * - 24
      - ``pct_trigger``
      - ``trig_pulse`` and ``trig_fine`` at the east edge
 
-Heads 2 and 3 run one cycle behind heads 0 and 1 through the lanes. In general head h enters a lane at edge
-``1 + (h / LANES)`` (integer division), the last head leaves its lane at edge ``8 + D``, and every later stage is
-``D - 2`` edges later than in the table. The latency from the sample strobe to the trigger pin is therefore
-``20 + D`` cycles: 24 with one lane, 22 with two and 21 with four. The position stream beat of a set leaves at
-edge ``16 + D``.
+In general head h enters a lane at edge ``1 + (h / LANES)`` (integer division), the last head leaves its lane at
+edge ``8 + D``, and every later stage is ``D - 4`` edges earlier than in the table. The latency from the sample
+strobe to the trigger pin is therefore ``20 + D`` cycles: 24 with one lane, 22 with two and 21 with four. The
+position stream beat of a set leaves at edge ``16 + D``, and the log record of a firing is written at edge
+``19 + D``.
 
 Edge 17 is a wire stage. It carries position and velocity from the filter at the centre of the block to the band
 between the east SRAM pairs, where the look-ahead, the channels and the output registers are placed.
@@ -181,7 +178,7 @@ Unwrap and alignment
 Each head keeps an aligned 40-bit position ``A[h]`` and has an active 40-bit offset ``O[h]``. The offsets that
 software writes go to shadow registers, and a write of ``COMMAND.APPLY`` copies all four shadows to the active
 offsets together, for the next set that reaches the unwrap stage. With phase ``p`` and magnitude ``m`` of the set
-(edge 10), the unwrap stage computes for every head::
+(edge 12), the unwrap stage computes for every head::
 
     valid[h] = (AMP_MIN <= m) and (m <= AMP_MAX)
     delta    = sext16(p + O[h][15:0] - A[h][15:0])
@@ -195,10 +192,13 @@ when no head is in its window. A failed head therefore rejoins from a valid head
 after the return is unwrapped against that position without a period slip. After reset every ``A[h]``, ``O[h]``
 and ``S[h]`` is 0.
 
-The unwrap stage samples ``AMP_MIN``, ``AMP_MAX`` and the apply request in the cycle before edge 11.
-``STATUS.HEAD_OUT[h]`` is a sticky record of head h outside its window, set at edge 11. ``STATUS.ALL_OUT`` is set
-at edge 11 of a set with no head in its window, ``STATUS.EARLY`` at the edge that drops an early set, ``STATUS.UNDERRUN``
-at the edge after the underrun, and ``STATUS.LOG_LOST`` at the edge at which a record is refused by the FIFO.
+The unwrap stage samples ``AMP_MIN``, ``AMP_MAX`` and the apply request in the cycle before edge 13.
+``STATUS.HEAD_OUT[h]`` is a sticky record of head h outside its window. The unwrap stage registers the window
+flags at edge 13, and ``STATUS.HEAD_OUT[h]`` is set at edge 14. ``STATUS.ALL_OUT`` is set at edge 14 of a set with
+no head in its window. An early set is registered as dropped at the edge at which it is presented, and
+``STATUS.EARLY`` is set and ``EARLY_COUNT`` counts it at the next edge. ``STATUS.UNDERRUN`` is set at the edge after
+the underrun, and ``STATUS.LOG_LOST`` at the edge at which a record is refused by the FIFO. In general the window
+flags reach ``STATUS`` at edge ``10 + D``.
 
 The correction coefficients are sampled in the cycle in which they are used: the offsets in the cycle before edge
 ``2 + h / LANES`` of head h and the gain and phase coefficient in the cycle before edge ``3 + h / LANES``.
@@ -207,7 +207,7 @@ Fusion
 ------
 
 The fusion unit replaces each head outside its window with the prediction ``Q``, as it stands during the fusion's
-first stage (the cycle before edge 12), and averages the middle two of the four values::
+first stage (the cycle before edge 14), and averages the middle two of the four values::
 
     F = (V0 + V1 + V2 + V3 - min(V) - max(V)) >>> 1
 
@@ -220,7 +220,7 @@ The prediction register is updated at every edge from the broadcast copy (``Pb``
     Q = (Pb + 5 * sext48(Vb)) >>> 8          (40 bits)
 
 Q is one cycle older than the broadcast copy, which is one cycle older than the filter, so ``Q`` during the
-fusion's first stage predicts the filter position at the innovation subtract (edge 14), five cycles after the
+fusion's first stage predicts the filter position at the innovation subtract (edge 16), five cycles after the
 broadcast value that it starts from. A failed head then adds no innovation while the axis moves steadily.
 
 Filter
@@ -232,7 +232,7 @@ the innovation ``I`` (48 bits) and its flag ``Iv``. At every edge::
     P <= P + sext48(V) + (Iv ? I >>> SHIFT_P : 0)
     V <= V + (Iv ? (I >>> SHIFT_V)[23:0] : 0)
 
-When the fused position F of a set arrives (the cycle before edge 14), the innovation is taken against the
+When the fused position F of a set arrives (the cycle before edge 16), the innovation is taken against the
 position that the filter will hold after that edge::
 
     Pnext = P + sext48(V) + (Iv ? I >>> SHIFT_P : 0)
@@ -245,13 +245,13 @@ the same cycle, so no correction is counted twice at any lane count. A set marke
 in the cycle in which they are used.
 
 A set tagged by ``COMMAND.PRESET`` (the next set to reach the unwrap stage after the write) loads the filter
-instead: at its edge 14, ``P <= sext48(F) << 8``, ``V <= 0`` and ``Iv <= 0``. The preset marks a discontinuity that
+instead: at its edge 16, ``P <= sext48(F) << 8``, ``V <= 0`` and ``Iv <= 0``. The preset marks a discontinuity that
 travels with the position to the channels (below). Used together with ``COMMAND.APPLY`` in one write, the new head
 offsets and the preset act on the same set, so a homing step never sweeps the velocity or the tables.
 
 The update is one cycle: the shift of the registered innovation and the three-input add into position and
 velocity. The position and velocity registers drive only the update, the innovation subtract and the broadcast
-register. Every other reader uses the broadcast copy ``Pb``, ``Vb`` (edge 16 for the set) or the band copy.
+register. Every other reader uses the broadcast copy ``Pb``, ``Vb`` (edge 18 for the set) or the band copy.
 
 Look-ahead and position stream
 ------------------------------
@@ -260,7 +260,7 @@ The band copy is the broadcast copy one cycle later, with the discontinuity flag
 
     L = Pb2 + sext48(Vb2) * LOOKAHEAD      (48 bits, LOOKAHEAD 0 to 63)
 
-where ``Pb2``, ``Vb2`` are the band copy. A set's beat on the position stream carries the band copy at edge 18,
+where ``Pb2``, ``Vb2`` are the band copy. A set's beat on the position stream carries the band copy at edge 20,
 ``m_axis_tdata = {Vb2, Pb2}``, which is the position and velocity right after that set's correction. One beat
 leaves for every accepted set, and ``m_axis_tvalid`` is high for that one cycle.
 
@@ -381,14 +381,14 @@ For a fire, with ``n = |cur - T|`` and ``d = |cur - prev|`` (both below 2^48 and
     code = 31 - floor(32 * n / d)
 
 which lies in 0 to 31. The code is the position of the crossing within the cycle in 32nds, so 31 is a crossing at
-the end of the cycle (``cur = T``). The quotient bits are found in the cycles before edges 19, 20 and 21, and are those of
-restoring division. The pulse leaves at edge 22: ``trig_pulse[c]`` is high for ``WIDTH``
+the end of the cycle (``cur = T``). The quotient bits are found in the cycles before edges 21, 22 and 23, and are those of
+restoring division. The pulse leaves at edge 24: ``trig_pulse[c]`` is high for ``WIDTH``
 cycles and ``trig_fine[5c+4:5c]`` takes the code at the first of them and holds it until the next fire.
 
 Log
 ---
 
-Every fire and every missed entry makes a 64-bit record. The record is registered at edge 21, when the fine-time
+Every fire and every missed entry makes a 64-bit record. The record is registered at edge 23, when the fine-time
 code of a fire is known, two edges after the decision:
 
 .. list-table::
@@ -411,7 +411,7 @@ code of a fire is known, two edges after the decision:
    * - 63:50
      - zero
 
-At the next edge (22) the records of that cycle enter an eight-deep FIFO in channel order, as many as it has free
+At the next edge (24) the records of that cycle enter an eight-deep FIFO in channel order, as many as it has free
 places at the last edge. The rest are dropped and counted in ``LOG_DROPPED`` and set ``STATUS.LOG_LOST``. The FIFO
 writes its oldest record into the log SRAM in any cycle in which the log holds fewer than 512 records and no log
 read takes the SRAM. A register read of the log has priority over a FIFO write in the same cycle, so readout never
@@ -422,10 +422,10 @@ timing of reads is given with the register map.
 Trigger latency
 ~~~~~~~~~~~~~~~
 
-The latency from the sample strobe to the trigger pin is fixed at ``20 + D`` edges (22 with two lanes). It is
-measured as follows. A sample set accepted at edge t has its correction in the filter at edge t + 15 and in the
-look-ahead at edge t + 18. A crossing between that look-ahead sample and the one before it is decided at edge
-t + 19, and its pulse rises at edge t + 22. The testbench attributes every pulse to the last sample set whose
+The latency from the sample strobe to the trigger pin is fixed at ``20 + D`` edges (24 with one lane). It is
+measured as follows. A sample set accepted at edge t has its correction in the filter at edge t + 17 and in the
+look-ahead at edge t + 20. A crossing between that look-ahead sample and the one before it is decided at edge
+t + 21, and its pulse rises at edge t + 24. The testbench attributes every pulse to the last sample set whose
 correction the deciding look-ahead sample includes, and requires the same latency for every pulse that a set's
 correction causes, through direction reversals, dither, failed heads and half swaps. A crossing made by
 extrapolation alone, between sets, is decided in the same pipeline and is no later.
@@ -500,22 +500,94 @@ hold repair covers.
 Size
 ----
 
-The block is built with two lanes. Synthesis at the slow corner gave 40,187 cells with one lane, 46,964 with two and
-59,775 with four (run record "Trial netlist through placement"). One lane is nearest the statement of work's 32,000 cells, but it delivers
-250 sample sets per 1000 cycles, half of the 500 that the throughput target requires, so two lanes are the smallest
-count that meets the targets. The trigger channels (about 4,400 cells each), the unwrap unit (4,600) and the log
-(3,000) are the units furthest above their first estimates.
+The lane count is set by the sizing rule: trial synthesis counts the cells, and the lane count is then the value
+among 1, 2 and 4 whose count is nearest the statement of work's size of about 32,000 cells. Synthesis of the RTL at
+the slow corner gives 41,984 cells with one lane and 48,754 with two (59,775 with four in the trial netlist), so
+the block is built with one lane. One lane accepts a sample set every four cycles (250 sets per 1000 cycles), which
+the statement of work accepts for one lane, and gives a trigger latency of 24 cycles. The two-lane figures that the
+plan started from (500 sets per 1000 cycles, 22 cycles) still hold when the parameter is set to 2, and the testbench
+runs at that value too.
+
+.. list-table:: Cells after synthesis with one lane (slow corner)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Clock gates
+     - Area (um2)
+   * - ``u_lane[0]`` (correction and CORDIC)
+     - 7,096
+     - 456
+     - 9
+     - 87,413
+   * - ``u_unwrap``
+     - 4,643
+     - 333
+     - 2
+     - 57,240
+   * - ``u_fusion``
+     - 1,528
+     - 126
+     - 2
+     - 18,527
+   * - ``u_filter``
+     - 2,362
+     - 238
+     - 1
+     - 31,676
+   * - ``u_lookahead``
+     - 1,106
+     - 196
+     - 1
+     - 18,452
+   * - ``u_trigger[0]`` to ``u_trigger[3]``, each with its table SRAM
+     - 3,474 to 3,530
+     - 899
+     - 21
+     - about 219,000
+   * - ``u_log``, with the log SRAM
+     - 3,009
+     - 708
+     - 11
+     - 208,190
+   * - ``u_regs``, ``u_front``, ``u_reg_reset``
+     - 3,290
+     - 686
+     - 9
+     - 57,711
+   * - ``u_input``
+     - 271
+     - 145
+     - 2
+     - 8,297
+   * - top-level glue and buffers
+     - 4,671
+     - 0
+     - 0
+     - 41,175
+   * - Total
+     - 41,984
+     - 6,484
+     - 121
+     - 1,404,978
+
+The area includes the five SRAMs (150,102 um2 each). The units furthest above their first estimates are the trigger
+channels, the unwrap unit and the log. Scan replacement then makes every register a scan flop.
 
 Floorplan
 ---------
 
 The starting utilization is the standard-cell area after synthesis and scan replacement plus the macro area, over
-the core area, and is 52%. The outline is 1.6:1 with the long axis east-west and is derived in whole rows (3.78 um)
-from the synthesized area. With about 0.55 mm2 of cells and 0.75 mm2 of SRAM (five macros of 784.48 x 191.34 um)
-the core is about 2.50 mm2, or 2000 x 1250 um.
+the core area, and is 52%. The outline is fixed at a core of 2148.48 x 1341.90 um (4476 sites of 0.48 um by 355
+rows of 3.78 um) inside a die of 2168.64 x 1364.58 um (2.959 mm2), with a margin of 10.08 um at the sides and
+11.34 um at the top and bottom. It was derived once from the one-lane netlist: 748,776 um2 of cells after scan
+replacement and 750,512 um2 of SRAM (five macros of 784.48 x 191.34 um) give 2.883 mm2 of core at 52%, laid out at
+1.6:1 east-west in whole rows and sites. The floorplan check holds the starting utilization at 52% within half a
+point, so the outline must be derived again if the netlist's area moves by more than about 1%.
 
 The data flow runs west to east through the middle of the block, and no SRAM lies across it. The sample pins are on
-the west edge, the lanes in the west third, then unwrap, fusion and the filter at the centre. The four table SRAMs
+the west edge, the lane in the west third, then unwrap, fusion and the filter at the centre. The four table SRAMs
 stand at the east end in two pairs that face each other across an SRAM channel. Table 0 is at the north edge and
 table 1 below it, with their pin edges toward the channel between them. The south-east pair mirrors this, with table
 3 at the south edge and table 2 above it. The channels hold only the SRAM input and capture registers, their hold
@@ -525,10 +597,16 @@ log SRAM stands at the north edge in the north-west corner, with the log control
 it. The register port, clock and reset pins are on the north edge between the log SRAM and table 0, and the scan
 pins on the south edge west of the south-east pair.
 
-The heights at the east end follow from the core height H. The four SRAMs take 765.4 um, and the rest is shared
-between two SRAM channels of at least 100 um and the band of at least 150 um, with 10 um halos at the band. At
-H = 1250 um this leaves 115 um of margin. The floorplan script computes the heights from H and stops if they do not
-fit.
+The heights at the east end follow from the core height of 1341.90 um. The four SRAMs take 765.36 um, and the rest
+is shared between the two SRAM channels (at least 100 um each) and the band (at least 150 um), with 10 um halos at
+the band. The channels are set to 140 um, which the row grid makes 142.74 um, and the band takes the remaining
+271.06 um. Every net of a channel's registers leaves by the channel's west mouth and turns around the west end of
+an SRAM toward the band, so the mouths and the band's west corners are where routing crowds. With channels at their
+100 um minimum (101.16 um, band 354.22 um), global routing after repair left 13 tracks over capacity, clustered at
+the band's south-west corner. With 142.74 um channels it left 3 tracks on scattered edges and 1.4% less wire. The
+band cannot go much lower, because its east edge carries the 97 trigger and position stream pins at a 2.5 um
+pitch (243 um), so the channels take the rest. The floorplan script places the SRAMs from these settings and stops if
+the heights do not fit.
 
 Power grid and routing
 ----------------------

@@ -87,6 +87,10 @@ module pct_model_core
   // status and counters
   logic [11:0] status;
   logic [11:0] status_events;
+  logic        early_next;
+  logic        early_registered;
+  logic [4:0]  out_next;
+  logic [4:0]  out_registered;
   logic [15:0] early_count;
   logic [31:0] timestamp;
   logic [47:0] snapshot_position;
@@ -237,6 +241,10 @@ module pct_model_core
 
     status = '0;
     early_count = '0;
+    early_next = 1'b0;
+    early_registered = 1'b0;
+    out_next = '0;
+    out_registered = '0;
     timestamp = '0;
     snapshot_position = '0;
     snapshot_velocity = '0;
@@ -854,8 +862,8 @@ module pct_model_core
       if (apply) active_offset[h] = shadow_offset[h];
     end
     sample_set[s].all_out = !found;
-    for (int h = 0; h < 4; h++) if (!sample_set[s].in_window[h]) raise_status(HEAD_OUT + h);
-    if (!found) raise_status(ALL_OUT);
+    for (int h = 0; h < 4; h++) out_next[h] = !sample_set[s].in_window[h];
+    out_next[4] = !found;
   endtask
 
   task automatic run_fusion();
@@ -929,8 +937,7 @@ module pct_model_core
     int s;
     if (!s_axis_tvalid || !reset_n) return;
     if (any_accepted && edge_number - last_accepted < longint'(D)) begin
-      if (early_count != 16'hFFFF) early_count++;
-      raise_status(EARLY);
+      early_next = 1'b1;
       return;
     end
     s = slot_of(0);
@@ -962,6 +969,16 @@ module pct_model_core
       table_request[c] = '0;
     end
 
+    // an early set and the window flags of a set reach STATUS and EARLY_COUNT one edge after they are registered
+    if (early_registered) begin
+      if (early_count != 16'hFFFF) early_count++;
+      raise_status(EARLY);
+    end
+    for (int h = 0; h < 4; h++) if (out_registered[h]) raise_status(HEAD_OUT + h);
+    if (out_registered[4]) raise_status(ALL_OUT);
+    early_next = 1'b0;
+    out_next = '0;
+
     // a head that retires in this cycle frees its place for a read in the same cycle
     for (int c = 0; c < 4; c++) begin
       compare_channel(c, cur, prev, discontinuity);
@@ -988,6 +1005,9 @@ module pct_model_core
     timestamp++;
     if (ready_count != 4'd15) ready_count++;
     else ready_flag = 1'b1;
+
+    early_registered = early_next;
+    out_registered = out_next;
 
     // a register write acts last, so it wins over any change the block makes at the same edge
     if (write_pending) write_register(request_address, request_data);
