@@ -969,6 +969,15 @@ module pct_model_core
       table_request[c] = '0;
     end
 
+    // a head that retires in this cycle frees its place for a read in the same cycle
+    for (int c = 0; c < 4; c++) begin
+      compare_channel(c, cur, prev, discontinuity);
+      plan_fetch(c);
+    end
+
+    // the core completes no access from the second edge of a reset, and a read sees the counts before this edge
+    if (sram_reset_n) serve_access();
+
     // an early set and the window flags of a set reach STATUS and EARLY_COUNT one edge after they are registered
     if (early_registered) begin
       if (early_count != 16'hFFFF) early_count++;
@@ -978,15 +987,6 @@ module pct_model_core
     if (out_registered[4]) raise_status(ALL_OUT);
     early_next = 1'b0;
     out_next = '0;
-
-    // a head that retires in this cycle frees its place for a read in the same cycle
-    for (int c = 0; c < 4; c++) begin
-      compare_channel(c, cur, prev, discontinuity);
-      plan_fetch(c);
-    end
-
-    // the core completes no access from the second edge of a reset, and a read sees the counts before this edge
-    if (sram_reset_n) serve_access();
 
     for (int c = 0; c < 4; c++) begin
       if (retire[c] && fired[c]) fire_count[c]++;
