@@ -144,10 +144,10 @@ Sample stream
 -------------
 
 A set is taken at an edge of ``clk_core`` at which ``s_axis_tvalid`` is high, the core is out of reset and the
-previous accepted set is at least ``4 / LANES`` edges older. With two lanes the sender can present a set every
-second cycle. A set presented earlier is dropped and counted. The position stream carries one beat for every
-accepted set, ``16 + 4 / LANES`` edges after it (18 with two lanes), and the trigger pin of a crossing that the
-set causes rises ``20 + 4 / LANES`` edges after it (22 with two lanes).
+previous accepted set is at least ``4 / LANES`` edges older. With one lane the sender can present a set every
+fourth cycle. A set presented earlier is dropped and counted. The position stream carries one beat for every
+accepted set, ``16 + 4 / LANES`` edges after it (20 with one lane), and the trigger pin of a crossing that the
+set causes rises ``20 + 4 / LANES`` edges after it (24 with one lane).
 
 Register port
 -------------
@@ -192,14 +192,30 @@ Collisions
      - Outcome
    * - Table access against the channel's own fetch
      - The fetch has priority. A register read or write of the table takes the SRAM in the first cycle, from the one
-       after edge ``c``, in which the fetch issues no read. A full queue issues no read, so the wait is bounded.
+       after edge ``c``, in which the fetch issues no read. A full queue issues no read, so the wait is bounded. While
+       the head retires an entry in every cycle the fetch reads in every cycle, and the access waits until that ends.
+       A posted table write holds the front end's buffer until it has taken the SRAM, so the next transfer waits
+       behind it.
    * - Reload write against a half swap
      - Both act in cycle order. A write that reaches the SRAM before the fetch reads that entry is seen by the
        fetch. A fetched entry is never changed in the queue.
    * - Ready bit set against its clear when the fetch crosses into the other half
      - The register write wins: the half stays ready.
    * - ``ENABLE`` written against its clear by an underrun
-     - The register write wins.
+     - The register write is taken, ``START_HALF`` included. A channel that still has no entry clears ``ENABLE`` again
+       at the next edge, so a write of 1 in that cycle does not restart it. A write of 1 one edge after the underrun
+       starts the channel.
+   * - ``CH_READY`` written against an underrun
+     - The underrun wins: ``ENABLE`` clears, ``STATUS.UNDERRUN`` is set and the half stays ready. A ready bit written
+       one edge earlier lets the fetch cross into the half, and there is no underrun.
+   * - ``CH_CONTROL`` written in the cycle of a decision of its channel
+     - The decision stands. A fire decided in the cycle before the edge at which the write takes effect leaves its
+       pulse and its record and is counted in ``FIRE_COUNT``, also when the write clears ``ENABLE``, and a missed
+       entry is recorded and counted. A write that takes effect one edge earlier stops the channel before the
+       decision. A write that leaves ``ENABLE`` set does not restart the channel.
+   * - ``HYSTERESIS`` written at the edge at which an entry becomes the head
+     - The entry takes the old value. An entry takes ``HYSTERESIS`` as it stands in the cycle before it becomes the
+       head, so a write one edge earlier reaches it.
    * - Log read against a FIFO write into the log SRAM
      - The read has priority, and the FIFO writes in the next free cycle.
    * - Records of several channels in one cycle
@@ -209,7 +225,11 @@ Collisions
      - Four pulses leave at the same edge, each with its own code. Four records enter the FIFO if it has four free
        places.
    * - ``COMMAND`` against a set at the unwrap stage
-     - ``APPLY`` and ``PRESET`` act on the first set whose edge 11 is at least one edge after the write's edge.
+     - ``APPLY`` and ``PRESET`` act on the first set whose unwrap edge (edge ``9 + 4 / LANES``, 13 with one lane) is at
+       least one edge after the write's edge.
+   * - A read of a register that the core updates at the same edge
+     - The read returns the value as it stood before that edge, and the update shows from the next read. This holds
+       for every register, ``STATUS``, the counters and ``LOG_COUNT`` included.
    * - A ``STATUS`` event against a write of 1 that clears its bit
      - The event wins: the bit stays set.
    * - A count against a write that clears ``EARLY_COUNT``, ``LOG_DROPPED``, ``FIRE_COUNT`` or ``MISS_COUNT``
@@ -223,7 +243,10 @@ Register map
 ------------
 
 Registers are 32 bits wide. Unused bits read 0 and ignore writes. RW registers read back what was written, RO
-registers ignore writes except where a write clears them, and W1S bits are set by writing 1.
+registers ignore writes except where a write clears them, WO registers read 0, RW1C bits are cleared by writing 1
+and W1S bits are set by writing 1. A written 0 leaves an RW1C or W1S bit as it is. A write that clears a counter
+clears it whatever the data. Reads have no side effect except where the tables give one. The reset values are
+those that ``rst_core_n`` gives, and ``rst_reg_n`` leaves every register as it is.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -263,7 +286,7 @@ registers ignore writes except where a write clears them, and W1S bits are set b
      - RW1C
      - 0
      - 0 ``EARLY``, 1 ``ALL_OUT``, 2 ``LOG_LOST``, 7:4 ``UNDERRUN`` per channel, 11:8 ``HEAD_OUT`` per head; sticky, a
-       written 1 clears the bit
+       written 1 clears the bit, bit 3 reads 0
    * - 0x0018
      - ``EARLY_COUNT``
      - RO
@@ -367,7 +390,7 @@ registers ignore writes except where a write clears them, and W1S bits are set b
      - ``TBL_DATA_LO``
      - RW
      - 0
-     - entry bits 31:0
+     - entry bits 31:0, held for the next ``TBL_DATA_HI`` write
    * - 0x18
      - ``TBL_DATA_HI``
      - RW
@@ -406,12 +429,21 @@ registers ignore writes except where a write clears them, and W1S bits are set b
      - ``LOG_DATA_HI``
      - RO
      - 0
-     - bits 63:32 of the record that the last ``LOG_DATA_LO`` read took
+     - bits 63:32 of the record that the last ``LOG_DATA_LO`` read took, 0 until a read takes one
    * - 0x030C
      - ``LOG_DROPPED``
      - RO
      - 0
      - 15:0 records dropped, saturating; a write clears it
+
+Channel control
+~~~~~~~~~~~~~~~
+
+A write of ``CH_CONTROL`` that sets ``ENABLE`` on a disabled channel starts the channel at entry 0 of ``START_HALF``
+and sets ``CH_STATUS`` to that half. A write that clears ``ENABLE`` stops the channel and empties its queue, and a
+write that leaves ``ENABLE`` set only stores ``START_HALF``. The channel clears ``ENABLE`` itself when it runs out
+of entries. ``CH_STATUS`` changes when the fetch crosses into the other half, and the ready bit of the half that
+was left is cleared at the same edge.
 
 Table and log data
 ~~~~~~~~~~~~~~~~~~
@@ -420,7 +452,8 @@ A table entry is written as ``TBL_DATA_LO`` and then ``TBL_DATA_HI``. The low wo
 write of the high word writes the whole entry at ``TBL_ADDR`` and then adds 1 to ``TBL_ADDR`` (modulo 512). A read of
 ``TBL_DATA_LO`` reads the entry at ``TBL_ADDR`` from the SRAM, returns its low word and holds its high word, and a
 read of ``TBL_DATA_HI`` returns the held high word and adds 1 to ``TBL_ADDR``. Reading ``TBL_DATA_LO`` without an SRAM
-access is not possible, so the two reads of one entry come as a pair.
+access is not possible, so the two reads of one entry come as a pair. Both held words are 0 after reset, so a
+``TBL_DATA_HI`` write with no ``TBL_DATA_LO`` write before it writes a low word of 0.
 
 Only the accesses that use the SRAM have the timing below: a write of ``TBL_DATA_HI``, a read of ``TBL_DATA_LO``
 and a read of ``LOG_DATA_LO`` with records in the log. Every other access, ``TBL_DATA_LO`` writes, ``TBL_DATA_HI``
@@ -436,8 +469,8 @@ A read of ``LOG_DATA_LO`` with records in the log reads the SRAM at the read poi
 takes priority over the FIFO, lowers ``LOG_COUNT`` at edge ``c + 1`` and is acknowledged at edge ``c + 4`` with the
 record's low word. With the log empty it returns 0 at edge ``c + 1``, takes nothing, leaves ``LOG_DATA_HI`` as it
 was and does not hold off a FIFO write in that cycle. The FIFO writes its oldest record into the SRAM in a cycle without a log read in which ``LOG_COUNT`` is below
-512, and ``LOG_COUNT`` rises at the end of that cycle. A record registered at edge 21 of a set enters the FIFO at
-edge 22 and can be counted at edge 23 at the earliest.
+512, and ``LOG_COUNT`` rises at the end of that cycle. A record is registered two edges after its decision, enters
+the FIFO at the next edge and can be counted one edge later at the earliest.
 
 Software
 --------
@@ -475,7 +508,8 @@ directly.
    * - ``rst_reg_n`` low
      - The front end is cleared and ``reg_ack`` and ``reg_rdata`` are low. The core abandons a transfer whose request
        level falls before it has acknowledged it, and a table or log access that has not yet taken the SRAM is not
-       made. A write that the core has carried out stays done. The core's operation continues.
+       made. A posted write that ``reg_ack`` has already acknowledged is lost in the same way, and so is a table write
+       still waiting for the fetch. A write that the core has carried out stays done. The core's operation continues.
    * - ``rst_core_n`` rises
      - Counted in ``clk_core`` edges after the pin rises: the first sample set is accepted at edge 5, and the core
        serves register transfers from edge 21. The front end takes the first transfer at the third ``clk_reg`` edge

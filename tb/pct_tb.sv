@@ -1184,6 +1184,7 @@ module pct_tb #(
   endtask
 
 `include "pct_tb_runs.svh"
+`include "pct_tb_interface.svh"
 
   // run selection
   initial begin
@@ -1198,14 +1199,32 @@ module pct_tb #(
       "workload": run_workload();
       "reversals": run_reversals();
       "failed_heads": run_failed_heads();
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        start_over();
+        run_reset_release();
+      end
       "reg_reset": run_reg_reset();
-      "reload": run_reload();
+      "reload": begin
+        run_reload();
+        start_over();
+        run_table_collisions();
+      end
       "dense_targets": run_dense_targets();
       "wide_pulses": run_wide_pulses();
-      "exact_hits": run_exact_hits();
+      "exact_hits": begin
+        run_exact_hits();
+        start_over();
+        run_channel_collisions();
+      end
       "log_overflow": run_log_overflow();
-      "early_sets": run_early_sets();
+      "early_sets": begin
+        run_early_sets();
+        start_over();
+        run_status_timing();
+        start_over();
+        run_count_collisions();
+      end
       "homing": run_homing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -1232,15 +1251,46 @@ module pct_tb #(
     transfer_is_read = 0;
     ack_rise_edge = 0;
     request_edge = 0;
+    last_accepted = -1000000;
+    sets_accepted = 0;
+    inexact_sets = 0;
+    beats_total = 0;
+    for (int c = 0; c < 4; c++)
+      for (int index = 0; index < 512; index++) begin
+        table_image[c][index] = '0;
+        table_written[c][index] = 0;
+      end
+    pulses_total = 0;
+    pulses_corrected = 0;
+    latency_max = 0;
+    records_read = 0;
+    clear_scenario();
+    core_reset_bookkeeping();
+    core_fall_edge = -100;
+    rst_core_n = 1;
+    rst_reg_n = 1;
+    s_axis_tvalid = 0;
+    s_axis_tdata = '0;
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = '0;
+  endtask
+
+  // stimulus and expectations at the start of a task
+  task automatic clear_scenario();
     set_mode = SET_OFF;
     set_interval = SET_SPACING;
     last_presented = -1000000;
-    last_accepted = -1000000;
     oneshot_edge = -1;
+    scheduled_edge.delete();
+    scheduled_position.delete();
     burst_from = -1;
     burst_until = -2;
     random_gap = 1;
-    sets_accepted = 0;
     exact_mode = 0;
     forced = 0;
     forced_data = '0;
@@ -1259,9 +1309,7 @@ module pct_tb #(
     sine_phase = 0.0;
     sine_start = 0;
     home = 0;
-    inexact_sets = 0;
     random_state = 32'h2545f491;
-    beats_total = 0;
     window_from = 0;
     window_to = 0;
     window_beats = 0;
@@ -1282,31 +1330,21 @@ module pct_tb #(
       look_jump[i] = 0;
       look_set[i] = 0;
     end
-    for (int c = 0; c < 4; c++)
-      for (int index = 0; index < 512; index++) begin
-        table_image[c][index] = '0;
-        table_written[c][index] = 0;
-      end
-    pulses_total = 0;
-    pulses_corrected = 0;
-    latency_max = 0;
-    records_read = 0;
     log_gaps = 0;
     log_gaps_allowed = 0;
     last_record_channel = -1;
-    core_reset_bookkeeping();
-    core_fall_edge = -100;
-    rst_core_n = 1;
-    rst_reg_n = 1;
-    s_axis_tvalid = 0;
-    s_axis_tdata = '0;
-    reg_req = 0;
-    reg_we = 0;
-    reg_addr = '0;
-    reg_wdata = '0;
-    scan_en = 0;
-    scan_mode = 0;
-    scan_in = '0;
+  endtask
+
+  // a later task of a run starts from a core reset. The tables keep their contents over it, so table_image is kept.
+  task automatic start_over();
+    set_mode = SET_OFF;
+    hold_axis();
+    wait_cycles(BEAT_DELAY + 8);
+    assert_core_reset();
+    clear_scenario();
+    repeat (8) @(posedge clk_core);
+    release_core_reset();
+    repeat (24) @(posedge clk_core);
   endtask
 
   // checks start only after both resets have acted, since netlist runs begin from random states.
