@@ -54,3 +54,53 @@ Runs
      - 0
      - 48,749
      - ``first_full_pass.rst``
+   * - One lane, SRAM channels at 100 um
+     - 7384aac, channel height 100
+     - global route
+     - +0.892 (global route, slow)
+     - 0.000
+     - +0.100 (fast)
+     - 13 tracks over after repair, clustered
+     - not run
+     - 41,984
+     - ``one_lane_layout.rst``
+   * - One lane, SRAM channels at 140 um
+     - 7384aac
+     - global route
+     - +0.725 (global route, slow)
+     - 0.000
+     - +0.100 (fast)
+     - 3 tracks over after repair, scattered
+     - not run
+     - 41,984
+     - ``one_lane_layout.rst``
+   * - One lane, SRAM channels at 160 um
+     - 7384aac, channel height 160
+     - floorplan, stopped at pin placement
+     -
+     -
+     -
+     -
+     -
+     - 41,984
+     - ``one_lane_layout.rst``
+   * - One-lane layout
+     - 23a9418
+     - GDS and views, sign-off timing items
+     - +0.903 (setup, func, slow)
+     - 0.000
+     - +0.103 (func, fast)
+     - 3 tracks over the reserves, no edge short
+     - 0 (router)
+     - 41,984
+     - ``one_lane_layout.rst``
+   * - One-lane sign-off
+     - a01499e, working tree
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +0.903 (setup, func, slow)
+     - 0.000
+     - +0.103 (func, fast)
+     - 3 tracks over the reserves, no edge short
+     - 0
+     - 41,979
+     - ``one_lane_signoff.rst``
