@@ -10,7 +10,7 @@ a01499e and 7a0f90e, and the run is not a clean-checkout run. It ended::
 
 and all six of the project's own items passed (layout build, sign-off, scan shift through all eight chains, known
 control outputs after reset, floorplan targets on the final layout, clock spread). The record check wrote 18 figures
-to ``runs/signoff.csv``. The DRC took about 50 of the run's 57 minutes.
+to ``runs/signoff.csv``. The DRC, the longest check, ended 3,126 s after the sign-off command started, and the whole make signoff took about 57 minutes.
 
 .. list-table:: Main figures
    :header-rows: 1
