@@ -2,7 +2,7 @@ Cambrai-PCT design review
 =========================
 
 The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it
-and who worked concrete cases through it. A second reading of the plan added the cases R14 to R19. Each finding is
+and who worked concrete cases through it. A second reading of the plan added the cases R14 to R19, the review of the first full layout added R20, and a reading of the interface description as a testbench author added R21. Each finding is
 fixed in the specification, and the table names the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
@@ -128,3 +128,19 @@ fixed in the specification, and the table names the testbench run (``+test=NAME`
      - The front end discards a posted write that the core had not carried out, and serves again only transfers it had
        not acknowledged.
      - ``core_reset``
+   * - R20
+     - The throughput target of 500 sets per 1000 cycles was written for the planned two lanes. It blocked the sizing
+       rule, which picks the lane count nearest the statement of work's 32,000 cells: one lane gives 41,984 cells
+       and two give 48,754, so the block was built with 16% more cells than the rule gives.
+     - medium
+     - One lane. The target is 250 sets per 1000 cycles, one set every four cycles, with a trigger latency of 24
+       cycles and no spread. The testbench also runs at two lanes, where the latency is 22.
+     - ``workload`` (throughput), every run (latency), closing sign-off run
+   * - R21
+     - The specification set ``STATUS.EARLY`` at the edge that drops an early set and ``STATUS.HEAD_OUT`` and
+       ``ALL_OUT`` at the unwrap edge, while the RTL registers each event first and updates ``STATUS`` and
+       ``EARLY_COUNT`` one edge later. A read or a clear in that one edge sees the difference, and no run did that.
+     - low
+     - The specification and the model take the RTL's timing: ``STATUS`` and ``EARLY_COUNT`` follow the registered
+       event one edge later.
+     - ``early_sets`` (its status timing case)
