@@ -621,13 +621,17 @@ Verification
 
 The reference model (``pct_model``) is written from this specification and the interface description. It is
 behavioural, bit-exact and cycle-exact at every port, and runs beside the RTL in the self-checking testbench
-(``pct_tb``), which compares every output at every edge. The testbench has twelve runs. The workload run drives sets
+(``pct_tb``), which compares every output at every edge. The testbench has twelve runs, and four of them go on,
+after a core reset, with the collision and reset cases of the interface description. The workload run drives sets
 at the full rate with all four channels firing, prints ``FIGURE sets_per_kcycle`` and gives the activity for power.
 Every run that fires prints ``FIGURE trigger_latency_cycles`` and fails if any pulse differs from the specified
-latency.
+latency. The testbench takes the lane count as a parameter. Sign-off runs it at one lane, and ``make test`` also runs
+every run at two and four lanes, where the latency is 22 and 21 cycles.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 28d4bcb, the RTL of the first whole sign-off run. A later change to the RTL needs a reason
-from a report, a review or a failing test, given in its commit message.
+The RTL was first frozen at commit 28d4bcb, with two lanes. The sizing rule (section Size) then set the lane count to
+one, which changed only the default of the ``LANES`` parameter, at commit 23a9418. The RTL is frozen again at that
+commit. A later change to the RTL needs a reason from a report, a review or a failing test, given in its commit
+message.
