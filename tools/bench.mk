@@ -11,14 +11,14 @@ BENCH_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_std
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 bench_lanes = mkdir -p $(3) && failed=0; \
 	for run in $(2); do \
-		start=$$(date +%s.%N); \
+		start=$$(date +%s%N); \
 		poppy sim --threads 1 -G LANES=$(1) -D RTL_DUT --top pct_tb $(addprefix -I ,$(BENCH_INCLUDES)) \
 			$(BENCH_SOURCES) $(BENCH_MODELS) -nospecify +test=$$run > $(3)/$$run.log 2> $(3)/$$run.warnings; \
 		status=$$?; \
-		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(3)/$$run.log)" = "BENCH PASS" ]; then verdict=pass; \
 		else verdict=fail; failed=1; grep -E '^FAIL|error' $(3)/$$run.log $(3)/$$run.warnings | head -10; fi; \
 		latency=$$(sed -n 's/^FIGURE trigger_latency_cycles //p' $(3)/$$run.log); \
-		printf '%s LANES=%s %s, exit %s, %.1f s, trigger latency %s cycles\n' $$verdict $(1) $$run $$status $$seconds "$${latency:-none}"; \
+		printf '%s LANES=%s %s, exit %s, %d ms, trigger latency %s cycles\n' $$verdict $(1) $$run $$status $$milliseconds "$${latency:-none}"; \
 	done; \
 	exit $$failed
