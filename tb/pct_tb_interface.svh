@@ -550,6 +550,52 @@
     reg_write(ADDR_STATUS, underrun_bit(1));
   endtask
 
+  // log read against the fifo
+  // every channel fires at once, so the fifo writes four records into the log SRAM in consecutive cycles while the
+  // log still holds the records of the first fires. The offset puts the read one cycle before the first of those
+  // writes, or in the cycle of the first, second or third.
+  task automatic log_read_against_fifo(input int offset, input longint base);
+    logic [63:0] record;
+    int acknowledged;
+    int ack_wanted;
+    preset_to(base - 20);
+    for (int c = 0; c < 4; c++) enable_channel(c, 1, 4);
+    wait_cycles(8);
+    send_set_at(core_cycle + 2, base + 20);
+    wait_cycles(10);
+    check_read(ADDR_LOG_COUNT, 32'd4, "LOG_COUNT after the first fire of every channel");
+
+    // the core acknowledges a record read at c + 4, which is planned_edge + 3, and reg_ack rises at the third clk_reg
+    // edge after it
+    plan_transfer();
+    schedule_set(planned_edge - offset - DECISION_DELAY - 4, base + 60);
+    ack_wanted = -1;
+    fork
+      begin
+        wait (core_cycle == planned_edge + 3);
+        ack_wanted = reg_edge + 3;
+      end
+    join_none
+    repeat (TIMED_FALLS) @(negedge clk_reg);
+    reg_start(0, ADDR_LOG_LO, 32'h0);
+    reg_finish(record[31:0], acknowledged);
+    if (acknowledged != ack_wanted)
+      fail($sformatf("LOG_DATA_LO read at offset %0d from the fifo write acknowledged at clk_reg edge %0d, not %0d",
+                     offset, acknowledged, ack_wanted));
+    reg_read(ADDR_LOG_HI, record[63:32]);
+    if (record[48] || record[42:32] != {9'd256, 2'd0})
+      fail($sformatf("LOG_DATA_LO read at offset %0d from the fifo write took record 0x%016h, not the oldest",
+                     offset, record));
+    check_record(record);
+    check_read(ADDR_LOG_COUNT, 32'd7, $sformatf("LOG_COUNT after a record read at offset %0d from the fifo write",
+                                                offset));
+
+    for (int c = 0; c < 4; c++) expect_fires(c, 2, "RR");
+    settle_channels();
+    expect_status(32'hF0, "after every channel ran out of entries");
+    reg_write(ADDR_STATUS, 32'hF0);
+  endtask
+
   task automatic run_table_collisions();
     longint base;
     bring_up(0, 31, 0, 1, 0);
@@ -571,6 +617,12 @@
     dropped_in_sweep(base);
 
     reload_against_queue(20000);
+
+    for (int c = 0; c < 4; c++) begin
+      write_entry(c, 256, entry(c, 256, 30000, DIR_RISING, 0, 2));
+      write_entry(c, 257, entry(c, 257, 30040, DIR_RISING, 1, 2));
+    end
+    for (int offset = -1; offset <= 2; offset++) log_read_against_fifo(offset, 30000);
     expect_status(32'h0, "at the end");
   endtask
 
