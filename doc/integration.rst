@@ -8,7 +8,8 @@ signal, and the chip needs no timing relation between them. The function, the po
 in the Cambrai-PCT specification and the Cambrai-PCT interface description. These notes give what the chip needs to
 place, supply, clock, reset, test and time the two instances. Each figure names its source: the one-lane layout of
 commit 23a9418, the hand-off views of commit 35a2a6b, which were built from that layout, or the one-lane sign-off
-run (run record "One-lane sign-off").
+run (run record "One-lane sign-off"). The release run of release 1.0 rebuilt the same layout and views from a clean
+checkout and gave the same sign-off figures (run record "Release 1.0").
 
 Outline and pins
 ----------------

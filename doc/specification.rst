@@ -502,7 +502,7 @@ Size
 
 The lane count is set by the sizing rule: trial synthesis counts the cells, and the lane count is then the value
 among 1, 2 and 4 whose count is nearest the statement of work's size of about 32,000 cells. Synthesis of the RTL at
-the slow corner gives 41,984 cells with one lane and 48,754 with two (59,775 with four in the trial netlist), so
+the slow corner gives 41,984 cells with one lane, 48,754 with two and 61,604 with four, so
 the block is built with one lane. One lane accepts a sample set every four cycles (250 sets per 1000 cycles), which
 the statement of work accepts for one lane, and gives a trigger latency of 24 cycles. The two-lane figures that the
 plan started from (500 sets per 1000 cycles, 22 cycles) still hold when the parameter is set to 2, and the testbench

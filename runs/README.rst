@@ -104,3 +104,13 @@ Runs
      - 0
      - 41,979
      - ``one_lane_signoff.rst``
+   * - Release 1.0
+     - b6bfb82 (``v1.0``), clean clone
+     - sign-off with the release bars, SIGNOFF PASS, own checks pass
+     - +0.903 (setup, func, slow)
+     - 0.000
+     - +0.103 (func, fast)
+     - 3 tracks over the reserves, no edge short
+     - 0
+     - 41,979
+     - ``release_1_0.rst``
