@@ -502,11 +502,11 @@ Size
 
 The lane count is set by the sizing rule: trial synthesis counts the cells, and the lane count is then the value
 among 1, 2 and 4 whose count is nearest the statement of work's size of about 32,000 cells. Synthesis of the RTL at
-the slow corner gives 41,984 cells with one lane, 48,754 with two and 61,604 with four, so
-the block is built with one lane. One lane accepts a sample set every four cycles (250 sets per 1000 cycles), which
-the statement of work accepts for one lane, and gives a trigger latency of 24 cycles. The two-lane figures that the
-plan started from (500 sets per 1000 cycles, 22 cycles) still hold when the parameter is set to 2, and the testbench
-runs at that value too.
+the slow corner gives 41,984 cells with one lane, 48,754 with two and 61,604 with four, so the block is built with
+one lane. One lane accepts a sample set every four cycles (250 sets per 1000 cycles), which the statement of work
+accepts for one lane, and gives a trigger latency of 24 cycles. The two-lane figures that the plan started from (500
+sets per 1000 cycles, 22 cycles) still hold when the parameter is set to 2, and the testbench runs at that value
+too.
 
 .. list-table:: Cells after synthesis with one lane (slow corner)
    :header-rows: 1
@@ -632,6 +632,6 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL was first frozen at commit 28d4bcb, with two lanes. The sizing rule (section Size) then set the lane count to
-one, which changed only the default of the ``LANES`` parameter, at commit 23a9418. The RTL is frozen again at that
-commit. A later change to the RTL needs a reason from a report, a review or a failing test, given in its commit
+one, which changed only the default of the ``LANES`` parameter, at commit 23a9418. The RTL is frozen again at
+release 1.0 (commit b6bfb82), whose RTL is that of commit 23a9418. A later change to the RTL needs a reason from a report, a review or a failing test, given in its commit
 message.
