@@ -3,9 +3,10 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build/pct}
+eco_build=${ECO_BUILD:-build/eco}
 make=${MAKE:-make}
 cores=${SIGNOFF_CORES:-8}
-mkdir -p $build/checks
+mkdir -p $build/checks $eco_build/checks
 passed=0
 failed=0
 failures=""
@@ -26,13 +27,13 @@ item() {
 
 # Only SIGNOFF PASS counts, so an open verdict fails here although the command exits 0.
 run_signoff() {
-    signoff run signoff/pct.toml -j $cores ${SIGNOFF_ARGS:-} 2>&1 | tee $build/checks/signoff.log
-    tail -n 1 $build/checks/signoff.log | grep -q '^SIGNOFF PASS '
+    signoff run $1 -j $cores ${SIGNOFF_ARGS:-} 2>&1 | tee $2/checks/signoff.log
+    tail -n 1 $2/checks/signoff.log | grep -q '^SIGNOFF PASS '
 }
 
 # The clock report must judge the skew itself, so a report without a PASS or FAIL line fails.
 clock_skew() {
-    report=$build/reports/clock_report.txt
+    report=$1/reports/clock_report.txt
     if ! grep -qE '^(PASS|FAIL) ' $report; then
         echo "$report holds no PASS or FAIL line, so no skew limit was judged"
         return 1
@@ -41,14 +42,24 @@ clock_skew() {
     ! grep -q '^FAIL ' $report
 }
 
+# release 1.0, then the ECO of release 1.1 on its database
 item layout $make gds views clock-report
-item signoff run_signoff
+item eco_layout $make eco
+item signoff run_signoff signoff/pct.toml $build
+item eco_signoff run_signoff signoff/pct_eco.toml $eco_build
 
-# The own checks judge the layout that the first item built, even if sources change during the run.
-item scan_shift $make -o $build/views/pct_top.v scan-shift
-item reset_known $make -o $build/views/pct_top.v reset-known
-item floorplan $make -o $build/6_final.def check-final-floorplan
-item clock_skew clock_skew
+# The own checks judge the layouts that the first items built, even if sources change during the run.
+own_checks() {
+    prefix=$1
+    folder=$2
+    item ${prefix}scan_shift $make BUILD=$folder -o $folder/views/pct_top.v scan-shift
+    item ${prefix}reset_known $make BUILD=$folder -o $folder/views/pct_top.v reset-known
+    item ${prefix}floorplan $make BUILD=$folder -o $folder/6_final.def -o $folder/2_floorplan.def check-final-floorplan
+    item ${prefix}clock_skew clock_skew $folder
+}
+
+own_checks "" $build
+own_checks eco_ $eco_build
 
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"
