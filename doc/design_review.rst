@@ -1,9 +1,11 @@
 Cambrai-PCT design review
 =========================
 
-The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it
-and who worked concrete cases through it. A second reading of the plan added the cases R14 to R19, the review of the first full layout added R20, and a reading of the interface description as a testbench author added R21. Each finding is
-fixed in the specification, and the table names the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it and
+who worked concrete cases through it. A second reading of the plan added the cases R14 to R19, the review of the first
+full layout added R20, a reading of the interface description as a testbench author added R21, and the coast limit of
+release 1.1 added R22. Each finding is fixed in the specification, and the table names the testbench run
+(``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +146,14 @@ fixed in the specification, and the table names the testbench run (``+test=NAME`
      - The specification and the model take the RTL's timing: ``STATUS`` and ``EARLY_COUNT`` follow the registered
        event one edge later.
      - ``early_sets`` (its status timing case)
+   * - R22
+     - When no head is in its amplitude window, or when the sample stream stops, release 1.0 goes on firing every
+       entry that the filter's extrapolated position crosses, without bound, so a stopped converter or a soiled scale
+       drives trigger pulses at positions that no head has measured.
+     - high
+     - Release 1.1, made as an ECO, adds ``COAST_LIMIT``. A count of ``clk_core`` cycles since the last set with a
+       head in its window sets ``STATUS.COAST`` when it reaches the limit, and the channels then retire crossed
+       entries as missed, with no pulse and no record, until software clears the bit. A limit of 0, the reset value,
+       keeps the behaviour of release 1.0.
+     - the coast cases of the ``failed_heads``, ``early_sets``, ``core_reset`` and ``reg_reset`` runs, each shown to
+       fail on an RTL copy with its rule broken, and the ECO sign-off (run record "Release 1.1")

@@ -174,7 +174,7 @@ The Liberty models give the boundary timing referred to the clock pins, so their
 insertion delay. The table gives the worst pin of each group at a 0.1 ns transition on the clock and data pins and a
 10 fF load. A negative setup time allows the data to change after the clock edge at the pin.
 
-.. list-table:: Port timing in the Liberty models in ns (views of commit 35a2a6b)
+.. list-table:: Port timing in the Liberty models in ns (release 1.0 views of commit 35a2a6b)
    :header-rows: 1
 
    * - Pins
@@ -250,11 +250,12 @@ insertion delay. The table gives the worst pin of each group at a 0.1 ns transit
      - 6.6, 44.2
      - 6.6, 40.8
 
-``s_axis_tvalid`` and
-``reg_req`` have the largest setup times because each feeds the enable of a clock gate, whose clock arrives ahead of
-the registers. The ``clk_reg`` pin is loaded by a wire of about 260 um to the root buffer of its tree under the front
-end, so it presents 44 fF where ``clk_core`` presents 7 fF. The models are extracted with the same pattern rules as
-the sign-off timing, with the wire capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one.
+``s_axis_tvalid`` and ``reg_req`` have the largest setup times because each feeds the enable of a clock gate, whose
+clock arrives ahead of the registers. In release 1.0 the ``clk_reg`` pin drives a wire of about 260 um to the root
+buffer of its tree under the front end, so it presents 41 to 48 fF where ``clk_core`` presents 7 fF. Release 1.1
+places a buffer at the pin, which then presents 5 to 6 fF (see Release 1.1). The models are extracted with the same
+pattern rules as the sign-off timing, with the wire capacitance scaled by 1.12 at the slow corner and 0.88 at the
+fast one.
 
 Resets
 ------
@@ -368,6 +369,172 @@ and fast (1.32 V, -40 C) corners, the netlist, SPEF for each corner and the SDC 
 ``shift``. Each Liberty model is written in a session with only its own corner loaded, from the functional
 constraints without a driving cell. The kit has no SRAM Liberty at -40 C, so the fast model uses the SRAM's -55 C
 view. The LEF view carries the antenna figures of every pin.
+
+Release 1.1
+-----------
+
+Release 1.1 adds a coast limit, which stops the trigger channels when the sample sets have had no head in the
+amplitude window for a programmed number of ``clk_core`` cycles. It is built as an engineering change (ECO) on the
+routed layout of release 1.0 and changes no port, pin, outline, supply or clock. The ECO adds 248 cells on filler
+sites and moves no cell of release 1.0 (ECO layout of commit 382c94c). The register map gains ``COAST_LIMIT`` at
+0x002C and the sticky bit ``STATUS.COAST``, and ``ID`` reads revision 0x02, as the Cambrai-PCT interface description
+gives in its sections Register map and Coast limit.
+
+The hand-off views of release 1.1 are in ``eco/views``, where ``make update-eco-views`` writes them from the ECO
+layout under the same file names as the views of release 1.0. The LEF view differs from that of release 1.0 only in
+the antenna figures of the ``clk_reg`` pin. The SDC views differ only in the register that each port budget takes
+as its clock reference.
+
+The ECO places a buffer (``sg13g2_buf_4``) at the ``clk_reg`` pin, which now drives the wire of about 260 um to the
+root buffer of the tree in place of the pin. The pin capacitance in the Liberty models therefore falls from 47.8,
+44.2 and 40.8 fF to 5.4, 5.5 and 5.6 fF at the slow, typical and fast corners. The models' ``clk_reg`` insertion
+delay now includes the buffer and grows by 0.21 ns at the slow corner, while the chip's driver of the pin sees about
+40 fF less. The register port moves with the later clock, so its setup times fall and its hold times and clock to
+output delays rise. Note that the register port inputs must hold for 0.57 ns after the ``clk_reg`` edge at the pin
+at the slow corner. The table gives the rows of the port timing table that changed, taken in the same way.
+
+.. list-table:: Port timing in the Liberty models that changed in release 1.1, in ns (release 1.0 views of commit
+   35a2a6b, release 1.1 views from the ECO layout of commit 382c94c)
+   :header-rows: 1
+
+   * - Pins
+     - Figure
+     - Release
+     - Slow
+     - Typical
+     - Fast
+   * - ``reg_addr``, ``reg_wdata``, ``reg_we``
+     - setup, hold
+     - 1.0
+     - 0.36, 0.35
+     - 0.20, 0.23
+     - 0.10, 0.16
+   * -
+     -
+     - 1.1
+     - 0.21, 0.57
+     - 0.11, 0.36
+     - 0.04, 0.24
+   * - ``reg_req``
+     - setup, hold
+     - 1.0
+     - 2.14, -0.01
+     - 1.23, 0.02
+     - 0.71, 0.04
+   * -
+     -
+     - 1.1
+     - 2.26, 0.20
+     - 1.29, 0.15
+     - 0.74, 0.12
+   * - ``reg_ack``, ``reg_rdata``
+     - clock to output
+     - 1.0
+     - 1.55 to 1.84
+     - 0.97 to 1.14
+     - 0.63 to 0.73
+   * -
+     -
+     - 1.1
+     - 1.76 to 2.08
+     - 1.09 to 1.28
+     - 0.72 to 0.82
+   * - ``clk_core``
+     - insertion delay
+     - 1.0
+     - 1.57 to 1.77
+     - 1.00 to 1.13
+     - 0.67 to 0.77
+   * -
+     -
+     - 1.1
+     - 1.57 to 1.84
+     - 1.00 to 1.17
+     - 0.67 to 0.79
+   * - ``clk_reg``
+     - insertion delay
+     - 1.0
+     - 0.80 to 0.84
+     - 0.51 to 0.54
+     - 0.34 to 0.37
+   * -
+     -
+     - 1.1
+     - 1.01 to 1.05
+     - 0.64 to 0.67
+     - 0.43 to 0.45
+   * - ``clk_core``
+     - minimum period
+     - 1.0
+     - 7.80
+     - 4.91
+     - 3.27
+   * -
+     -
+     - 1.1
+     - 7.95
+     - 4.91
+     - 3.27
+   * - ``clk_core``, ``clk_reg``
+     - pin capacitance (fF)
+     - 1.0
+     - 6.7, 47.8
+     - 6.6, 44.2
+     - 6.6, 40.8
+   * -
+     -
+     - 1.1
+     - 6.7, 5.4
+     - 6.6, 5.5
+     - 6.6, 5.6
+
+The other rows (``s_axis_tdata``, ``s_axis_tvalid``, ``trig_pulse``, ``trig_fine`` and ``m_axis_*``) are equal in
+both releases within 0.01 ns, and so is the spread of 0.67 ns between the four ``trig_pulse`` pins at the slow
+corner.
+
+The 32 flops that the ECO adds take their clock from leaves of the ``clk_core`` tree. The clock report of the ECO
+layout gives the arrivals below, taken as in section Clocks. The chip should take the release 1.1 means where
+section Boundary timing asks for the mean arrival. The ``clk_core`` spread at the slow corner grows from 0.155 to
+0.229 ns, within the specification's 0.3 ns.
+
+.. list-table:: Clock arrival at the registers in ns (release 1.0 layout of commit 23a9418, release 1.1 ECO layout
+   of commit 382c94c)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean, 1.0
+     - Mean, 1.1
+     - Latest, 1.0
+     - Latest, 1.1
+   * - ``clk_core``
+     - slow
+     - 1.607
+     - 1.610
+     - 1.673
+     - 1.746
+   * - ``clk_core``
+     - fast
+     - 0.710
+     - 0.711
+     - 0.747
+     - 0.766
+   * - ``clk_reg``
+     - slow
+     - 0.926
+     - 0.976
+     - 0.942
+     - 0.992
+   * - ``clk_reg``
+     - fast
+     - 0.390
+     - 0.414
+     - 0.396
+     - 0.419
+
+The new flops join scan chains 4, 5 and 6, which grow to 926, 924 and 923 flops. A full load in shift mode
+therefore takes 926 shift cycles (37.0 us at 25 MHz). The area and power figures of section Area and power were
+not measured again for release 1.1.
 
 Not checked
 -----------

@@ -232,6 +232,16 @@ Collisions
        for every register, ``STATUS``, the counters and ``LOG_COUNT`` included.
    * - A ``STATUS`` event against a write of 1 that clears its bit
      - The event wins: the bit stays set.
+   * - A write of 1 to ``STATUS.COAST`` against the count reaching ``COAST_LIMIT``
+     - The event wins: ``COAST`` stays set. While no set with a head in its window has come since the limit was
+       reached, the count meets the limit at every edge, so a clear has no effect until such a set brings the count
+       below the limit.
+   * - A write of ``COAST_LIMIT`` against the count reaching the limit
+     - The edge that carries out the write is judged against the old limit, so a count that reaches the old limit
+       there sets ``COAST``. The new limit judges from the next edge. A write of 0 does not clear ``COAST``.
+   * - ``STATUS.COAST`` set or cleared at the edge of a channel decision
+     - The decision takes ``COAST`` as it stood in the cycle before its edge. A decision at the edge that sets
+       ``COAST`` fires and is recorded, and one at the edge that clears it fires nothing.
    * - A count against a write that clears ``EARLY_COUNT``, ``LOG_DROPPED``, ``FIRE_COUNT`` or ``MISS_COUNT``
      - The write wins: the counter reads 0 afterwards.
    * - Register access during ``rst_core_n``
@@ -259,8 +269,8 @@ those that ``rst_core_n`` gives, and ``rst_reg_n`` leaves every register as it i
    * - 0x0000
      - ``ID``
      - RO
-     - 0x50435401
-     - block identifier
+     - 0x50435402
+     - block identifier, 7:0 revision (0x02)
    * - 0x0004
      - ``FILTER``
      - RW
@@ -285,8 +295,8 @@ those that ``rst_core_n`` gives, and ``rst_reg_n`` leaves every register as it i
      - ``STATUS``
      - RW1C
      - 0
-     - 0 ``EARLY``, 1 ``ALL_OUT``, 2 ``LOG_LOST``, 7:4 ``UNDERRUN`` per channel, 11:8 ``HEAD_OUT`` per head; sticky, a
-       written 1 clears the bit, bit 3 reads 0
+     - 0 ``EARLY``, 1 ``ALL_OUT``, 2 ``LOG_LOST``, 3 ``COAST``, 7:4 ``UNDERRUN`` per channel, 11:8 ``HEAD_OUT`` per
+       head; sticky, a written 1 clears the bit
    * - 0x0018
      - ``EARLY_COUNT``
      - RO
@@ -313,6 +323,11 @@ those that ``rst_core_n`` gives, and ``rst_reg_n`` leaves every register as it i
      - RO
      - 0
      - velocity of the snapshot, sign-extended to 32 bits
+   * - 0x002C
+     - ``COAST_LIMIT``
+     - RW
+     - 0
+     - 15:0 coast limit in ``clk_core`` cycles, 0 turns it off
 
 .. list-table:: Head registers, at 0x0100 + 0x20 h for head h
    :header-rows: 1
@@ -405,7 +420,8 @@ those that ``rst_core_n`` gives, and ``rst_reg_n`` leaves every register as it i
      - ``MISS_COUNT``
      - RO
      - 0
-     - entries retired as missed, wrapping, counted like ``FIRE_COUNT``
+     - entries retired as missed, wrapping, counted like ``FIRE_COUNT``, crossed entries included while
+       ``STATUS.COAST`` stops firing
 
 .. list-table:: Log registers
    :header-rows: 1
@@ -445,6 +461,19 @@ write that leaves ``ENABLE`` set only stores ``START_HALF``. The channel clears 
 of entries. ``CH_STATUS`` changes when the fetch crosses into the other half, and the ready bit of the half that
 was left is cleared at the same edge.
 
+Coast limit
+~~~~~~~~~~~
+
+When the count of ``clk_core`` cycles since the last sample set with a head in its amplitude window reaches a
+non-zero ``COAST_LIMIT``, ``STATUS.COAST`` is set and all four channels stop firing. A crossing that would have fired
+then gives no ``trig_pulse``, leaves ``trig_fine`` as it was and adds nothing to ``FIRE_COUNT``. The channel retires
+the entry as missed and counts it in ``MISS_COUNT``, and neither that entry nor any other entry that the channel
+retires in that time makes a log record. ``CH_STATUS``, ``CH_READY``, the underrun and the position stream behave as
+without the limit. A pulse that was decided before firing stopped leaves at full width and is recorded. Firing
+resumes when a write of 1 to ``STATUS`` bit 3 clears ``COAST``, which takes effect only while the count is below the
+limit. The count, the edge at which firing stops and the outcome of a limit write are given in the Cambrai-PCT
+specification, section Coast limit.
+
 Table and log data
 ~~~~~~~~~~~~~~~~~~
 
@@ -480,7 +509,10 @@ disabled. A homing sequence writes the four shadow offsets and then ``COMMAND`` 
 that the new offsets and the preset act on the same sample set. A channel is loaded by writing ``TBL_ADDR`` and the
 entries of one half, and is started by writing ``CH_CONTROL`` with ``ENABLE`` and the half. While it runs, software
 reloads the idle half and marks it ready in ``CH_READY``. The channel swaps into a ready half after the last entry of
-the active one and clears that half's ready bit, and ``CH_STATUS`` shows which half is active.
+the active one and clears that half's ready bit, and ``CH_STATUS`` shows which half is active. ``COAST_LIMIT`` is 0
+after reset, and software that wants the channels to stop on an unmeasured position writes it with at least the
+spacing of the sample sets in ``clk_core`` cycles. Once ``STATUS.COAST`` is set, software clears it after the heads
+are back in their window.
 
 Resets
 ------
@@ -504,12 +536,15 @@ directly.
        after the pin falls, and the front end drops its buffered transfer when its synchronizer shows the flag low.
        The core completes no access from the second edge after the pin falls, so a table write acknowledged at the
        first edge reaches the SRAM and none later does. A read that it completed before then can still be acknowledged with its data if the
-       front end had not yet seen the reset. A channel comes out of reset disabled.
+       front end had not yet seen the reset. A channel comes out of reset disabled. ``COAST_LIMIT``, the coast count
+       and ``STATUS.COAST`` are cleared with the rest of the core state, so the coast limit is off after the reset.
    * - ``rst_reg_n`` low
      - The front end is cleared and ``reg_ack`` and ``reg_rdata`` are low. The core abandons a transfer whose request
        level falls before it has acknowledged it, and a table or log access that has not yet taken the SRAM is not
        made. A posted write that ``reg_ack`` has already acknowledged is lost in the same way, and so is a table write
        still waiting for the fetch. A write that the core has carried out stays done. The core's operation continues.
+       The coast count runs on, ``STATUS.COAST`` is set as usual and ``COAST_LIMIT`` keeps its value, and the first
+       access after the reset ends sees the values that the core kept.
    * - ``rst_core_n`` rises
      - Counted in ``clk_core`` edges after the pin rises: the first sample set is accepted at edge 5, and the core
        serves register transfers from edge 21. The front end takes the first transfer at the third ``clk_reg`` edge

@@ -189,8 +189,10 @@ that was active before the set, so that a new offset moves the head by exactly t
 amplitude window keeps ``A[h] = N[h]``. A head outside it takes the reference position ``R``, which is ``N[j]``
 of the lowest-numbered head j in its window, or the prediction ``Q`` (below, as it stands during the unwrap stage)
 when no head is in its window. A failed head therefore rejoins from a valid head's position, and its first phase
-after the return is unwrapped against that position without a period slip. After reset every ``A[h]``, ``O[h]``
-and ``S[h]`` is 0.
+after the return is unwrapped against that position without a period slip. When all four heads stay out long
+enough for the prediction to drift more than half a signal period from the axis, they rejoin one period off. The coast
+limit (section Coast limit) bounds the time for which the channels fire on such an unmeasured position, and
+``STATUS.COAST`` records that the limit was reached. After reset every ``A[h]``, ``O[h]`` and ``S[h]`` is 0.
 
 The unwrap stage samples ``AMP_MIN``, ``AMP_MAX`` and the apply request in the cycle before edge 13.
 ``STATUS.HEAD_OUT[h]`` is a sticky record of head h outside its window. The unwrap stage registers the window
@@ -353,8 +355,9 @@ the starting rules above. Otherwise, if the axis has crossed the target in an al
 armed flags start as given above, and a crossing in this cycle in an allowed direction that is not armed sets its
 pending flag as in rule 2 below. In each later cycle:
 
-1. A crossing in a direction whose flag is armed is a hit. A hit with the channel free fires the entry. A hit while
-   the channel is blocked after a fire retires the entry as missed.
+1. A crossing in a direction whose flag is armed is a hit. A hit with the channel free fires the entry, unless the
+   coast limit has stopped firing (section Coast limit). A hit while the channel is blocked after a fire retires the
+   entry as missed.
 2. A crossing in an allowed direction whose flag is not armed sets a pending flag for that direction at the next
    edge. An entry with a pending rising flag, as registered, in a cycle with ``cur >= T + H``, or a pending falling
    flag in a cycle with ``cur <= T - H``, is retired as missed. The pending flag of a direction is cleared when that
@@ -388,8 +391,8 @@ cycles and ``trig_fine[5c+4:5c]`` takes the code at the first of them and holds 
 Log
 ---
 
-Every fire and every missed entry makes a 64-bit record. The record is registered at edge 23, when the fine-time
-code of a fire is known, two edges after the decision:
+Every fire and every missed entry makes a 64-bit record, except while the coast limit stops firing. The record is
+registered at edge 23, when the fine-time code of a fire is known, two edges after the decision:
 
 .. list-table::
    :header-rows: 1
@@ -430,6 +433,63 @@ correction the deciding look-ahead sample includes, and requires the same latenc
 correction causes, through direction reversals, dither, failed heads and half swaps. A crossing made by
 extrapolation alone, between sets, is decided in the same pipeline and is no later.
 
+Coast limit
+-----------
+
+When no head is in its amplitude window, or when the sample stream stops, the filter goes on extrapolating and the
+channels compare a position that no head has measured. The coast limit bounds the time for which they fire on it. A
+16-bit count measures the ``clk_core`` cycles since the last set with a head in its window. When the count reaches
+``COAST_LIMIT``, ``STATUS.COAST`` is set and the four channels fire nothing until software clears that bit. A limit
+of 0, the reset value, turns the coast limit off.
+
+A set has a head in its window when at least one of its four heads is inside the amplitude window at the unwrap
+stage, that is when the unwrap stage registers a valid set that is not marked ``all_out`` at edge 13 (``9 + D``).
+The count becomes 0 at the next edge, edge 14 of that set (``10 + D``). At every other edge it is incremented by 1,
+saturating at 0xFFFF. The count is 0 while the core is in reset and counts from the first edge after it. No register
+shows the count, and no register write changes it. After the last set s with a head in its window the count is n
+after edge ``s + 14 + n`` (``s + 10 + D + n``). Between two such sets G cycles apart it rises to ``G - 1``, so at the
+full rate it runs from 0 to ``D - 1`` (0 to 3 with one lane) and back to 0.
+
+``STATUS.COAST`` is set at every edge at which the count's new value is at least ``COAST_LIMIT`` and the limit held
+before that edge is not 0. The count reaches the limit L at that edge, called e below. A saturated count sets
+``COAST`` at every edge while the limit is not 0. A limit of ``D - 1`` or less sets ``COAST`` even when every set has
+a head in its window, so the smallest useful limit is D (4 with one lane), and a sender that spaces its sets further
+apart needs a limit of at least its longest spacing in cycles.
+
+A crossing decision (edge 21 of its set, ``17 + D`` in general) fires nothing when ``COAST`` was 1 in the cycle
+before its edge. Decisions registered from edge e + 1 on fire nothing, so firing stops in the cycle in which the
+count reads L. With no further set with a head in its window after set s, ``COAST`` is set at edge ``s + 14 + L``
+and decisions fire nothing from edge ``s + 15 + L`` (``s + 10 + D + L`` and ``s + 11 + D + L`` in general). A limit of
+6 or less thus also stops the decision on the look-ahead sample that first includes the correction of set s, at
+every lane count.
+
+A decision that fires nothing drives no ``trig_pulse``, leaves ``trig_fine`` as it is, writes no log record, adds
+nothing to ``FIRE_COUNT`` and starts no block. The head entry is retired where it would be otherwise, always as
+missed, and counts in ``MISS_COUNT`` without a record. Arming, ``ref``, the last direction, the fetch, the half swaps
+and the underrun follow the rules above unchanged, and a hit still loads ``ref``. The entries that the position
+crosses while firing is stopped are therefore consumed, counted in ``MISS_COUNT`` and leave no record. The filter, the
+position stream and the other ``STATUS`` bits are not affected. A fire decided at edge e or earlier leaves its pulse
+at full width with its code and writes its record, and its block runs out as usual, because the stages after the
+decision do not see the coast limit.
+
+Firing resumes only when ``COAST`` is cleared, by a write of 1 to ``STATUS`` bit 3 or by a core reset. When a write
+clears ``COAST`` at edge W, decisions from edge W + 1 on can fire. A setting event at the same edge wins over the
+clear, as for every ``STATUS`` bit. A clear therefore takes effect only at an edge at which the count's new value is
+below the limit. While no set with a head in its window has come since the limit was reached, every edge is a
+setting event, and a clear leaves ``COAST`` set and firing stopped.
+
+A write of ``COAST_LIMIT`` takes effect at the edge that carries it out. That edge is judged against the old limit and
+the later edges against the new one. A count that reaches the old limit at the edge of the write thus sets ``COAST``,
+and a new limit at or below the count's new value at the next edge sets ``COAST`` at that edge. A write of 0 stops
+further setting and leaves ``COAST`` as it is.
+
+A core reset clears ``COAST_LIMIT``, the count and ``COAST`` with the rest of the core state. A reset of the register
+port alone changes none of them, so the count runs on, ``COAST`` is set as usual and the first access after the reset
+ends works on the values that the core kept.
+
+Release 1.0 (commit b6bfb82) has no coast limit, reads 0x01 in the revision field of ``ID`` and reads ``STATUS`` bit
+3 as 0. Release 1.1 adds the coast limit as an ECO on the release 1.0 layout.
+
 Resets
 ------
 
@@ -452,7 +512,10 @@ synchronizer, or data held stable and qualified by such a level, and each crossi
 
 Clock gates (the kit's ``sg13g2_slgcp_1`` behind ``pct_clock_gate``) gate each lane, the CORDIC stages, the fusion
 unit, each channel's queue and pulse counter, the log FIFO, every configuration register bank and each SRAM clock.
-Their test enable is ``scan_en``. A gated group with a synchronous reset has its gate enabled during reset.
+Their test enable is ``scan_en``. The ``COAST_LIMIT`` register of release 1.1 is the exception among the
+configuration registers and holds its value through a multiplexer, so that the ECO adds no clock gate to the routed
+clock tree. A gated group with a synchronous reset has its
+gate enabled during reset.
 
 Every flop is a mux-D scan flop. There are eight chains, seven on ``clk_core`` and one on ``clk_reg``, stitched by
 placement, with no chain crossing a domain and none ending on a synchronizer's first stage. In shift mode
