@@ -105,7 +105,7 @@ Runs
      - 41,979
      - ``one_lane_signoff.rst``
    * - Release 1.0
-     - b6bfb82 (``v1.0``), clean clone
+     - b6bfb82, clean clone
      - sign-off with the release bars, SIGNOFF PASS, own checks pass
      - +0.903 (setup, func, slow)
      - 0.000

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit b6bfb82, tagged ``v1.0``. It was signed off by ``SIGNOFF_ARGS=--release make signoff`` from a
+Release 1.0 is commit b6bfb82. It was signed off by ``SIGNOFF_ARGS=--release make signoff`` from a
 clean clone of that commit in an empty build folder, with the locked limits beside the clone, so that the lock check
 ran as well. The layout was built with the default thread count. The run started at 05:04 and ended at 05:33 UTC,
 28 minutes in all, and ended with the verdict line::
