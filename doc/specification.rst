@@ -638,6 +638,10 @@ too.
 The area includes the five SRAMs (150,102 um2 each). The units furthest above their first estimates are the trigger
 channels, the unwrap unit and the log. Scan replacement then makes every register a scan flop.
 
+The coast limit of release 1.1 adds 32 registers. Its patched RTL synthesizes to 42,092 cells, which only the
+equivalence proof of the ECO uses, and the ECO adds 248 cells to the release 1.0 layout: 213 that the change list
+builds, 20 tie cells for the new flops' reset pins, a buffer at the ``clk_reg`` pin and 14 buffers of repair.
+
 Floorplan
 ---------
 

@@ -1,6 +1,30 @@
 Runs
 ====
 
+Releases
+--------
+
+A release is named by its commit, since tags do not travel with the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Content
+     - Record
+   * - 1.0
+     - b6bfb82
+     - the block at one lane
+     - ``release_1_0.rst``
+   * - 1.1
+     - 94f3d8c
+     - the coast limit, as an ECO on the routed release 1.0 database
+     - ``release_1_1.rst``
+
+Runs
+----
+
 .. list-table::
    :header-rows: 1
 
@@ -114,3 +138,73 @@ Runs
      - 0
      - 41,979
      - ``release_1_0.rst``
+   * - Release 1.0 rebuilt
+     - d5e43b4, working tree
+     - sign-off with the kit's extra DRC rules, SIGNOFF PASS, record equal, own checks pass
+     - +0.903 (setup, func, slow)
+     - 0.000
+     - +0.103 (func, fast)
+     - 3 tracks over the reserves, no edge short
+     - 0
+     - 41,979
+     - ``release_1_1.rst``
+   * - ECO, first change list
+     - working tree before 382c94c
+     - ECO stage, extracted timing
+     - +0.090 (slow, the read gates placed away from ``core_rdata``)
+     - 0.000
+     - +0.054 (fast)
+     - incremental, 0 router violations
+     - 0 (router)
+     - 238 added
+     - ``release_1_1.rst``
+   * - ECO, read gates beside their registers
+     - working tree before 382c94c
+     - ECO stage, extracted timing
+     - +0.349 (slow, the count's carry chain into ``STATUS`` bit 3)
+     - 0.000
+     - +0.056 (fast)
+     - incremental, 0 router violations
+     - 0 (router)
+     - 275 added
+     - ``release_1_1.rst``
+   * - ECO, split compare
+     - working tree before 382c94c
+     - ECO stage, extracted timing
+     - +0.087 (slow, the count's carry chain into ``STATUS`` bit 3)
+     - 0.000
+     - +0.056 (fast)
+     - incremental, 0 router violations
+     - 0 (router)
+     - 303 added
+     - ``release_1_1.rst``
+   * - ECO, carry by groups of four and split compare
+     - 382c94c
+     - ECO stage, GDS and views
+     - +0.663 (slow)
+     - 0.000
+     - +0.056 (fast)
+     - incremental, 0 router violations
+     - 0 (router)
+     - 248 added
+     - ``release_1_1.rst``
+   * - ECO record run
+     - 786c0ca
+     - sign-off of ``pct_eco`` without DRC and LVS, ``--record``, 29 passed
+     - +0.597 (setup, func, slow)
+     - 0.000
+     - +0.062 (func, fast)
+     - incremental, 0 router violations
+     - not run
+     - 42,092
+     - ``release_1_1.rst``
+   * - Release 1.1
+     - 94f3d8c, clean clone
+     - sign-off of both configurations with the release bars, SIGNOFF PASS, own checks pass
+     - +0.597 (setup, func, slow)
+     - 0.000
+     - +0.062 (func, fast)
+     - incremental, 0 router violations
+     - 0 (590 rules)
+     - 42,092
+     - ``release_1_1.rst``
