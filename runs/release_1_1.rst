@@ -33,7 +33,7 @@ Release 1.0 rebuilt
 
 The release 1.0 database that the ECO edits is rebuilt by make from the release 1.0 sources. Its sign-off in this
 session (``make signoff`` at commit d5e43b4, working tree, with the kit's extra DRC rules) ended ``SIGNOFF PASS pct:
-31 passed`` in 74 minutes, and its record check held all 20 main figures equal to the release 1.0 record: setup
+31 passed`` in 74 minutes, and its record check held all 18 main figures equal to the release 1.0 record: setup
 +0.903 ns, hold +0.103 ns, 41,979 cells, 2,993,550 um of wire and 24.65 mW, as in the record "Release 1.0". The
 repeat of the release 1.0 synthesis in the ECO's synthesis step gave the release 1.0 netlist byte for byte.
 
