@@ -133,6 +133,67 @@ trigger latency stays at 24 cycles with spread 0 and the throughput at 250 sets 
 of lines and 98.41% of branches, and the saturation of the count at 0xFFFF is one of the lines not reached. The
 mutants are 28 of 30 and 20 of 20, with the same two survivors as release 1.0.
 
+Each coast case was shown to fail on a copy of the patched RTL with its rule broken, at one lane. The copies were
+made and run by hand for this record and are not part of the project.
+
+.. list-table:: Coast cases against RTL copies with a rule broken
+   :header-rows: 1
+
+   * - Rule broken in the copy
+     - Run that fails
+     - First failing check
+   * - ``COAST`` set from the registered count, one edge late
+     - ``failed_heads``, ``early_sets``
+     - ``channel 1 fired 1 times, expected 0``
+   * - ``>`` in place of ``>=``
+     - ``failed_heads``, ``early_sets``
+     - ``channel 1 fired 1 times, expected 0``
+   * - ``COAST`` set one count early
+     - ``failed_heads``
+     - ``channel 0 fired 0 times, expected 2``
+   * - a limit of 0 not treated as no limit
+     - every run
+     - ``STATUS is 0x00000008 with every head in its window``
+   * - the count cleared by every set, in or out of the window
+     - every run
+     - ``STATUS is 0x00000f02 once the outage has reached the limit, expected 0x00000f0a``
+   * - the count cleared without a set (stream stopped)
+     - every run at one lane
+     - ``STATUS is 0x00000000 after the stream stopped for longer than the limit``
+   * - the record of a stopped decision kept
+     - ``failed_heads``, ``early_sets``
+     - ``MISS_COUNT of channel 0 is 2, the log holds 4 misses``
+   * - a stopped hit not counted as missed
+     - ``failed_heads``, ``early_sets``
+     - ``MISS_COUNT of channel 0 is 0, the log holds 2 misses``
+   * - a pulse under way cut short
+     - ``failed_heads``, ``early_sets``
+     - ``pulse of channel 2 lasted 2 cycles, its entry has width 15``
+   * - the clear of ``COAST`` ignored
+     - ``failed_heads``, ``early_sets``
+     - ``STATUS is 0x00000f3a after a clear with the heads back``
+   * - the clear winning over the setting event
+     - ``early_sets``
+     - ``STATUS.COAST is 0 after a write of 1 at offset 0 from the edge that meets the limit``
+   * - ``==`` in place of ``>=`` (limit written below the count)
+     - ``early_sets``
+     - ``channel 1 fired 1 times, expected 0``
+   * - the new limit judging the edge of its write
+     - ``early_sets``
+     - ``channel 1 fired 1 times, expected 0``
+   * - the limit, ``COAST`` or the count kept through a core reset
+     - ``core_reset``
+     - ``COAST_LIMIT reads 0x0000000c in the first access after a core reset`` and the like
+   * - the count cleared by a register-port reset
+     - ``reg_reset``
+     - ``STATUS reads 0x00000f02 in the first access after a register reset``
+   * - the release 1.0 ``ID``
+     - every run
+     - ``ID (0x0000) reads 0x50435401, expected 0x50435402``
+
+The copies that keep the limit or ``COAST`` through a core reset leave a register without any reset, so every run
+fails at power-up from unknown values. They were also run from a start of zeros, where only ``core_reset`` fails.
+
 The patched RTL is synthesized like release 1.0's operators (119 of 148 built as before), and the equivalence check
 proved every register, output, clock, reset and macro input of the ECO netlist equal to that synthesis (6,521
 registers), with no point left undecided. The RTL check left 89 of 21,103 compare points, the offset correction's
