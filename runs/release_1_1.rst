@@ -133,8 +133,8 @@ trigger latency stays at 24 cycles with spread 0 and the throughput at 250 sets 
 of lines and 98.41% of branches, and the saturation of the count at 0xFFFF is one of the lines not reached. The
 mutants are 28 of 30 and 20 of 20, with the same two survivors as release 1.0.
 
-Each coast case was shown to fail on a copy of the patched RTL with its rule broken, at one lane. The copies were
-made and run by hand for this record and are not part of the project.
+Each coast case was shown to fail on a copy of the patched RTL with its rule broken, at one lane. The copies lie
+outside the project and were made for this record only.
 
 .. list-table:: Coast cases against RTL copies with a rule broken
    :header-rows: 1
