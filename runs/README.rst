@@ -208,3 +208,13 @@ Runs
      - 0 (590 rules)
      - 42,092
      - ``release_1_1.rst``
+   * - DRC of the release 1.1 layout
+     - 94f3d8c, the release run's build
+     - ``--only drc`` with the kit's extra rules, 862 rules
+     -
+     -
+     -
+     -
+     - 0
+     - 42,092
+     - ``release_1_1.rst``

@@ -205,8 +205,10 @@ change list stops with ``ECO: no register u_regs.status[3]`` and the stage write
 Left out or estimated
 ---------------------
 
-- The ``--record`` run left out DRC and LVS, which the release run checks with the release bars, so without the
-  kit's extra DRC rules. The extra rules ran only on the rebuilt release 1.0 layout.
+- The ``--record`` run left out DRC and LVS, which the release run checked with the release bars, so without the
+  kit's extra DRC rules. A DRC run of its own on the release run's ECO layout (``signoff run signoff/pct_eco.toml
+  --only drc`` in the clone of commit 94f3d8c, 57 minutes) ran all 862 rules with no marker. Density was not
+  checked.
 - The testbench does not reach the saturation of the count (65,535 cycles) or a limit below the set spacing.
 - In the ``early_sets`` run the simulator of ``make eco-bench-lanes`` and the one of the sign-off count one
   accepted set apart in the irregular stream, with every check passing in both. The stream's mode changes in the
