@@ -17,7 +17,7 @@ include tools/bench.mk
 .DELETE_ON_ERROR:
 .PHONY: test synth floorplan global-place place ci-flow check-placed check-floorplan test-check-floorplan picture picture-final equivalence equivalence-synth FORCE
 .PHONY: cts global-route route final gds clock-report
-.PHONY: bench-lanes eco-bench-lanes views update-views scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan test-clock-report signoff
+.PHONY: bench-lanes views update-views scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan test-clock-report signoff
 
 synth: $(BUILD)/1_synth.v $(BUILD)/synth_cells.txt
 floorplan: $(BUILD)/2_floorplan.odb
@@ -212,7 +212,7 @@ test-check-final-floorplan: $(BUILD)/6_final.def
 # sign-off
 # The script runs every item even after one fails, and fails at the end if any did.
 signoff:
-	+MAKE="$(MAKE)" BUILD=$(BUILD) ECO_BUILD=$(ECO_BUILD) sh scripts/signoff.sh
+	+MAKE="$(MAKE)" BUILD=$(BUILD) sh scripts/signoff.sh
 
 # the testbench at other lane counts, which keeps the parameter working
 BENCH_RUNS := $(patsubst +test=%,%,$(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"])'))
@@ -220,42 +220,20 @@ BENCH_LANES ?= 2 4
 bench-lanes:
 	$(foreach lanes,$(BENCH_LANES),($(call bench_lanes,$(lanes),$(BENCH_RUNS),$(BUILD)/bench_lanes$(lanes))) &&) true
 
-# release 1.1: the coast limit, as an ECO on the routed release 1.0 layout
-# The patches apply to copies of the release 1.0 RTL and testbench in the ECO's build folder. The ECO script edits
-# the release 1.0 database. The GDS, views and checks of the ECO come from the release 1.0 rules, run by a second
-# make with BUILD set to the ECO's folder, which takes the ECO's layout files as given and defines none of the rules
-# below. The release 1.0 floorplan is the ECO's too.
+# ECO on the routed database
+# The ECO script edits a copy of the final database with the change list ECO_CHANGES. The GDS, views and checks of
+# the ECO come from the rules above, run by a second make with BUILD set to the ECO's folder, which takes the ECO's
+# layout files as given. With the empty change list the run must add no cell and rebuild the committed views.
 ECO_BUILD ?= build/eco
-ECO_CHANGES ?= eco/changes.tcl
-ECO_SOURCES := $(RTL) $(sort $(wildcard tb/*.sv tb/*.svh tb/model/*.sv))
-ECO_RTL := $(addprefix $(ECO_BUILD)/src/,$(RTL))
+ECO_CHANGES ?= eco/empty.tcl
 ECO_SCRIPTS := $(sort $(wildcard eco/*.tcl) $(ECO_CHANGES))
 ECO_LAYOUT := $(addprefix $(ECO_BUILD)/,6_final.odb 6_final.def 6_final.v 6_final.spef reports/scan_chains.txt \
 	reports/eco_record.txt reports/eco_cells.txt)
 ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) $(addprefix -o ,$(ECO_LAYOUT) $(ECO_BUILD)/6_final.md5 $(ECO_BUILD)/2_floorplan.def)
-.PHONY: eco-sources eco-synth eco-layout eco update-eco-views test-eco-changes picture-eco
+.PHONY: eco-layout eco check-eco-views picture-eco
 
 ifneq ($(BUILD),$(ECO_BUILD))
-eco-sources: $(ECO_BUILD)/src/rtl/pct_top.sv
-eco-synth: $(ECO_BUILD)/1_synth.v
 eco-layout: $(ECO_LAYOUT)
-
-$(ECO_BUILD)/src.md5: $(ECO_SOURCES) eco/rtl.patch eco/tb.patch FORCE
-	$(call stamp,patch)
-
-$(ECO_BUILD)/src/rtl/pct_top.sv: $(ECO_BUILD)/src.md5
-	rm -rf $(ECO_BUILD)/src
-	mkdir -p $(ECO_BUILD)/src
-	cp -r rtl tb $(ECO_BUILD)/src/
-	patch -p1 -s -d $(ECO_BUILD)/src < eco/rtl.patch
-	patch -p1 -s -d $(ECO_BUILD)/src < eco/tb.patch
-
-$(ECO_BUILD)/1_synth.md5: $(RTL) eco/rtl.patch $(SDC) tools/synth.tcl tools/synth_base_choices.tcl tools/synth_eco.tcl FORCE
-	$(call stamp,$(SYNTHESIS_TOOL) LANES=$(LANES))
-
-$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.md5 $(BUILD)/1_synth.v | $(ECO_BUILD)/src/rtl/pct_top.sv
-	rm -rf $@ $(ECO_BUILD)/1_synth_stages
-	$(synthesize_eco)
 
 $(ECO_BUILD)/6_final.md5: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC) $(ECO_SCRIPTS) $(LAYOUT_SETTINGS) FORCE
 	$(call stamp,$(LAYOUT_TOOL) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS))
@@ -270,14 +248,16 @@ $(ECO_LAYOUT) &: $(ECO_BUILD)/6_final.md5
 	BASE_DIR=$(ECO_BASE) ECO_CHANGES=$(ECO_CHANGES) ROUTE_THREADS=$(ROUTE_THREADS) $(call layout,eco/eco.tcl,eco)
 
 # GDS, views and clock report of the ECO layout
-eco: $(ECO_LAYOUT) $(ECO_BUILD)/1_synth.v
+eco: $(ECO_LAYOUT)
 	$(ECO_MAKE) gds views clock-report
 
-update-eco-views: eco
-	mkdir -p eco/views
-	cp $(ECO_BUILD)/views/pct_top.lef eco/views/
-	cp $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/views/pct_top_$(corner).lib) eco/views/
-	cp $(ECO_BUILD)/views/pct_top_func.sdc $(ECO_BUILD)/views/pct_top_shift.sdc eco/views/
+# the views of an empty change list must equal the committed ones
+check-eco-views: eco
+	grep -qx 'cells added 0' $(ECO_BUILD)/reports/eco_record.txt
+	cmp $(ECO_BUILD)/views/pct_top.lef lef/pct_top.lef
+	$(foreach corner,$(VIEW_CORNERS),cmp $(ECO_BUILD)/views/pct_top_$(corner).lib lib/pct_top_$(corner).lib &&) true
+	cmp $(ECO_BUILD)/views/pct_top_func.sdc sdc/pct_top_func.sdc
+	cmp $(ECO_BUILD)/views/pct_top_shift.sdc sdc/pct_top_shift.sdc
 
 # layout picture with the cells that the ECO added marked
 picture-eco: $(ECO_LAYOUT)
@@ -285,28 +265,10 @@ picture-eco: $(ECO_LAYOUT)
 		IMAGE_FILE=$(ECO_BUILD)/6_final.png MARK_FILE=$(ECO_BUILD)/reports/eco_marks.txt $(OPENROAD) eco/picture.tcl
 	convert $(ECO_BUILD)/6_final.png -fill none -stroke '#1030ff' -strokewidth 2 \
 		-draw "$$(cat $(ECO_BUILD)/reports/eco_marks.txt)" -resize 560x -colors 8 -depth 4 PNG8:$(ECO_BUILD)/pct_eco.png
-
-# the change list must stop with a plain error on a base that lacks a register that it reads
-test-eco-changes: private ECO_BASE := $(BUILD)
-test-eco-changes: private BUILD := $(ECO_BUILD)/missing
-test-eco-changes: $(BUILD)/6_final.odb
-	rm -rf $(BUILD)
-	mkdir -p $(BUILD)/base
-	BASE_DIR=$(ECO_BASE) COPY_DIR=$(BUILD)/base $(call layout,tests/eco_missing_register.tcl,missing_copy)
-	! (BASE_DIR=$(BUILD)/base ECO_CHANGES=$(ECO_CHANGES) ROUTE_THREADS=$(ROUTE_THREADS) $(call layout,eco/eco.tcl,eco))
-	grep -F 'ECO: no register u_regs.status[3]' $(BUILD)/eco.log
-	test ! -e $(BUILD)/6_final.odb
-
-# the bench runs of release 1.1 at other lane counts
-eco-bench-lanes: eco-sources
-	$(foreach lanes,$(BENCH_LANES),($(call bench_lanes,$(lanes),$(BENCH_RUNS),$(ECO_BUILD)/bench_lanes$(lanes),eco/design.json)) &&) true
 endif
 
 # the test that every landing runs
 test:
 	signoff run signoff/pct.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 	$(MAKE) bench-lanes
-	$(MAKE) eco-sources
-	signoff run signoff/pct_eco.toml --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff_function
-	$(MAKE) eco-bench-lanes
 	sh scripts/ci_flow.sh

@@ -264,23 +264,6 @@ dict for {index flops} $chains {
 close $report
 step_done stitch
 
-# buffer at the clk_reg pin
-# The pin net keeps the port's name and now reaches only the buffer. The root buffer of the tree moves to a new
-# net behind it, which takes over the old net's routing rule.
-set clock_port [$block findBTerm clk_reg]
-set pin_net [$clock_port getNet]
-set tree_net [new_net clk_reg_buffered]
-$tree_net setSigType [$pin_net getSigType]
-$tree_net setNonDefaultRule [$pin_net getNonDefaultRule]
-foreach iterm [$pin_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    reconnect [[$iterm getInst] getName] [[$iterm getMTerm] getName] $tree_net
-  }
-}
-set clock_buffer [new_cell clk_reg_buffer sg13g2_buf_4 [list A $pin_net X $tree_net]]
-place_at $clock_buffer {*}[port_point $clock_port]
-step_done clock_buffer
-
 # new loads on base nets
 # Repair leaves base drivers as they are. Where new loads take a base net over the fanout limit, they move
 # behind a new buffer, which repair may size and buffer further.

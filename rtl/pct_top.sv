@@ -65,6 +65,7 @@ module pct_top #(
   logic                              early_set;
   logic [3:0]                        head_out;
   logic                              all_out;
+  logic                              coast_stop;
   logic                              lane_valid;
   logic [1:0]                        lane_slot;
   logic [LANES-1:0][27:0]            lane_sample;
@@ -146,6 +147,7 @@ module pct_top #(
     .log_rdata          (log_rdata),
     .early_set          (early_set),
     .all_out            (all_out),
+    .set_in_window      (unwrap_valid && !all_out),
     .log_lost           (log_lost),
     .underrun           (underrun),
     .head_out           (head_out),
@@ -162,7 +164,8 @@ module pct_top #(
     .phase_coef         (phase_coef),
     .shadow_offset      (shadow_offset),
     .apply_request      (apply_request),
-    .preset_request     (preset_request)
+    .preset_request     (preset_request),
+    .coast_stop         (coast_stop)
   );
 
   // sample input and lanes
@@ -295,6 +298,7 @@ module pct_top #(
       .scan_en            (scan_en),
       .lookahead_position (lookahead_position),
       .lookahead_jump     (lookahead_jump),
+      .coast_stop         (coast_stop),
       .timestamp          (timestamp),
       .bus_write          (bus_write),
       .bus_offset         (bus_offset),

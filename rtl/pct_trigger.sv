@@ -10,6 +10,7 @@ module pct_trigger #(
   input  logic        scan_en,
   input  logic [47:0] lookahead_position,
   input  logic        lookahead_jump,
+  input  logic        coast_stop,
   input  logic [31:0] timestamp,
   input  logic        bus_write,
   input  logic [5:0]  bus_offset,
@@ -658,7 +659,8 @@ module pct_trigger #(
     end
   end
 
-  assign fire = hit & !blocked;
+  // past the coast limit a hit retires its entry as missed, with no pulse and no record
+  assign fire = hit & !blocked & !coast_stop;
   assign missed = retire & !fire;
 
   // arming and pending flags
@@ -811,7 +813,7 @@ module pct_trigger #(
       record_valid <= 1'b0;
     end else begin
       decided_fire <= fire;
-      decided_record <= retire;
+      decided_record <= retire & !coast_stop;
       divided_fire <= decided_fire;
       divided_record <= decided_record;
       coded_fire <= divided_fire;

@@ -3,10 +3,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build/pct}
-eco_build=${ECO_BUILD:-build/eco}
 make=${MAKE:-make}
 cores=${SIGNOFF_CORES:-8}
-mkdir -p $build/checks $eco_build/checks
+mkdir -p $build/checks
 passed=0
 failed=0
 failures=""
@@ -42,11 +41,8 @@ clock_skew() {
     ! grep -q '^FAIL ' $report
 }
 
-# release 1.0, then the ECO of release 1.1 on its database
 item layout $make gds views clock-report
-item eco_layout $make eco
 item signoff run_signoff signoff/pct.toml $build
-item eco_signoff run_signoff signoff/pct_eco.toml $eco_build
 
 # The own checks judge the layouts that the first items built, even if sources change during the run.
 own_checks() {
@@ -59,7 +55,6 @@ own_checks() {
 }
 
 own_checks "" $build
-own_checks eco_ $eco_build
 
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -1198,13 +1198,21 @@ module pct_tb #(
     case (test_name)
       "workload": run_workload();
       "reversals": run_reversals();
-      "failed_heads": run_failed_heads();
+      "failed_heads": begin
+        run_failed_heads();
+        start_over();
+        run_coast_outages();
+      end
       "core_reset": begin
         run_core_reset();
         start_over();
         run_reset_release();
+        coast_across_core_reset();
       end
-      "reg_reset": run_reg_reset();
+      "reg_reset": begin
+        run_reg_reset();
+        coast_across_reg_reset();
+      end
       "reload": begin
         run_reload();
         start_over();
@@ -1224,6 +1232,8 @@ module pct_tb #(
         run_status_timing();
         start_over();
         run_count_collisions();
+        start_over();
+        run_coast_timing();
       end
       "homing": run_homing();
       default: fail($sformatf("unknown test %s", test_name));

@@ -748,3 +748,180 @@
     reg_write(ADDR_AMP_MAX, 32'd11000);
     for (int offset = 0; offset <= 1; offset++) read_against_window(offset);
   endtask
+
+  // coast limit against register writes
+  // the count reaches the limit at edge s + 10 + D + limit, with s the last set that has a head in its window
+  task automatic load_ramp(input int c, input int index, input int j);
+    write_entry(c, index, entry(c, index, ramp_target(j), DIR_RISING, 1, 2));
+    enable_channel(c, 0, 4);
+  endtask
+
+  // the stream stops after set s and returns at s + limit + 1, so the count meets the limit at one edge alone
+  task automatic clear_against_coast(input int offset);
+    logic [31:0] unused;
+    int last_set;
+    coast_setup(COAST_LIMIT);
+    plan_transfer();
+    last_set = planned_edge - offset - WINDOW_STATUS_DELAY - COAST_LIMIT;
+    rest_until(last_set, kick_base);
+    schedule_set(last_set, kick_base);
+    schedule_set(last_set + COAST_LIMIT + 1, kick_base);
+    fork
+      begin
+        before_set(last_set + COAST_LIMIT + 1 + SET_SPACING);
+        start_stream();
+      end
+    join_none
+    planned_transfer(1, ADDR_STATUS, 32'h1 << STATUS_COAST, unused);
+    expect_coast(offset <= 0, $sformatf("after a write of 1 at offset %0d from the edge that meets the limit", offset));
+  endtask
+
+  // a limit written below the count sets COAST at the next edge, so firing stops one edge later
+  task automatic limit_below_count();
+    logic [31:0] unused;
+    int start;
+    coast_setup(0);
+    load_ramp(0, 0, 2);
+    load_ramp(1, 0, 3);
+    plan_transfer();
+    start = planned_edge + 1 - DECISION_DELAY - 2;
+    rest_until(start, kick_base);
+    kick_at(start, 1, start + 64);
+    planned_transfer(1, ADDR_COAST_LIMIT, 32'd6, unused);
+    wait_edge(start + 70);
+    write_filter(0, 31, 0);
+    expect_fires(0, 1, "R");
+    expect_pulse(0, 0, 2);
+    expect_fires(1, 0, "");
+    expect_coast(1, "after a limit below the count");
+    settle_coast('{0, 1, 0, 0});
+  endtask
+
+  // a limit written at the edge at which the count reaches the old one, or one edge earlier
+  task automatic limit_against_reach(input int offset);
+    logic [31:0] unused;
+    int start;
+    int last;
+    bit stopped;
+    last = last_firing(COAST_LIMIT);
+    stopped = offset >= 0;
+    coast_setup(COAST_LIMIT);
+    load_ramp(0, 0, last);
+    load_ramp(1, 0, last + 1);
+    plan_transfer();
+    start = planned_edge - offset - WINDOW_STATUS_DELAY - COAST_LIMIT;
+    rest_until(start, kick_base);
+    kick_at(start, 1, start + 64);
+    planned_transfer(1, ADDR_COAST_LIMIT, 32'd200, unused);
+    wait_edge(start + 70);
+    write_filter(0, 31, 0);
+    expect_fires(0, 1, "R");
+    expect_pulse(0, 0, last);
+    expect_fires(1, stopped ? 0 : 1, "R");
+    expect_coast(stopped, $sformatf("after a limit write at offset %0d from the edge that reaches the old limit",
+                                    offset));
+    settle_coast('{0, stopped ? 1 : 0, 0, 0});
+  endtask
+
+  // a clear at the edge at which the heads' return clears the count: the decision at that edge fires nothing, starts
+  // no block, and the next entry fires one edge later
+  task automatic resume_against_clear();
+    logic [31:0] unused;
+    int start;
+    coast_setup(COAST_LIMIT);
+    write_entry(0, 0, entry(0, 0, ramp_target(9), DIR_RISING, 0, 2));
+    load_ramp(0, 1, 10);
+    plan_transfer();
+    start = planned_edge - 16 - WINDOW_STATUS_DELAY;
+    rest_until(start, kick_base);
+    kick_at(start, 1, start + 16);
+    planned_transfer(1, ADDR_STATUS, 32'h1 << STATUS_COAST, unused);
+    wait_edge(ramp_pulse(10) + 4);
+    write_filter(0, 31, 0);
+    expect_fires(0, 1, "R");
+    expect_pulse(0, 0, 10);
+    expect_coast(0, "after a clear at the edge at which the count cleared");
+    settle_coast('{1, 0, 0, 0});
+  endtask
+
+  task automatic run_coast_timing();
+    bring_up(31, 0, 0, 1, 0);
+    reg_write(ADDR_AMP_MIN, 32'd9000);
+    reg_write(ADDR_AMP_MAX, 32'd11000);
+    check_handshake_timing();
+    for (int offset = -1; offset <= 1; offset++) clear_against_coast(offset);
+    limit_below_count();
+    for (int offset = -1; offset <= 0; offset++) limit_against_reach(offset);
+    resume_against_clear();
+  endtask
+
+  // each reset alone in an outage with a limit set, with the first access after it held across the reset
+  // a read is acknowledged three or four clk_reg edges after the front end takes it, as the phase of the clocks falls
+  task automatic check_first_read(input int acknowledged, input int taken, input string after);
+    if (acknowledged - taken < 3 || acknowledged - taken > 4)
+      fail($sformatf("first read after %s acknowledged at clk_reg edge %0d, the first take is at edge %0d", after,
+                     acknowledged, taken));
+  endtask
+
+  task automatic coast_across_core_reset();
+    logic [31:0] data;
+    int acknowledged;
+    logic [15:0] held [2] = '{ADDR_COAST_LIMIT, ADDR_STATUS};
+    bring_up(0, 31, 0, 1, 0);
+    for (int k = 0; k < 2; k++) begin
+      start_stream();
+      set_heads(0.1);
+      reg_write(ADDR_AMP_MIN, 32'd9000);
+      reg_write(ADDR_AMP_MAX, 32'd11000);
+      reg_write(ADDR_COAST_LIMIT, 32'(COAST_LIMIT));
+      wait_cycles(60);
+      expect_coast(1, "in an outage longer than the limit");
+
+      // no sets after the reset, so the count runs from 0
+      assert_core_reset();
+      set_mode = SET_OFF;
+      while (reg_edge <= reg_edge_at_core_cleared + 3) @(negedge clk_reg);
+      reg_start(0, held[k], 32'h0);
+      repeat (4) @(posedge clk_core);
+      release_core_reset();
+      reg_finish(data, acknowledged);
+      check_first_read(acknowledged, reg_edge_at_core_ready + 3, "a core reset in an outage");
+      if (data !== 32'h0) fail($sformatf("%s reads 0x%08h in the first access after a core reset",
+                                         k == 0 ? "COAST_LIMIT" : "STATUS", data));
+    end
+    reg_write(ADDR_COAST_LIMIT, 32'd150);
+    expect_coast(0, "with a limit of 150 written soon after a core reset");
+    wait_edge(core_release_edge + 200);
+    expect_coast(1, "200 edges after a core reset with no set since");
+  endtask
+
+  task automatic coast_across_reg_reset();
+    logic [31:0] data;
+    int acknowledged;
+    int out_edge;
+    logic [15:0] held [2] = '{ADDR_STATUS, ADDR_COAST_LIMIT};
+    logic [31:0] wanted [2] = '{32'h0F0A, 32'd40};
+    reg_write(ADDR_AMP_MIN, 32'd9000);
+    reg_write(ADDR_AMP_MAX, 32'd11000);
+    reg_write(ADDR_STATUS, 32'hFFF);
+    reg_write(ADDR_COAST_LIMIT, 32'd40);
+    @(negedge clk_core);
+    #(1.0);
+    out_edge = last_presented + SET_SPACING;
+    set_heads(0.1);
+
+    // the count reaches 40 at out_edge + 50, during the first register port reset
+    for (int k = 0; k < 2; k++) begin
+      wait_edge(out_edge + 42 + 40 * k);
+      assert_reg_reset();
+      reg_start(0, held[k], 32'h0);
+      repeat (10) @(posedge clk_core);
+      release_reg_reset();
+      reg_finish(data, acknowledged);
+      check_first_read(acknowledged, reg_release_edge + 3, "a register reset in an outage");
+      if (data !== wanted[k])
+        fail($sformatf("%s reads 0x%08h in the first access after a register reset, expected 0x%08h",
+                       k == 0 ? "STATUS" : "COAST_LIMIT", data, wanted[k]));
+    end
+    set_heads(1.0);
+  endtask

@@ -22,6 +22,7 @@ package pct_tb_pkg;
   localparam logic [15:0] ADDR_POSITION_LO = 16'h0020;
   localparam logic [15:0] ADDR_POSITION_HI = 16'h0024;
   localparam logic [15:0] ADDR_VELOCITY    = 16'h0028;
+  localparam logic [15:0] ADDR_COAST_LIMIT = 16'h002C;
   localparam logic [15:0] ADDR_LOG_COUNT   = 16'h0300;
   localparam logic [15:0] ADDR_LOG_LO      = 16'h0304;
   localparam logic [15:0] ADDR_LOG_HI      = 16'h0308;
@@ -44,7 +45,7 @@ package pct_tb_pkg;
   localparam int CH_FIRE_COUNT = 'h1C;
   localparam int CH_MISS_COUNT = 'h20;
 
-  localparam logic [31:0] ID_VALUE = 32'h50435401;
+  localparam logic [31:0] ID_VALUE = 32'h50435402;
 
   localparam int COMMAND_APPLY  = 1;
   localparam int COMMAND_PRESET = 2;
@@ -52,6 +53,7 @@ package pct_tb_pkg;
   localparam int STATUS_EARLY    = 0;
   localparam int STATUS_ALL_OUT  = 1;
   localparam int STATUS_LOG_LOST = 2;
+  localparam int STATUS_COAST    = 3;
 
   localparam int DIR_EITHER  = 0;
   localparam int DIR_RISING  = 1;

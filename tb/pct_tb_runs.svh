@@ -335,6 +335,237 @@
     end
   endtask
 
+  // coast limit
+  // a set COAST_STEP units ahead of a filter at rest, with SHIFT_P 31 and SHIFT_V 0, goes into the velocity alone.
+  // The look-ahead (LOOKAHEAD 0) then passes kick_base + j COAST_STEP at the look-ahead edge whose pulse leaves at
+  // kick_edge + PULSE_DELAY + j, and a set on that ramp adds no innovation.
+  localparam int COAST_STEP = 8;
+  localparam int COAST_LIMIT = 12;
+
+  int     kick_edge;
+  longint kick_base;
+
+  function automatic longint ramp_target(input int j);
+    return kick_base + longint'(j) * COAST_STEP - COAST_STEP / 2;
+  endfunction
+
+  function automatic int ramp_pulse(input int j);
+    return kick_edge + PULSE_DELAY + j;
+  endfunction
+
+  // the count clears 10 + D edges after the last set with a head in its window and that set's crossing is decided
+  // 7 edges later, so the ramp entry at j = limit - 7 is decided at the edge at which the count reaches the limit
+  function automatic int last_firing(input int limit);
+    return limit - 7;
+  endfunction
+
+  // returns after the negedge that presents edge - 1, so that a change of the stream reaches the set of edge
+  task automatic before_set(input int edge_number);
+    do @(negedge clk_core); while (core_cycle < edge_number - 2);
+    #(1.0);
+    if (core_cycle != edge_number - 2) fail($sformatf("set of edge %0d prepared too late", edge_number));
+  endtask
+
+  task automatic set_heads(input real scale);
+    for (int h = 0; h < 4; h++) head_scale[h] = scale;
+  endtask
+
+  // sets at rest on the grid of edge, up to it, so that the count stays low until then
+  task automatic rest_until(input int edge_number, input longint position);
+    int first;
+    set_mode = SET_OFF;
+    if (edge_number - last_presented < SET_SPACING || edge_number <= core_cycle + 1)
+      fail($sformatf("no room for a set at edge %0d", edge_number));
+    first = last_presented + SET_SPACING;
+    if (first < core_cycle + 2) first = core_cycle + 2;
+    if (first < edge_number) first += (edge_number - first) % SET_SPACING;
+    for (int t = first; t < edge_number; t += SET_SPACING) schedule_set(t, position);
+  endtask
+
+  // the kick at edge, then the axis on the ramp, with every head out or the stream stopped until edge back
+  task automatic kick_at(input int edge_number, input bit heads_out, input int back);
+    kick_edge = edge_number;
+    schedule_set(edge_number, kick_base + COAST_STEP);
+    fork
+      begin
+        before_set(edge_number + 1);
+        axis_pos = real'(kick_base - COAST_STEP);
+        axis_vel = COAST_STEP;
+        axis_vel_goal = COAST_STEP;
+        axis_acc = 0.0;
+        axis_mode = AXIS_VELOCITY;
+        if (heads_out) begin
+          set_heads(0.1);
+          set_mode = SET_EVERY;
+        end
+        before_set(back);
+        set_heads(1.0);
+        set_mode = SET_EVERY;
+      end
+    join_none
+  endtask
+
+  // the velocity is frozen once the kick has reached the beat, so that an inexact set cannot start an oscillation
+  task automatic freeze_velocity();
+    while (core_cycle <= kick_edge + BEAT_DELAY) @(negedge clk_core);
+    write_filter(0, 31, 0);
+  endtask
+
+  task automatic kick_soon(input bit heads_out, input int length);
+    int start;
+    start = core_cycle + 8;
+    rest_until(start, kick_base);
+    kick_at(start, heads_out, start + length);
+    freeze_velocity();
+  endtask
+
+  // from rest at the axis position, with the limit written while sets keep the count low
+  task automatic coast_setup(input int limit);
+    reg_write(ADDR_COAST_LIMIT, 32'h0);
+    set_mode = SET_OFF;
+    hold_axis();
+    set_heads(1.0);
+    kick_base = longint'($floor(axis_pos));
+    preset_to(kick_base);
+    start_stream();
+    write_filter(31, 0, 0);
+    reg_write(ADDR_STATUS, 32'hFFF);
+    reg_write(ADDR_COAST_LIMIT, 32'(limit));
+  endtask
+
+  task automatic wait_edge(input int edge_number);
+    if (core_cycle > edge_number) fail($sformatf("edge %0d passed before the step planned for it", edge_number));
+    while (core_cycle < edge_number) @(negedge clk_core);
+  endtask
+
+  task automatic expect_coast(input bit set, input string when);
+    logic [31:0] status;
+    read_status(status);
+    if (status[STATUS_COAST] !== set) fail($sformatf("STATUS.COAST is %b %s", status[STATUS_COAST], when));
+  endtask
+
+  task automatic expect_pulse(input int c, input int f, input int j);
+    if (fired_n[c] > f && fired_edge[c][f] != ramp_pulse(j))
+      fail($sformatf("pulse %0d of channel %0d at edge %0d, the ramp entry %0d gives %0d", f, c, fired_edge[c][f], j,
+                     ramp_pulse(j)));
+  endtask
+
+  // an entry retired while firing is stopped leaves no record, but MISS_COUNT counts it
+  task automatic settle_coast(input int silent [4]);
+    int count;
+    log_gaps_allowed = log_gaps + silent[0] + silent[1] + silent[2] + silent[3];
+    drain_log(2000, count);
+    for (int c = 0; c < 4; c++) begin
+      if (fired_logged[c] != fired_n[c])
+        fail($sformatf("channel %0d pulsed %0d times, the log holds %0d of its fires", c, fired_n[c], fired_logged[c]));
+      misses_logged[c] += silent[c];
+    end
+    check_counts(1);
+  endtask
+
+  // channel 0 is decided at the edge at which the count reaches the limit and channel 1 one edge later. Channel 2
+  // has a wide pulse under way then, and the second entry of channel 3 falls into its block.
+  task automatic load_stop(input int last, input int later [4]);
+    int first [4];
+    int second [4];
+    int widths [4] = '{15, 1, 15, 2};
+    first = '{last, last + 1, last - 4, last - 1};
+    second = '{last + 20, last + 6, last + 20, last + 1};
+    for (int c = 0; c < 4; c++) begin
+      write_entry(c, 0, entry(c, 0, ramp_target(first[c]), DIR_RISING, 0, widths[c]));
+      write_entry(c, 1, entry(c, 1, ramp_target(second[c]), DIR_RISING, later[c] < 0, widths[c]));
+      if (later[c] >= 0) write_entry(c, 2, entry(c, 2, ramp_target(later[c]), DIR_RISING, 1, 2));
+      enable_channel(c, 0, 4);
+    end
+  endtask
+
+  task automatic run_coast_outages();
+    int last;
+    int none [4] = '{-1, -1, -1, -1};
+    int later [4] = '{130, 220, 300, 301};
+    bring_up(31, 0, 0, 1, 0);
+    reg_write(ADDR_AMP_MIN, 32'd9000);
+    reg_write(ADDR_AMP_MAX, 32'd11000);
+    last = last_firing(COAST_LIMIT);
+
+    // no limit through an outage of 160 cycles, which fires as release 1.0 did
+    coast_setup(0);
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 2; k++)
+        write_entry(c, k, entry(c, k, ramp_target(40 + 80 * k + 5 * c), DIR_RISING, k == 1, 2));
+      enable_channel(c, 0, 4);
+    end
+    kick_soon(1, 160);
+    wait_edge(kick_edge + 170);
+    for (int c = 0; c < 4; c++) expect_fires(c, 2, "RR");
+    expect_status(32'hFF2, "after an outage with no limit");
+    settle_coast('{0, 0, 0, 0});
+
+    // outage one count short of the limit
+    coast_setup(COAST_LIMIT);
+    load_stop(last, none);
+    kick_soon(1, COAST_LIMIT);
+    wait_edge(ramp_pulse(last + 22));
+    expect_fires(0, 2, "RR");
+    expect_fires(1, 2, "RR");
+    expect_fires(2, 2, "RR");
+    expect_fires(3, 1, "R");
+    expect_pulse(0, 0, last);
+    expect_pulse(1, 0, last + 1);
+    expect_status(32'hFF2, "after an outage one count short of the limit");
+    settle_coast('{0, 0, 0, 0});
+    expect_misses(3, 1);
+
+    // outage that reaches the limit, a clear while every head is still out, and one after the heads are back
+    coast_setup(COAST_LIMIT);
+    load_stop(last, later);
+    kick_soon(1, 200);
+    wait_edge(kick_edge + 70);
+    expect_status(32'hF0A, "once the outage has reached the limit");
+    expect_fires(0, 1, "R");
+    expect_pulse(0, 0, last);
+    expect_fires(1, 0, "");
+    expect_fires(2, 1, "R");
+    expect_fires(3, 1, "R");
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_COAST);
+    expect_coast(1, "after a clear with every head out");
+    wait_edge(ramp_pulse(later[0]) + 10);
+    expect_fires(0, 1, "R");
+    wait_edge(ramp_pulse(later[1]) + 10);
+    expect_fires(1, 0, "");
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_COAST);
+    expect_status(32'hF32, "after a clear with the heads back");
+    wait_edge(ramp_pulse(later[3]) + 10);
+    expect_fires(0, 1, "R");
+    expect_fires(1, 0, "");
+    expect_fires(2, 2, "RR");
+    expect_fires(3, 2, "RR");
+    expect_pulse(2, 1, later[2]);
+    expect_pulse(3, 1, later[3]);
+    settle_coast('{2, 3, 1, 1});
+
+    // stream stopped, then a limit of 0, which keeps COAST, and a clear, after which firing resumes
+    coast_setup(COAST_LIMIT);
+    for (int c = 0; c < 4; c++) begin
+      write_entry(c, 0, entry(c, 0, ramp_target(last + c), DIR_RISING, 0, 2));
+      write_entry(c, 1, entry(c, 1, ramp_target(200 + c), DIR_RISING, 1, 2));
+      enable_channel(c, 0, 4);
+    end
+    kick_soon(0, 240);
+    wait_edge(kick_edge + 60);
+    expect_status(32'h8, "after the stream stopped for longer than the limit");
+    reg_write(ADDR_COAST_LIMIT, 32'h0);
+    expect_coast(1, "after a limit of 0 was written");
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_COAST);
+    expect_coast(0, "after a clear with the limit at 0");
+    wait_edge(kick_edge + 260);
+    for (int c = 0; c < 4; c++) expect_fires(c, (c == 0) ? 2 : 1, "RR");
+    expect_pulse(0, 0, last);
+    expect_pulse(0, 1, 200);
+    settle_coast('{0, 1, 1, 1});
+    expect_status(32'hF0, "after the stream returned");
+  endtask
+
   task automatic write_entry_core_reset(input int c, input int index, input logic [63:0] value, input real delay_ns);
     logic [31:0] unused;
     int acknowledged;
@@ -1040,7 +1271,8 @@
     check_read(channel_addr(3, CH_STATUS), 32'h0, "CH_STATUS reset value");
     check_read(channel_addr(0, CH_HYSTERESIS), 32'h1, "HYSTERESIS reset value");
     check_read(channel_addr(0, CH_TBL_ADDR), 32'h0, "TBL_ADDR reset value");
-    check_read(16'h002C, 32'h0, "unlisted address 0x002C");
+    check_read(ADDR_COAST_LIMIT, 32'h0, "COAST_LIMIT reset value");
+    check_read(16'h0030, 32'h0, "unlisted address 0x0030");
     check_read(16'h0400, 32'h0, "unlisted address 0x0400");
     check_read(16'h0001, 32'h0, "address with bit 0 set");
 
@@ -1052,6 +1284,8 @@
     check_masks(head_addr(1, HEAD_POS_LO), 32'hFFFFFFFF, "POS_OFFSET_LO after writing ones");
     check_masks(channel_addr(2, CH_HYSTERESIS), 32'h0000FFFF, "HYSTERESIS after writing ones");
     check_masks(channel_addr(2, CH_TBL_ADDR), 32'h000001FF, "TBL_ADDR after writing ones");
+    check_masks(ADDR_COAST_LIMIT, 32'h0000FFFF, "COAST_LIMIT after writing ones");
+    reg_write(ADDR_COAST_LIMIT, 32'h0);
     tbl_addr_shadow[2] = 511;
     reg_write(channel_addr(2, CH_CONTROL), 32'hFFFFFFFE);
     check_read(channel_addr(2, CH_CONTROL), 32'h2, "CH_CONTROL after writing ones without ENABLE");

@@ -92,6 +92,11 @@ module pct_model_core
   logic [4:0]  out_next;
   logic [4:0]  out_registered;
   logic [15:0] early_count;
+  logic [15:0] coast_limit;
+  logic [15:0] coast_count;
+  logic        coast_stop;
+  logic        window_next;
+  logic        window_registered;
   logic [31:0] timestamp;
   logic [47:0] snapshot_position;
   logic [23:0] snapshot_velocity;
@@ -241,6 +246,11 @@ module pct_model_core
 
     status = '0;
     early_count = '0;
+    coast_limit = '0;
+    coast_count = '0;
+    coast_stop = 1'b0;
+    window_next = 1'b0;
+    window_registered = 1'b0;
     early_next = 1'b0;
     early_registered = 1'b0;
     out_next = '0;
@@ -364,7 +374,7 @@ module pct_model_core
 
     if (address[15:8] == 8'h00) begin
       case (address[7:0])
-        8'h00: return 32'h50435401;
+        8'h00: return 32'h50435402;
         8'h04: return {10'd0, lookahead_count, 3'd0, shift_v, 3'd0, shift_p};
         8'h08: return {15'd0, amp_min};
         8'h0C: return {15'd0, amp_max};
@@ -374,6 +384,7 @@ module pct_model_core
         8'h20: return broadcast_position[31:0];
         8'h24: return {16'd0, snapshot_position[47:32]};
         8'h28: return 32'(signed'(snapshot_velocity));
+        8'h2C: return {16'd0, coast_limit};
         default: return 32'd0;
       endcase
     end
@@ -427,6 +438,7 @@ module pct_model_core
   localparam int EARLY = 0;
   localparam int ALL_OUT = 1;
   localparam int LOG_LOST = 2;
+  localparam int COAST = 3;
   localparam int UNDERRUN = 4;
   localparam int HEAD_OUT = 8;
 
@@ -457,6 +469,7 @@ module pct_model_core
         end
         8'h14: status &= ~(data[11:0] & ~status_events);
         8'h18: early_count = '0;
+        8'h2C: coast_limit = data[15:0];
         default: ;
       endcase
     end
@@ -673,10 +686,15 @@ module pct_model_core
     retire[c] = 1'b1;
     if (decision.hit) reference[c] = prev;
     last_direction[c] = decision.falling ? FALLING : RISING;
-    slot = int'((edge_number + 64'(RECORD_DELAY)) % 64'd4);
-    record_due[c][slot] = 1'b1;
-    record_scheduled[c][slot] = log_record(timestamp, 2'(c), queue[c][0].address, decision.code, !decision.fire,
-                                           decision.falling);
+
+    // while coasting every retirement counts as missed and writes no record, and no block starts
+    if (coast_stop) decision.fire = 1'b0;
+    if (!coast_stop) begin
+      slot = int'((edge_number + 64'(RECORD_DELAY)) % 64'd4);
+      record_due[c][slot] = 1'b1;
+      record_scheduled[c][slot] = log_record(timestamp, 2'(c), queue[c][0].address, decision.code, !decision.fire,
+                                             decision.falling);
+    end
 
     if (decision.fire) begin
       width = pulse_width(queue[c][0].data);
@@ -862,6 +880,7 @@ module pct_model_core
       if (apply) active_offset[h] = shadow_offset[h];
     end
     sample_set[s].all_out = !found;
+    window_next = found;
     for (int h = 0; h < 4; h++) out_next[h] = !sample_set[s].in_window[h];
     out_next[4] = !found;
   endtask
@@ -962,6 +981,7 @@ module pct_model_core
 
     write_pending = 1'b0;
     status_events = '0;
+    coast_stop = status[COAST];
     log_read_now = 1'b0;
     log_request = '0;
     for (int c = 0; c < 4; c++) begin
@@ -988,6 +1008,12 @@ module pct_model_core
     early_next = 1'b0;
     out_next = '0;
 
+    // coast count, judged against the limit held before this edge
+    if (window_registered) coast_count = '0;
+    else if (coast_count != 16'hFFFF) coast_count++;
+    if (coast_limit != 16'd0 && coast_count >= coast_limit) raise_status(COAST);
+    window_next = 1'b0;
+
     for (int c = 0; c < 4; c++) begin
       if (retire[c] && fired[c]) fire_count[c]++;
       if (retire[c] && !fired[c]) miss_count[c]++;
@@ -1008,6 +1034,7 @@ module pct_model_core
 
     early_registered = early_next;
     out_registered = out_next;
+    window_registered = window_next;
 
     // a register write acts last, so it wins over any change the block makes at the same edge
     if (write_pending) write_register(request_address, request_data);
