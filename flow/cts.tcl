@@ -20,6 +20,24 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 }
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$tree_options
 
+# clk_reg root at its pin
+# The builder puts the clk_reg root buffer amid the front end's registers, some 250 um from the pin, and that wire
+# would be a load on the chip's clock net. The root moves next to the pin and drives the wire itself.
+set block [ord::get_db_block]
+set clock_port [$block findBTerm clk_reg]
+set root_pins [[$clock_port getNet] getITerms]
+if {[llength $root_pins] != 1} {
+  error "clk_reg drives [llength $root_pins] pins after the tree, where one root buffer was expected"
+}
+set root [[lindex $root_pins 0] getInst]
+set pin_box [$clock_port getBBox]
+set core_box [$block getCoreArea]
+set root_x [expr {max([$core_box xMin], min([$core_box xMax] - [[$root getMaster] getWidth], [$pin_box xMin]))}]
+set root_y [expr {[$core_box yMax] - [[$root getMaster] getHeight]}]
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+puts "clk_reg root [$root getName] moved next to the pin"
+
 # port budgets move to the mean arrival
 set ::clock_tree_built 1
 read_constraints
