@@ -63,7 +63,6 @@ module pct_regs (
   logic [4:0]        head_offset;
   logic              ready;
   logic              complete;
-  logic              write_complete;
   logic              read_complete;
   logic              global_write;
   logic              config_write;
@@ -171,7 +170,6 @@ module pct_regs (
   end
 
   assign complete = active && ready;
-  assign write_complete = complete && front_write;
   assign read_complete = complete && !front_write;
 
   // acknowledge level
@@ -186,12 +184,14 @@ module pct_regs (
   end
 
   // global writes
-  assign global_write = write_complete && global_hit;
+  // Global and head-bank accesses are always ready, so they are decoded without the ready mux, which
+  // would otherwise put the trigger channels' decision logic ahead of these enables.
+  assign global_write = active && front_write && global_hit;
   assign config_write = global_write && (global_offset == 8'h04 || global_offset == 8'h08 || global_offset == 8'h0C);
   assign command_write = global_write && global_offset == 8'h10;
   assign status_write = global_write && global_offset == 8'h14;
   assign early_clear = global_write && global_offset == 8'h18;
-  assign snapshot_load = read_complete && global_hit && global_offset == 8'h20;
+  assign snapshot_load = active && !front_write && global_hit && global_offset == 8'h20;
   assign coast_write = global_write && global_offset == 8'h2C;
 
   // filter and amplitude window
@@ -314,7 +314,7 @@ module pct_regs (
     logic [15:0] head_phase;
     logic [39:0] position_offset;
 
-    assign bank_write = write_complete && head_hit && head == h;
+    assign bank_write = active && front_write && head_hit && head == h;
 
     pct_clock_gate u_gate (
       .clk         (clk),
