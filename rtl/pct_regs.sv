@@ -69,7 +69,6 @@ module pct_regs (
   logic              status_write;
   logic              early_clear;
   logic              command_write;
-  logic              coast_write;
   logic              snapshot_load;
   logic [11:0]       status;
   logic [11:0]       status_set;
@@ -187,12 +186,12 @@ module pct_regs (
   // Global and head-bank accesses are always ready, so they are decoded without the ready mux, which
   // would otherwise put the trigger channels' decision logic ahead of these enables.
   assign global_write = active && front_write && global_hit;
-  assign config_write = global_write && (global_offset == 8'h04 || global_offset == 8'h08 || global_offset == 8'h0C);
+  assign config_write = global_write && (global_offset == 8'h04 || global_offset == 8'h08 || global_offset == 8'h0C
+                                         || global_offset == 8'h2C);
   assign command_write = global_write && global_offset == 8'h10;
   assign status_write = global_write && global_offset == 8'h14;
   assign early_clear = global_write && global_offset == 8'h18;
   assign snapshot_load = active && !front_write && global_hit && global_offset == 8'h20;
-  assign coast_write = global_write && global_offset == 8'h2C;
 
   // filter and amplitude window
   pct_clock_gate u_config_gate (
@@ -209,6 +208,7 @@ module pct_regs (
       lookahead <= '0;
       amp_min <= '0;
       amp_max <= '1;
+      coast_limit <= '0;
     end else begin
       if (global_offset == 8'h04) begin
         shift_p <= front_wdata[4:0];
@@ -220,6 +220,9 @@ module pct_regs (
       end
       if (global_offset == 8'h0C) begin
         amp_max <= front_wdata[16:0];
+      end
+      if (global_offset == 8'h2C) begin
+        coast_limit <= front_wdata[15:0];
       end
     end
   end
@@ -236,14 +239,6 @@ module pct_regs (
   end
 
   // coast limit
-  always_ff @(posedge clk) begin
-    if (core_srst) begin
-      coast_limit <= '0;
-    end else if (coast_write) begin
-      coast_limit <= front_wdata[15:0];
-    end
-  end
-
   always_comb begin
     if (set_in_window) begin
       coast_next = '0;
