@@ -4,7 +4,8 @@ module pct_log (
   input  logic             core_srst_sram,
   input  logic             scan_en,
   input  logic [3:0]       record_valid,
-  input  logic [3:0][63:0] record,
+  input  logic [31:0]      timestamp,
+  input  logic [3:0][17:0] record,
   input  logic             log_request,
   input  logic             bus_write,
   input  logic [3:0]       bus_offset,
@@ -14,6 +15,7 @@ module pct_log (
 );
 
   logic [7:0][63:0] fifo;
+  logic [31:0]      stamp;
   logic [2:0]       fifo_write_pointer;
   logic [2:0]       fifo_read_pointer;
   logic [3:0]       fifo_count;
@@ -62,10 +64,13 @@ module pct_log (
   assign drop_count = {2'd0, dropped[0]} + {2'd0, dropped[1]} + {2'd0, dropped[2]} + {2'd0, dropped[3]};
   assign log_lost = |dropped;
 
+  // Every record admitted in a cycle was decided three edges earlier, so the time stamp is common to them.
+  assign stamp = timestamp - 32'd3;
+
   // fifo places
   for (genvar s = 0; s < 8; s++) begin : place
     logic [3:0]  take;
-    logic [63:0] data;
+    logic [17:0] data;
     logic [63:0] entry;
     logic        place_clk;
 
@@ -88,7 +93,7 @@ module pct_log (
     );
 
     always_ff @(posedge place_clk) begin
-      entry <= data;
+      entry <= {14'd0, data, stamp};
     end
 
     assign fifo[s] = entry;

@@ -48,7 +48,7 @@ module pct_top #(
   logic [31:0]                       log_rdata;
   logic                              log_lost;
   logic [3:0]                        record_valid;
-  logic [3:0][63:0]                  record;
+  logic [3:0][17:0]                  record;
   logic [3:0]                        underrun;
   logic [4:0]                        shift_p;
   logic [4:0]                        shift_v;
@@ -299,7 +299,6 @@ module pct_top #(
       .lookahead_position (lookahead_position),
       .lookahead_jump     (lookahead_jump),
       .coast_stop         (coast_stop),
-      .timestamp          (timestamp),
       .bus_write          (bus_write),
       .bus_offset         (bus_offset),
       .bus_wdata          (bus_wdata),
@@ -320,6 +319,7 @@ module pct_top #(
     .core_srst      (core_srst),
     .core_srst_sram (core_srst_sram),
     .scan_en        (scan_en),
+    .timestamp      (timestamp),
     .record_valid   (record_valid),
     .record         (record),
     .log_request    (log_request),

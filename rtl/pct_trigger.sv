@@ -11,7 +11,6 @@ module pct_trigger #(
   input  logic [47:0] lookahead_position,
   input  logic        lookahead_jump,
   input  logic        coast_stop,
-  input  logic [31:0] timestamp,
   input  logic        bus_write,
   input  logic [5:0]  bus_offset,
   input  logic [31:0] bus_wdata,
@@ -21,7 +20,7 @@ module pct_trigger #(
   output logic        trig_pulse,
   output logic [4:0]  trig_fine,
   output logic        record_valid,
-  output logic [63:0] record,
+  output logic [17:0] record,
   output logic        underrun
 );
 
@@ -219,7 +218,6 @@ module pct_trigger #(
   logic              divided_falling;
   logic              coded_fire;
   logic              record_clk;
-  logic [31:0]       record_timestamp;
   logic [8:0]        record_index;
   logic [4:0]        record_code;
   logic              record_missed;
@@ -843,16 +841,14 @@ module pct_trigger #(
     .gated_clk   (record_clk)
   );
 
-  // the record leaves two edges after the decision, and the timestamp counter has moved on by two
   always_ff @(posedge record_clk) begin
-    record_timestamp <= timestamp - 32'd2;
     record_index <= divided_index;
     record_code <= divided_fire ? fine_code : 5'd0;
     record_missed <= divided_missed;
     record_falling <= divided_falling;
   end
 
-  assign record = {14'd0, record_falling, record_missed, record_code, record_index, 2'(CHANNEL), record_timestamp};
+  assign record = {record_falling, record_missed, record_code, record_index, 2'(CHANNEL)};
 
   // pulse
   pct_clock_gate u_pulse_gate (
