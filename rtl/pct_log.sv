@@ -14,7 +14,7 @@ module pct_log (
   output logic             log_lost
 );
 
-  logic [7:0][63:0] fifo;
+  logic [7:0][49:0] fifo;
   logic [31:0]      stamp;
   logic [2:0]       fifo_write_pointer;
   logic [2:0]       fifo_read_pointer;
@@ -40,12 +40,12 @@ module pct_log (
   logic             sram_write;
   logic             sram_read;
   logic [8:0]       sram_address;
-  logic [63:0]      sram_write_data;
+  logic [49:0]      sram_write_data;
   logic [63:0]      sram_read_data;
   logic             read_returning;
   logic             read_done;
   logic             capture_clk;
-  logic [63:0]      captured;
+  logic [49:0]      captured;
   logic             captured_valid;
 
   // records in channel order
@@ -64,14 +64,15 @@ module pct_log (
   assign drop_count = {2'd0, dropped[0]} + {2'd0, dropped[1]} + {2'd0, dropped[2]} + {2'd0, dropped[3]};
   assign log_lost = |dropped;
 
-  // Every record admitted in a cycle was decided three edges earlier, so the time stamp is common to them.
+  // Every record admitted in a cycle was decided three edges earlier, so the time stamp is common to them. Bits
+  // 63:50 of a record are always zero and are neither stored nor read from the SRAM.
   assign stamp = timestamp - 32'd3;
 
   // fifo places
   for (genvar s = 0; s < 8; s++) begin : place
     logic [3:0]  take;
     logic [17:0] data;
-    logic [63:0] entry;
+    logic [49:0] entry;
     logic        place_clk;
 
     for (genvar j = 0; j < 4; j++) begin : source
@@ -93,7 +94,7 @@ module pct_log (
     );
 
     always_ff @(posedge place_clk) begin
-      entry <= {14'd0, data, stamp};
+      entry <= {data, stamp};
     end
 
     assign fifo[s] = entry;
@@ -173,7 +174,7 @@ module pct_log (
     .write      (sram_write),
     .read       (sram_read),
     .address    (sram_address),
-    .write_data (sram_write_data),
+    .write_data ({14'd0, sram_write_data}),
     .read_data  (sram_read_data)
   );
 
@@ -199,7 +200,7 @@ module pct_log (
 
   // each SRAM output bit goes straight into its flop, because the read path has little setup margin.
   always_ff @(posedge capture_clk) begin
-    captured <= sram_read_data;
+    captured <= sram_read_data[49:0];
   end
 
   // register reads
@@ -209,7 +210,7 @@ module pct_log (
     case (bus_offset)
       4'h0: log_rdata = {22'd0, log_count};
       4'h4: log_rdata = read_done ? captured[31:0] : 32'd0;
-      4'h8: log_rdata = captured_valid ? captured[63:32] : 32'd0;
+      4'h8: log_rdata = captured_valid ? {14'd0, captured[49:32]} : 32'd0;
       4'hC: log_rdata = {16'd0, dropped_total};
       default: log_rdata = '0;
     endcase
