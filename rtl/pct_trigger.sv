@@ -102,7 +102,7 @@ module pct_trigger #(
   logic              sram_write;
   logic              sram_read;
   logic [8:0]        sram_address;
-  logic [63:0]       sram_write_data;
+  logic [31:0]       sram_write_high;
   logic [63:0]       sram_read_data;
   logic              fetch_issued;
   logic              fetch_reading;
@@ -441,8 +441,10 @@ module pct_trigger #(
     .gated_clk   (data_clk)
   );
 
+  // The low word is read straight from TABLE_LOW, which no access can write between the take and the SRAM edge
+  // after it, because the take itself holds the register bus.
   always_ff @(posedge data_clk) begin
-    sram_write_data <= {bus_wdata, table_low};
+    sram_write_high <= bus_wdata;
   end
 
   // table sram
@@ -459,7 +461,7 @@ module pct_trigger #(
     .write      (sram_write),
     .read       (sram_read),
     .address    (sram_address),
-    .write_data (sram_write_data),
+    .write_data ({sram_write_high, table_low}),
     .read_data  (sram_read_data)
   );
 
