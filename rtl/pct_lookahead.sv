@@ -9,6 +9,7 @@ module pct_lookahead (
   input  logic        broadcast_jump,
   input  logic [5:0]  lookahead,
   output logic [47:0] lookahead_position,
+  output logic [47:0] lookahead_previous,
   output logic        lookahead_jump,
   output logic        m_axis_tvalid,
   output logic [71:0] m_axis_tdata
@@ -41,6 +42,9 @@ module pct_lookahead (
 
   always_ff @(posedge clk)
     lookahead_position <= band_position + travel;
+
+  always_ff @(posedge clk)
+    lookahead_previous <= lookahead_position;
 
   always_ff @(posedge clk)
     if (core_srst)

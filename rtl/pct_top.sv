@@ -88,6 +88,7 @@ module pct_top #(
   logic                              broadcast_valid;
   logic                              broadcast_jump;
   logic [47:0]                       lookahead_position;
+  logic [47:0]                       lookahead_previous;
   logic                              lookahead_jump;
 
   // scan chains are stitched after placement
@@ -281,6 +282,7 @@ module pct_top #(
     .broadcast_jump     (broadcast_jump),
     .lookahead          (lookahead),
     .lookahead_position (lookahead_position),
+    .lookahead_previous (lookahead_previous),
     .lookahead_jump     (lookahead_jump),
     .m_axis_tvalid      (m_axis_tvalid),
     .m_axis_tdata       (m_axis_tdata)
@@ -297,6 +299,7 @@ module pct_top #(
       .core_srst          (core_srst),
       .scan_en            (scan_en),
       .lookahead_position (lookahead_position),
+      .lookahead_previous (lookahead_previous),
       .lookahead_jump     (lookahead_jump),
       .coast_stop         (coast_stop),
       .bus_write          (bus_write),

@@ -9,6 +9,7 @@ module pct_trigger #(
   input  logic        core_srst_sram,
   input  logic        scan_en,
   input  logic [47:0] lookahead_position,
+  input  logic [47:0] lookahead_previous,
   input  logic        lookahead_jump,
   input  logic        coast_stop,
   input  logic        bus_write,
@@ -152,7 +153,6 @@ module pct_trigger #(
   logic              next_pending_fall;
   logic              last_rising;
   logic              last_falling;
-  logic              previous_clk;
   logic              reference_clk;
   logic              reference_restart;
   logic              reference_load;
@@ -707,16 +707,9 @@ module pct_trigger #(
   end
 
   // previous and reference positions
-  pct_clock_gate u_previous_gate (
-    .clk         (clk),
-    .enable      (enable),
-    .test_enable (scan_en),
-    .gated_clk   (previous_clk)
-  );
-
-  always_ff @(posedge previous_clk) begin
-    previous <= current;
-  end
+  // The look-ahead unit's copy of the last cycle's position serves every channel. A channel reads it only in a
+  // decision, and the enable that a decision needs was already set in the cycle before.
+  assign previous = lookahead_previous;
 
   assign reference_restart = starting | lookahead_jump;
   assign reference_load = starting | (enable & lookahead_jump) | hit;
