@@ -58,7 +58,7 @@ STAGE_SCRIPTS += $(FLOW)/views.tcl $(FLOW)/views_timing.tcl $(FLOW)/views_sdc.tc
 LAYOUT_SETTINGS := $(filter-out $(STAGE_SCRIPTS),$(sort $(shell find $(FLOW) -type f 2>/dev/null)))
 
 $(BUILD)/2_floorplan.md5: $(BUILD)/1_synth.v $(SDC) $(FLOW)/floorplan.tcl $(LAYOUT_SETTINGS) FORCE
-	$(call stamp,$(LAYOUT_TOOL) THREADS=$(THREADS))
+	$(call stamp,$(LAYOUT_TOOL) THREADS=$(THREADS) FLOORPLAN_CORE_SIZE=$(FLOORPLAN_CORE_SIZE))
 
 $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/2_floorplan.md5
 	$(call layout,$(FLOW)/floorplan.tcl,floorplan)

@@ -33,13 +33,26 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-# The outline is fixed in the settings. It was derived once from the synthesized area at the target utilization,
-# in whole rows and sites at the target aspect ratio, and is no longer derived here.
-lassign $floorplan_core_size core_width core_height
-set rows [expr {round($core_height / $row_height)}]
-set sites [expr {round($core_width / $site_width)}]
-if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
-  error "the core $core_width x $core_height um is not a whole number of rows and sites"
+if {[llength $floorplan_core_size] == 0} {
+  # Rows come from the height at the aspect ratio, and the width takes the rest of the area in whole sites, so the
+  # utilization stays nearest its target.
+  set core_target [expr {($cell_area + $macro_area) / $floorplan_utilization}]
+  set rows [expr {round(sqrt($core_target / $floorplan_aspect_ratio) / $row_height)}]
+  set sites [expr {round($core_target / ($rows * $row_height) / $site_width)}]
+  set core_width [expr {$sites * $site_width}]
+  set core_height [expr {$rows * $row_height}]
+  puts [format "floorplan: core derived from the area, %d sites by %d rows, %.2f x %.2f um" $sites $rows $core_width $core_height]
+} elseif {[llength $floorplan_core_size] == 2} {
+  lassign $floorplan_core_size core_width core_height
+  set rows [expr {round($core_height / $row_height)}]
+  set sites [expr {round($core_width / $site_width)}]
+  if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+    error "floorplan: the core size $core_width x $core_height um is not a whole number of sites ($site_width um) and rows ($row_height um)"
+  }
+  set core_width [expr {$sites * $site_width}]
+  set core_height [expr {$rows * $row_height}]
+} else {
+  error "floorplan: the core size must be empty or a width and a height in microns, not \"$floorplan_core_size\""
 }
 set margin_x [expr {ceil($floorplan_core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($floorplan_core_margin / $row_height) * $row_height}]
@@ -66,37 +79,44 @@ set_signal_layers
 set srams [sram_instances]
 
 # east stack heights
+# Tables 1 and 2 face the band, so their registers share it with the channel logic and pins. Tables 0 and 3 face a
+# channel of their own against the back of the next SRAM. Only the nets of tables 0 and 3 must go round an SRAM.
 set sram_master_db [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {double([$sram_master_db getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master_db getHeight]) / $dbu}]
-set stack_min [expr {4 * $sram_height + 2 * $sram_channel_min + $sram_band_min + 2 * $sram_band_halo}]
+set east_pins [llength [port_names trig_* m_axis_*]]
+set east_pin_span [expr {ceil(double($east_pins) / [llength $pin_layer_horizontal]) * $pin_distance}]
+set band_strips [expr {2 * ($sram_pin_halo + $sram_register_strip)}]
+set band_need [expr {max($sram_band_min, $east_pin_span) + $band_strips}]
+set stack_min [expr {4 * $sram_height + 2 * $sram_channel_min + 2 * $sram_back_halo + $band_need}]
 if {$core_height < $stack_min} {
-  error [format "the east stack needs %.2f um (four SRAMs, two channels of %.0f, a band of %.0f and its halos), the core is %.2f um high: the netlist is too small for the plan's floorplan" \
-    $stack_min $sram_channel_min $sram_band_min $core_height]
+  error [format "floorplan: the core is %.2f um high, and the east stack needs at least %.2f um (four SRAMs, two channels of %.0f um, two halos of %.0f um and a band of %.2f um)" \
+    $core_height $stack_min $sram_channel_min $sram_back_halo $band_need]
 }
 
-# The channels take a fixed height, above their minimum, because the first layout overflowed at their west mouths,
-# and the band takes the rest.
-if {$sram_channel_height < $sram_channel_min} {
-  error "the SRAM channel height $sram_channel_height um is under its minimum of $sram_channel_min um"
-}
-set east_x [expr {$core_x0 + floor(($core_width - $sram_width) / $site_width) * $site_width}]
+# The channels take their set height, or what the band leaves them in a short core, and the band takes the rest.
+set channel_target [expr {min($sram_channel_height, ($core_height - 4 * $sram_height - 2 * $sram_back_halo - $band_need) / 2.0)}]
+set east_x [expr {$core_x0 + floor(($core_width - $sram_width - $sram_east_corridor) / $site_width) * $site_width}]
 set table_y(0) [expr {$core_y1 - $sram_height}]
-set table_y(1) [expr {$core_y0 + floor(($table_y(0) - $sram_channel_height - $sram_height - $core_y0) / $row_height) * $row_height}]
+set table_y(1) [expr {$core_y0 + ceil(($table_y(0) - $channel_target - $sram_back_halo - $sram_height - $core_y0) / $row_height - 1e-6) * $row_height}]
 set table_y(3) $core_y0
 set table_y(2) [expr {$core_y0 + $core_y1 - $table_y(1) - $sram_height}]
-set band_bottom [expr {$table_y(2) + $sram_height + $sram_band_halo}]
-set band_top [expr {$table_y(1) - $sram_band_halo}]
-if {$band_top - $band_bottom < $sram_band_min} {
-  error [format "the band is %.2f um once the SRAMs sit on rows, less than %.0f" [expr {$band_top - $band_bottom}] $sram_band_min]
+set band_bottom [expr {$table_y(2) + $sram_height}]
+set band_top $table_y(1)
+set channel_height [expr {$table_y(0) - $table_y(1) - $sram_height - $sram_back_halo}]
+if {$channel_height < $sram_channel_min} {
+  error [format "floorplan: the SRAM channels are %.2f um high once the SRAMs sit on rows, under their minimum of %.0f um" $channel_height $sram_channel_min]
 }
-puts [format "east stack: channels %.2f and %.2f um, band %.2f um between halos" \
-  [expr {$table_y(0) - $table_y(1) - $sram_height}] [expr {$table_y(2) - $table_y(3) - $sram_height}] \
-  [expr {$band_top - $band_bottom}]]
+if {$band_top - $band_bottom < $band_need} {
+  error [format "floorplan: the band is %.2f um high with channels of %.2f um, and it needs %.2f um" \
+    [expr {$band_top - $band_bottom}] $channel_height $band_need]
+}
+puts [format "east stack: channels %.2f um, band %.2f um with %.2f um between its register strips, %d east pins over %.2f um" \
+  $channel_height [expr {$band_top - $band_bottom}] [expr {$band_top - $band_bottom - $band_strips}] $east_pins $east_pin_span]
 
 # place the SRAMs
 # Their signal pins lie along the LEF's bottom edge, so R0 faces them south and MX faces them north.
-foreach {channel orientation} {0 R0 1 MX 2 R0 3 MX} {
+foreach {channel orientation} {0 R0 1 R0 2 MX 3 MX} {
   place_macro -macro_name [[dict get $srams $channel] getName] \
     -location [list $east_x $table_y($channel)] -orientation $orientation -exact
 }
@@ -104,14 +124,22 @@ place_macro -macro_name [[dict get $srams log] getName] -location [list $core_x0
 
 # halos
 cut_rows -halo_width_x $sram_end_halo -halo_width_y $sram_pin_halo
-foreach {y0 y1} [list [expr {$band_bottom - $sram_band_halo}] $band_bottom $band_top [expr {$band_top + $sram_band_halo}]] {
+set back_north [expr {$table_y(1) + $sram_height}]
+set back_south $table_y(2)
+foreach {y0 y1} [list $back_north [expr {$back_north + $sram_back_halo}] [expr {$back_south - $sram_back_halo}] $back_south] {
   odb::dbBlockage_create $block [expr {round(($east_x - $sram_end_halo) * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($core_x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
+# east routing corridor
+foreach {y0 y1} [list $core_y0 $band_bottom $band_top $core_y1] {
+  odb::dbBlockage_create $block [expr {round(($east_x + $sram_width) * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($core_x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 
 # SRAM register strips
 # A_DOUT has under 1 ns of slack at the slow corner, so the flops that capture it, and those that drive the SRAM's inputs, are fenced into a strip along its pin edge.
-# The fence is exclusive, and ties and hold buffers are left to the rest of the channel.
+# The fence is exclusive, and ties and hold buffers are left to the rest of the channel or band.
 dict for {role inst} $srams {
   lassign [box_microns $inst] x0 y0 x1 y1
   if {[$inst getOrient] eq "R0"} {

@@ -25,9 +25,10 @@ set_io_pin_constraint -pin_names $sample_pins \
   -region left:[expr {$sample_middle - $sample_span / 2}]-[expr {$sample_middle + $sample_span / 2}]
 set_io_pin_constraint -pin_names $sample_pins -group -order
 
-# triggers and position stream in the east band
+# triggers and position stream in the east band, between its register strips
+set strip_edge [expr {$sram_pin_halo + $sram_register_strip}]
 set_io_pin_constraint -pin_names [port_names trig_* m_axis_*] \
-  -region right:[expr {$table2_north + $sram_band_halo}]-[expr {$table1_south - $sram_band_halo}]
+  -region right:[expr {$table2_north + $strip_edge}]-[expr {$table1_south - $strip_edge}]
 
 # register port, clocks and resets between the log SRAM and table 0
 set_io_pin_constraint -pin_names [port_names reg_* clk_* rst_*] \

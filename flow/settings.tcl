@@ -1,24 +1,36 @@
 # floorplan
-# The core is fixed at the outline that the one-lane netlist gave at 52% starting utilization and 1.6:1, in whole
-# rows (355 of 3.78 um) and sites (4476 of 0.48 um). The die adds the margin on each side: 2168.64 x 1364.58 um.
-set floorplan_core_size {2148.48 1341.90}
+# With no core size the outline is derived from the netlist's area at the target utilization and aspect ratio, in
+# whole rows and sites. A width and height in microns fix it. FLOORPLAN_CORE_SIZE overrides it for a trial outline.
+set floorplan_core_size {}
+if {[info exists ::env(FLOORPLAN_CORE_SIZE)]} {
+  set floorplan_core_size $::env(FLOORPLAN_CORE_SIZE)
+}
 set floorplan_utilization 0.52
 set floorplan_aspect_ratio 1.6
 set floorplan_core_margin 10.0
 
 # macros
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+# Each channel holds the registers of one SRAM. The band between tables 1 and 2 holds their registers, the logic of
+# the four trigger channels and the east pins, and takes the height that the channels leave.
 set sram_channel_min 100.0
-set sram_channel_height 140.0
+set sram_channel_height 110.0
 set sram_band_min 150.0
-set sram_band_halo 10.0
+set sram_back_halo 10.0
 set sram_end_halo 10.0
 set sram_pin_halo 2.0
+# The table SRAMs stand this far west of the core's east edge, and no cell is placed there beside the SRAMs and
+# channels. The nets between the channels and the band cannot cross an SRAM below Metal5, and with the SRAMs flush
+# at the edge the only way round their east ends was the die margin, which overflowed.
+set sram_east_corridor 20.0
 set sram_register_strip 25.0
 
 # pins
 set pin_layer_vertical Metal2
-set pin_layer_horizontal Metal3
+# The 97 trigger and position stream pins must fit the band between its register strips, which is about 220 um in a
+# core 5% lower than release 1.0's. They take both horizontal signal layers, so they span 122.5 um where one layer
+# would need 242.5 um.
+set pin_layer_horizontal {Metal3 Metal5}
 set pin_distance 2.5
 
 # placement

@@ -79,11 +79,19 @@ set tolerance 0.01
 
 # outline
 item outline {
-  lassign $floorplan_core_size width height
+  if {[llength $floorplan_core_size] == 2} {
+    lassign $floorplan_core_size width height
+  } else {
+    set row_height 3.78
+    set site_width 0.48
+    set target [expr {[tcl::mathop::+ {*}[area $floorplan]] / $floorplan_utilization}]
+    set height [expr {round(sqrt($target / $floorplan_aspect_ratio) / $row_height) * $row_height}]
+    set width [expr {round($target / $height / $site_width) * $site_width}]
+  }
   set margin_x [expr {$core_x0 - $die_x0}]
   set margin_y [expr {$core_y0 - $die_y0}]
   if {abs($core_x1 - $core_x0 - $width) > $tolerance || abs($core_y1 - $core_y0 - $height) > $tolerance} {
-    error [format "core %.2f x %.2f um, the fixed outline is %.2f x %.2f um" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $width $height]
+    error [format "core %.2f x %.2f um, the outline is %.2f x %.2f um" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $width $height]
   }
   if {$margin_x < $floorplan_core_margin || $margin_y < $floorplan_core_margin || abs($die_x1 - $core_x1 - $margin_x) > $tolerance || abs($die_y1 - $core_y1 - $margin_y) > $tolerance} {
     error [format "die %.2f x %.2f um does not leave the %.0f um margin evenly around the core" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $floorplan_core_margin]
@@ -96,8 +104,8 @@ item outline {
     [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}] $ratio
 }
 
-# starting utilization on the fixed outline
-# The tolerance of half a point lets the netlist's area move by about 1% before the outline must be sized again.
+# starting utilization
+# The tolerance of half a point lets the netlist's area move by about 1% before a fixed outline must be sized again.
 set utilization_tolerance 0.5
 item utilization {
   lassign [area $floorplan] cells macros
@@ -164,18 +172,18 @@ item macros_overlap {
 
 # orientation, place and the side that the signal pins face
 item macro_orientation {
-  set expected {log R0 0 R0 1 MX 2 R0 3 MX}
+  set expected {log R0 0 R0 1 R0 2 MX 3 MX}
   foreach {role orientation} $expected {
     set actual [[dict get $sram $role] getOrient]
     if {$actual ne $orientation} {
       error "SRAM $role is $actual, expected $orientation"
     }
   }
-  format "log R0, table 0 R0, table 1 MX, table 2 R0, table 3 MX"
+  format "log R0, table 0 R0, table 1 R0, table 2 MX, table 3 MX"
 }
 
 item macro_pins_facing {
-  set facing {log south 0 south 1 north 2 south 3 north}
+  set facing {log south 0 south 1 south 2 north 3 north}
   foreach {role side} $facing {
     lassign $box($role) x0 y0 x1 y1
     set edge [expr {$side eq "south" ? $y0 : $y1}]
@@ -189,15 +197,16 @@ item macro_pins_facing {
       }
     }
   }
-  format "log and tables 0 and 2 face south, tables 1 and 3 face north"
+  format "log and tables 0 and 1 face south, tables 2 and 3 face north"
 }
 
 item macro_places {
   set site 0.48
   foreach role {0 1 2 3} {
     lassign $box($role) x0 y0 x1 y1
-    if {$core_x1 - $x1 > $site + $tolerance} {
-      error "table $role is [format %.2f [expr {$core_x1 - $x1}]] um from the east edge"
+    set gap [expr {$core_x1 - $x1}]
+    if {$gap < $sram_east_corridor - $tolerance || $gap > $sram_east_corridor + $site + $tolerance} {
+      error [format "table %s is %.2f um from the east edge, the corridor is %.0f um" $role $gap $sram_east_corridor]
     }
   }
   if {abs([lindex $box(0) 3] - $core_y1) > $tolerance} {
@@ -212,29 +221,29 @@ item macro_places {
   if {!([lindex $box(0) 1] > [lindex $box(1) 3] && [lindex $box(1) 1] > [lindex $box(2) 3] && [lindex $box(2) 1] > [lindex $box(3) 3])} {
     error "tables are not stacked 0, 1, 2, 3 from north to south"
   }
-  format "tables at the east edge, 0 to 3 from north to south, log in the north-west corner"
+  format "tables at the east corridor, 0 to 3 from north to south, log in the north-west corner"
 }
 
 item channels_and_band {
-  set upper [expr {[lindex $box(0) 1] - [lindex $box(1) 3]}]
-  set lower [expr {[lindex $box(2) 1] - [lindex $box(3) 3]}]
-  set band [expr {[lindex $box(1) 1] - [lindex $box(2) 3] - 2 * $sram_band_halo}]
-  if {$upper < $sram_channel_height - $tolerance || $lower < $sram_channel_height - $tolerance} {
-    error [format "channels %.2f and %.2f um, at least %.0f set" $upper $lower $sram_channel_height]
+  set upper [expr {[lindex $box(0) 1] - [lindex $box(1) 3] - $sram_back_halo}]
+  set lower [expr {[lindex $box(2) 1] - [lindex $box(3) 3] - $sram_back_halo}]
+  set band [expr {[lindex $box(1) 1] - [lindex $box(2) 3] - 2 * ($sram_pin_halo + $sram_register_strip)}]
+  if {$upper < $sram_channel_min - $tolerance || $lower < $sram_channel_min - $tolerance} {
+    error [format "channels %.2f and %.2f um, at least %.0f needed" $upper $lower $sram_channel_min]
   }
   if {$band < $sram_band_min - $tolerance} {
-    error [format "band %.2f um between its halos, at least %.0f needed" $band $sram_band_min]
+    error [format "band %.2f um between its register strips, at least %.0f needed" $band $sram_band_min]
   }
-  format "channels %.2f and %.2f um, band %.2f um between halos" $upper $lower $band
+  format "channels %.2f and %.2f um, band %.2f um between its register strips" $upper $lower $band
 }
 
 # keep-outs around the SRAMs
-# Pin edges keep the pin halo, the edges at the band keep the band halo, and ends inside the core keep the end halo.
+# Pin edges keep the pin halo, the backs of tables 1 and 2 keep the back halo, and ends inside the core keep the end halo.
 item keep_outs {
   set halo(log) [list $sram_end_halo $sram_pin_halo $sram_end_halo 0]
   set halo(0) [list $sram_end_halo $sram_pin_halo $sram_end_halo 0]
-  set halo(1) [list $sram_end_halo $sram_band_halo $sram_end_halo $sram_pin_halo]
-  set halo(2) [list $sram_end_halo $sram_pin_halo $sram_end_halo $sram_band_halo]
+  set halo(1) [list $sram_end_halo $sram_pin_halo $sram_end_halo $sram_back_halo]
+  set halo(2) [list $sram_end_halo $sram_back_halo $sram_end_halo $sram_pin_halo]
   set halo(3) [list $sram_end_halo 0 $sram_end_halo $sram_pin_halo]
   set intruders {}
   foreach role {log 0 1 2 3} {
@@ -257,7 +266,7 @@ item keep_outs {
   if {[llength $intruders]} {
     error "[llength $intruders] cells inside SRAM keep-outs, such as [lindex $intruders 0]"
   }
-  format "no cell within the halos (ends %.0f, band %.0f, pins %.0f um)" $sram_end_halo $sram_band_halo $sram_pin_halo
+  format "no cell within the halos (ends %.0f, backs %.0f, pins %.0f um)" $sram_end_halo $sram_back_halo $sram_pin_halo
 }
 
 item sram_capture {
@@ -318,7 +327,7 @@ proc pin_side {bterm} {
 
 set pin_rules [list \
   {s_axis_*} west [expr {$core_y0 + ($core_y1 - $core_y0) / 3.0}] [expr {$core_y1 - ($core_y1 - $core_y0) / 3.0}] \
-  {trig_* m_axis_*} east [expr {[lindex $box(2) 3] + $sram_band_halo}] [expr {[lindex $box(1) 1] - $sram_band_halo}] \
+  {trig_* m_axis_*} east [expr {[lindex $box(2) 3] + $sram_pin_halo + $sram_register_strip}] [expr {[lindex $box(1) 1] - $sram_pin_halo - $sram_register_strip}] \
   {reg_* clk_* rst_*} north [lindex $box(log) 2] [lindex $box(0) 0] \
   {scan_*} south $core_x0 [lindex $box(3) 0]]
 foreach {patterns side low high} $pin_rules {
@@ -341,7 +350,7 @@ foreach {patterns side low high} $pin_rules {
       if {$actual ne $side || $along < $low - $tolerance || $along > $high + $tolerance} {
         error [format "%s is on the %s edge at %.2f, expected the %s edge within %.2f to %.2f" $name $actual $along $side $low $high]
       }
-      if {$layer ne $pin_layer_vertical && $layer ne $pin_layer_horizontal} {
+      if {$layer ni [concat $pin_layer_vertical $pin_layer_horizontal]} {
         error "$name is on $layer"
       }
       incr count
