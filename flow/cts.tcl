@@ -21,22 +21,30 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$tree_options
 
 # clk_reg root at its pin
-# The builder puts the clk_reg root buffer amid the front end's registers, some 250 um from the pin, and that wire
-# would be a load on the chip's clock net. The root moves next to the pin and drives the wire itself.
+# The builder places the clk_reg tree amid the front end's registers, some 250 um from the pin, and may hang clock
+# gates on the pin net itself, so the wire would load the chip's clock net. A buffer next to the pin takes
+# everything that the pin drove.
 set block [ord::get_db_block]
 set clock_port [$block findBTerm clk_reg]
-set root_pins [[$clock_port getNet] getITerms]
-if {[llength $root_pins] != 1} {
-  error "clk_reg drives [llength $root_pins] pins after the tree, where one root buffer was expected"
+set pin_net [$clock_port getNet]
+set tree_net [odb::dbNet_create $block clk_reg_tree]
+$tree_net setSigType CLOCK
+if {[$pin_net getNonDefaultRule] ne "NULL"} {
+  $tree_net setNonDefaultRule [$pin_net getNonDefaultRule]
 }
-set root [[lindex $root_pins 0] getInst]
+foreach iterm [$pin_net getITerms] {
+  $iterm disconnect
+  $iterm connect $tree_net
+}
+set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clk_reg_root]
+[$root findITerm A] connect $pin_net
+[$root findITerm X] connect $tree_net
 set pin_box [$clock_port getBBox]
 set core_box [$block getCoreArea]
 set root_x [expr {max([$core_box xMin], min([$core_box xMax] - [[$root getMaster] getWidth], [$pin_box xMin]))}]
-set root_y [expr {[$core_box yMax] - [[$root getMaster] getHeight]}]
-$root setLocation $root_x $root_y
+$root setLocation $root_x [expr {[$core_box yMax] - [[$root getMaster] getHeight]}]
 $root setPlacementStatus PLACED
-puts "clk_reg root [$root getName] moved next to the pin"
+global_connect
 
 # port budgets move to the mean arrival
 set ::clock_tree_built 1
