@@ -68,9 +68,11 @@ module pct_reg_front (
   end
 
   // transfer buffer
+  // The buffer holds still while the front end is in reset, because the core may still carry out the transfer
+  // that the reset abandoned until its synchronizer sees the request level fall.
   pct_clock_gate u_buffer_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (take && reset_n),
     .test_enable (scan_en),
     .gated_clk   (buffer_clk)
   );
