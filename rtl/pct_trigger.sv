@@ -97,13 +97,11 @@ module pct_trigger #(
   logic              sram_access;
   logic              sram_clk;
   logic              address_clk;
-  logic              data_clk;
   logic              capture_clk;
   logic              sram_enable;
   logic              sram_write;
   logic              sram_read;
   logic [8:0]        sram_address;
-  logic [31:0]       sram_write_high;
   logic [63:0]       sram_read_data;
   logic              fetch_issued;
   logic              fetch_reading;
@@ -434,18 +432,9 @@ module pct_trigger #(
     sram_address <= fetch_issue ? fetch_address : table_address;
   end
 
-  pct_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (table_write_take),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
-  // The low word is read straight from TABLE_LOW, which no access can write between the take and the SRAM edge
-  // after it, because the take itself holds the register bus.
-  always_ff @(posedge data_clk) begin
-    sram_write_high <= bus_wdata;
-  end
+  // The write data is read straight from TABLE_LOW and the register bus. No access can write TABLE_LOW between the
+  // take and the SRAM edge one cycle later, and the front end holds the bus data until the acknowledge of the take
+  // has crossed back to clk_reg.
 
   // table sram
   pct_clock_gate u_sram_gate (
@@ -461,7 +450,7 @@ module pct_trigger #(
     .write      (sram_write),
     .read       (sram_read),
     .address    (sram_address),
-    .write_data ({sram_write_high, table_low}),
+    .write_data ({bus_wdata, table_low}),
     .read_data  (sram_read_data)
   );
 
