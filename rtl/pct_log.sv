@@ -40,7 +40,7 @@ module pct_log (
   logic             sram_write;
   logic             sram_read;
   logic [8:0]       sram_address;
-  logic [49:0]      sram_write_data;
+  logic [2:0]       written_pointer;
   logic [63:0]      sram_read_data;
   logic             read_returning;
   logic             read_done;
@@ -139,6 +139,9 @@ module pct_log (
   end
 
   // sram inputs
+  // The SRAM writes the FIFO place that the last cycle drained, which no record can take before that edge.
+  assign written_pointer = fifo_read_pointer - 3'd1;
+
   always_ff @(posedge clk) begin
     if (core_srst_sram) begin
       sram_write <= 1'b0;
@@ -158,7 +161,6 @@ module pct_log (
 
   always_ff @(posedge access_clk) begin
     sram_address <= read_issue ? log_read_pointer : log_write_pointer;
-    sram_write_data <= fifo[fifo_read_pointer];
   end
 
   pct_clock_gate u_sram_gate (
@@ -174,7 +176,7 @@ module pct_log (
     .write      (sram_write),
     .read       (sram_read),
     .address    (sram_address),
-    .write_data ({14'd0, sram_write_data}),
+    .write_data ({14'd0, fifo[written_pointer]}),
     .read_data  (sram_read_data)
   );
 
