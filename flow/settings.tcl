@@ -17,7 +17,9 @@ set sram_channel_min 100.0
 set sram_channel_height 110.0
 set sram_band_min 150.0
 set sram_back_halo 10.0
-set sram_end_halo 10.0
+# The nets of tables 0 and 3, some 140 each, turn round the SRAMs' west ends toward the band, and a 7.2 um column of
+# Metal2 and Metal4 gives them about 20 tracks, so each end keeps 25 um free of cells.
+set sram_end_halo 25.0
 set sram_pin_halo 2.0
 # The table SRAMs stand this far west of the core's east edge, and no cell is placed there beside the SRAMs and
 # channels. The nets between the channels and the band cannot cross an SRAM below Metal5, and with the SRAMs flush
