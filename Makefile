@@ -268,7 +268,12 @@ picture-eco: $(ECO_LAYOUT)
 endif
 
 # the test that every landing runs
+# The flow through placement runs beside the function checks, and its log follows theirs.
 test:
-	signoff run signoff/pct.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
-	$(MAKE) bench-lanes
-	sh scripts/ci_flow.sh
+	mkdir -p $(BUILD)
+	sh scripts/ci_flow.sh > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; status=0; \
+	signoff run signoff/pct.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function || status=1; \
+	$(MAKE) bench-lanes || status=1; \
+	wait $$flow || status=1; \
+	cat $(BUILD)/ci_flow.log; \
+	exit $$status

@@ -106,3 +106,18 @@ built = "build/pct/views/pct_top_*.lib"
 [[rebuilt]]
 committed = "sdc/pct_top_*.sdc"
 built = "build/pct/views/pct_top_*.sdc"
+
+# release 2.0: at most 37,000 cells after synthesis, and the routed standard cells at least 10% below release 1.1's
+# 837,603 um2 (fillers left out)
+[[goal]]
+figure = "synth_cells"
+max = 37000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 753842
+
+# the outline fixed at the release 2.0 RTL freeze, die 2110.56 x 1330.56 um
+[[goal]]
+figure = "die_area_um2"
+max = 2808227
