@@ -56,6 +56,9 @@ own_checks() {
 
 own_checks "" $build
 
+# An ECO with the empty change list must add no cell and rebuild the committed views.
+item eco_empty $make check-eco-views
+
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
