@@ -8,13 +8,21 @@ read_spef [env_or ROUTED_SPEF $build_dir/6_final.spef]
 # clock pins by clock
 # Registers are the sinks that the tree balances. The SRAM clock pins are listed apart, with their offset from
 # the registers' mean.
-set registers [dict create]
-foreach clock [all_clocks] {
-  dict set registers [get_name $clock] [all_registers -clock_pins -rise_clock $clock -edge_triggered]
-}
 set sram_pins [dict create]
+set sram_names {}
 dict for {role inst} [sram_instances] {
   dict set sram_pins $role [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock == 1"] 0]
+  lappend sram_names [get_full_name [get_cells [$inst getName]]]
+}
+set registers [dict create]
+foreach clock [all_clocks] {
+  set pins {}
+  foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+    if {[get_full_name [get_cells -of_objects $pin]] ni $sram_names} {
+      lappend pins $pin
+    }
+  }
+  dict set registers [get_name $clock] $pins
 }
 
 # arrival midway between early and late, as port budgets count it
