@@ -4,8 +4,9 @@ Cambrai-PCT design review
 The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it and
 who worked concrete cases through it. A second reading of the plan added the cases R14 to R19, the review of the first
 full layout added R20, a reading of the interface description as a testbench author added R21, and the coast limit of
-release 1.1 added R22. Each finding is fixed in the specification, and the table names the testbench run
-(``+test=NAME``) or flow run that covers it.
+release 1.1 added R22. The plan of release 2.0 (area recovery in a smaller outline) was reviewed before it was
+issued (F1 to F5), and its change list by one reviewer before it was built (R23 to R27). Each finding is fixed in the
+specification or the RTL, and the table names the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +158,72 @@ release 1.1 added R22. Each finding is fixed in the specification, and the table
        keeps the behaviour of release 1.0.
      - the coast cases of the ``failed_heads``, ``early_sets``, ``core_reset`` and ``reg_reset`` runs, each shown to
        fail on an RTL copy with its rule broken, and the ECO sign-off (run record "Release 1.1")
+   * - F1
+     - Narrowed widths can change outputs that no test sees: an APPLY that moves every offset by two periods at
+       ``SHIFT_P`` = 0 and ``LOOKAHEAD`` = 0 steps the look-ahead position by 2^25, which a 25-bit fine-time divider
+       cannot divide, while the testbench moves at most 150 units a cycle.
+     - high
+     - The divider keeps the specification's 49-bit operands. The only narrowed width is the log record's, whose bits
+       63:50 are zero by its definition. Each change whose registers map one to one is proven by the equivalence
+       checker against release 1.1, and the others give their argument in the commit message.
+     - equivalence of the register-bank change against release 1.1, and the locked testbench
+   * - F2
+     - Four SRAMs, two channels of 142.74 um, two halos and the 97 east pins at 2.5 um in the band need a core at
+       least 1313.84 um high, so the planned smaller die cannot hold the east stack and pins.
+     - high
+     - The east pins take Metal3 and Metal5 (122.5 um of span), tables 1 and 2 face the band and tables 0 and 3 face
+       channels of their own of 106.28 um, and the floorplan's stack check counts the pin span and the band's
+       register strips. The area at 52% sets the die, and the stack needs less.
+     - the floorplan check, and global routing at the new outline (run record "Release 2.0")
+   * - F3
+     - A fixed outline fails the 52% check once the savings land, since removing the top-level cells alone gives
+       50.6%.
+     - medium
+     - Until the RTL freeze the floorplan derives the outline from each run's area. Outline, pins and die goal are
+       fixed once, at the freeze.
+     - the floorplan check at each landing
+   * - F4
+     - Sharing the unwrap adders across heads at one lane makes a COMMAND written at edge 11 or 12 miss its offset.
+     - medium
+     - Unwrap sharing is not done.
+     - ``command_against_sets`` in ``+test=early_sets``
+   * - F5
+     - The kept ECO stage buffered the ``clk_reg`` pin on every run, so a first ECO on release 2.0 would put a second
+       buffer behind the one that the clock script places.
+     - medium
+     - The pin buffer left the ECO stage with the release 1.1 change list, and the clock script places it.
+     - an ECO run on the release 2.0 database with an empty change list, which adds no cell and rebuilds equal views
+   * - R23
+     - Bounds computed from the head's target and hysteresis put a 40-bit adder ahead of the compares, on the path
+       from each channel's decision through ``channel_ready`` to the register bank's acknowledge and read-data gate,
+       about 1.1 ns longer than the path that release 1.0 met by 0.9 ns.
+     - medium
+     - The change was withdrawn before layout, and the bounds stay registers.
+     - setup slack of the release 2.0 sign-off
+   * - R24
+     - The change list moves the cell area by about 8% on the fixed release 1.0 outline, so the starting utilization
+       falls to 50%.
+     - medium
+     - The outline is derived again from the release 2.0 netlist (F3).
+     - the floorplan check
+   * - R25
+     - Decoding the bank writes without the ready term leaves the decision path into the register bank's acknowledge
+       and read-data gate, which is a true path.
+     - low
+     - The path is kept and timed.
+     - setup slack of the release 2.0 sign-off
+   * - R26
+     - A register-port reset while a TABLE_HIGH write waits behind a fetch lets the front end load the next
+       transfer's data in reset, and the SRAM then writes that word. With the write-data register the window was
+       about 5 ns, and reading the bus data at the SRAM edge widens it to a clk_core cycle.
+     - high
+     - The front end's transfer buffer loads only out of reset, which closes the window in both forms.
+     - side-by-side runs of the old and new RTL with resets aimed at a pending table write and a held-off take,
+       and ``+test=reg_reset``
+   * - R27
+     - The argument for the low write word left out the core reset as a second writer of ``TABLE_LOW``, and the
+       list counted three clock gates where four go.
+     - low
+     - A core reset clears ``TABLE_LOW`` two edges after ``core_srst_sram`` stops the SRAM, so the argument holds, and
+       the count of clock gates is four.
+     - ``+test=reload``, ``+test=core_reset``

@@ -6,25 +6,27 @@ places it twice, once per axis. Each instance is a flat hard block on IHP SG13G2
 ``clk_reg`` trees, its own reset pins, its own register port and its own scan chains. The two instances share no
 signal, and the chip needs no timing relation between them. The function, the ports and the register map are given
 in the Cambrai-PCT specification and the Cambrai-PCT interface description. These notes give what the chip needs to
-place, supply, clock, reset, test and time the two instances. Each figure names its source: the one-lane layout of
-commit 23a9418, the hand-off views of commit 35a2a6b, which were built from that layout, or the one-lane sign-off
-run (run record "One-lane sign-off"). The release run of release 1.0 rebuilt the same layout and views from a clean
-checkout and gave the same sign-off figures (run record "Release 1.0").
+place, supply, clock, reset, test and time the two instances. The figures describe release 2.0. Each is taken from
+the release 2.0 layout (build of commit bd4a895, which the release run of commit d91e04e rebuilt unchanged), from
+the hand-off views written from that layout, or from the sign-off run of the same layout (run record "Release
+2.0").
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 2168.64 x 1364.58 um (2.959 mm2) with its long axis east-west (one-lane layout, build of
-commit 23a9418). A quarter turn would put the Metal2 pins on the east and west edges, across the kit's preferred
-direction for that layer, so the block is placed unturned.
+The block is a rectangle of 2110.56 x 1330.56 um (2.808 mm2) with its long axis east-west, and its core is
+2090.40 x 1307.88 um (release 2.0 layout, build of commit bd4a895). A quarter turn would put the Metal2 pins on the
+east and west edges, across the kit's preferred direction for that layer, so the block is placed unturned.
 
 The sample stream faces the converter interface on the west edge, the triggers and the position stream face the I/O
 block and the motion core on the east edge, the register port, clocks and resets are on the north edge, and the scan
 pins are on the south edge. Every signal pin is a rectangle 0.20 um wide reaching 0.72 um into the block from its
-edge. The pin placement keeps at least 2.5 um between pin centres, which the track grid rounds to six tracks on each
-layer. The LEF view gives the rectangle of every pin.
+edge. Within one layer the pin placement keeps at least 2.5 um between pin centres, which the track grid rounds to
+six tracks (2.52 um on Metal3 and Metal5, 2.88 um on Metal2). The east pins use Metal3 and Metal5 at the same y
+positions, so two pins share most positions on that edge, one on each layer. The LEF view gives the rectangle of
+every pin.
 
-.. list-table:: Pins by edge, centres from the south-west corner (one-lane layout of commit 23a9418)
+.. list-table:: Pins by edge, centres from the south-west corner (release 2.0 layout of commit bd4a895)
    :header-rows: 1
 
    * - Edge
@@ -36,57 +38,58 @@ layer. The LEF view gives the rectangle of every pin.
    * - West
      - Metal3
      - 113
-     - y 525.84 to 808.08
+     - y 447.72 to 729.96
      - 2.52
-     - ``s_axis_tdata[0]`` at the south end to ``[55]``, then ``s_axis_tvalid``, then ``[56]`` to ``[111]`` at the
-       north end, so heads 0 to 3 follow from south to north
+     - ``s_axis_tdata[0]`` at the south end to ``[55]``, then ``s_axis_tvalid`` at y 588.84, then ``[56]`` to
+       ``[111]`` at the north end, so heads 0 to 3 follow from south to north
    * - East
-     - Metal3
+     - Metal3 (48), Metal5 (49)
      - 97
-     - y 573.72 to 815.64
-     - 2.52
-     - the 24 ``trig_*`` pins between y 573.72 and 697.20 with ``m_axis_tdata`` pins among them from y 619.08,
-       then the rest of the position stream up to y 815.64, with ``m_axis_tvalid`` at y 787.92
+     - y 672.00 to 792.96
+     - 2.52 within a layer
+     - the 24 ``trig_*`` pins from y 672.00 to 702.24, ``m_axis_tvalid`` on Metal5 at y 702.24, then the
+       ``m_axis_tdata`` pins from y 704.76 to 792.96
    * - North
      - Metal2
      - 87
-     - x 805.44 to 1286.40
+     - x 819.84 to 1269.12
      - 2.88
-     - register port pins, with ``clk_reg`` at x 1015.68, ``rst_reg_n`` at 1018.56, ``clk_core`` at 1087.68 and
-       ``rst_core_n`` at 1096.32
+     - register port pins, with ``rst_reg_n`` at x 963.84, ``clk_reg`` at 966.72, ``rst_core_n`` at 981.12 and
+       ``clk_core`` at 1001.28
    * - South
      - Metal2
      - 18
-     - x 382.08 to 1361.28
+     - x 465.60 to 1269.12
      - 2.88
-     - scan pins, with ``scan_mode`` at x 1058.88 and ``scan_en`` at 1070.40
+     - scan pins, with ``scan_mode`` at x 917.76 and ``scan_en`` at 943.68
 
 Only the sample stream is ordered by bit, so that the 28 bits of each head stay together for its lane. The pins of
 the other edges are in the order that the pin placement found shortest to their registers, which is not the order of
-their bit indices. The chip should therefore take every pin from the LEF view. The four ``trig_pulse`` pins are
-spread over 96 um of the east edge (``trig_pulse[2]`` and ``[3]`` at y 583.80 and 586.32, ``[0]`` at 609.00 and
-``[1]`` at 679.56), so the wires to the delay lines are matched by the chip and not by the pin order.
+their bit indices. The chip should therefore take every pin from the LEF view. The four ``trig_pulse`` pins lie within
+5.04 um of each other at the south end of the east group (``trig_pulse[3]`` at y 672.00 and ``[1]`` at 674.52 on
+Metal5, ``[2]`` at 674.52 and ``[0]`` at 677.04 on Metal3). Their order still follows the registers and not the
+channel index, so the wires to the delay lines are matched by the chip.
 
 Supplies
 --------
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V. The SRAM array supply joins ``VDD`` inside the block.
-The supply pins are the TopMetal1 straps of the block's grid, 2.2 um wide and running north-south over the core from
-y 10.71 to 1353.87 um. There are 56 ``VDD`` straps and 57 ``VSS`` straps at a pitch of 37.8 um for each net, the
-first ``VSS`` strap at x 22.58 um and the first ``VDD`` strap at x 41.48 um (one-lane layout, build of commit
-23a9418). Below them the grid has Metal5 straps east-west and Metal1 rails. The block has no shape on TopMetal2, and
-the LEF view blocks Metal1 to TopMetal1 over the whole outline.
+The supply pins are the TopMetal1 straps of the block's grid, 2.2 um wide and running north-south over the core
+within y 10.71 to 1319.85 um. There are 55 ``VDD`` straps and 55 ``VSS`` straps at a pitch of 37.8 um for each net,
+the first ``VSS`` strap centred at x 23.68 um and the first ``VDD`` strap at x 42.58 um (release 2.0 layout, build of
+commit bd4a895). Below them the grid has Metal5 straps east-west and Metal1 rails. The block has no shape on
+TopMetal2, and the LEF view blocks Metal1 to TopMetal1 over the whole outline.
 
 The chip joins the block by running its TopMetal2 straps east-west over the block and placing TopVia2 where they
 cross each ``VDD`` and ``VSS`` strap. Every strap must be joined, because the block's drop is computed with every
 pin shape held at the supply. The drop along a TopMetal1 strap between the chip's TopMetal2 straps belongs to the
 chip, as does all of the drop in the chip's grid and bumps.
 
-The static drop of the block's own grid is 0.033% on ``VDD`` (0.40 mV) and 0.033% on ``VSS`` (0.39 mV) at the
-workload's power (one-lane sign-off run). The specification limits the static drop to 3% of the supply per rail,
+The static drop of the block's own grid is 0.038% on ``VDD`` (0.45 mV) and 0.033% on ``VSS`` (0.40 mV) at the
+workload's power (release 2.0 sign-off run). The specification limits the static drop to 3% of the supply per rail,
 and the drops of the block and the chip add. At 1.2 V the limit is 36 mV, so the chip's grid and bumps may drop at
-most 35.6 mV (2.97%) at the block's pins. The block's figure rests on the SRAM's Liberty power,
-which is near zero (see Not checked).
+most 35.5 mV (2.96%) at the block's pins. The block's figure rests on the SRAM's Liberty power, which is near zero
+(see Not checked).
 
 Clocks
 ------
@@ -95,67 +98,61 @@ Clocks
 time one against the other. Every crossing inside the block goes through a two-flop synchronizer and is bounded to
 one ``clk_core`` period in the constraints. In shift mode both clocks run at 25 MHz.
 
-Each clock pin drives one tree inside the block. The arrivals below are taken from the clock pin to the register
-clock pins, midway between the early and late arrival with the 5% derate, on the flow's extraction of the routed
-layout. The specification limits the spread to 0.3 ns at every corner.
+Each clock pin drives one tree inside the block. The ``clk_reg`` pin drives only a buffer (``sg13g2_buf_4``), which
+the clock tree script places next to the pin and which drives the tree under the register front end. The
+``clk_core`` pin drives the root buffer of its tree, about 180 um from the pin. The pin capacitance in the Liberty
+models is therefore 5.4, 5.5 and 5.6 fF for ``clk_reg`` and 25.4, 24.2 and 23.2 fF for ``clk_core`` at the slow,
+typical and fast corners.
 
-.. list-table:: Clock arrival at the registers in ns (one-lane layout of commit 23a9418)
+The arrivals below are taken from the clock pin to the register clock pins, midway between the early and late
+arrival with the 5% derate, on the flow's extraction of the routed layout. The rows count the flops, and the SRAM
+clock pins are given apart below. The clock report gives the slow and fast corners only. The specification limits
+the spread to 0.3 ns at every corner.
+
+.. list-table:: Clock arrival at the registers in ns (release 2.0 layout of commit bd4a895)
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Registers
+     - Clock pins
      - Earliest
      - Latest
      - Mean
      - Spread
    * - ``clk_core``
      - slow
-     - 6,394
-     - 1.517
-     - 1.673
-     - 1.607
-     - 0.155
-   * - ``clk_core``
-     - typical
-     - 6,394
-     - 0.982
-     - 1.083
-     - 1.036
-     - 0.101
+     - 5,708
+     - 1.449
+     - 1.644
+     - 1.546
+     - 0.196
    * - ``clk_core``
      - fast
-     - 6,394
-     - 0.676
-     - 0.747
-     - 0.710
-     - 0.070
+     - 5,708
+     - 0.634
+     - 0.708
+     - 0.667
+     - 0.074
    * - ``clk_reg``
      - slow
      - 90
-     - 0.915
-     - 0.942
-     - 0.926
-     - 0.026
-   * - ``clk_reg``
-     - typical
-     - 90
-     - 0.584
-     - 0.597
-     - 0.591
-     - 0.013
+     - 1.241
+     - 1.269
+     - 1.251
+     - 0.028
    * - ``clk_reg``
      - fast
      - 90
-     - 0.385
-     - 0.396
-     - 0.390
-     - 0.010
+     - 0.531
+     - 0.551
+     - 0.537
+     - 0.020
 
-The five SRAM clock pins on ``clk_core`` arrive 0.05 to 0.09 ns ahead of the register mean at the slow corner
-(one-lane layout of commit 23a9418). The sign-off timing check, which extracts the layout again with its own
-corner scaling, puts the ``clk_core`` mean at 1.697, 1.086 and 0.741 ns and the ``clk_reg`` mean at 0.968, 0.604 and
-0.391 ns at the slow, typical and fast corners (one-lane layout of commit 23a9418).
+The table counts the flops alone. The five SRAM clock pins on ``clk_core`` arrive ahead of the mean, by 0.069 to
+0.179 ns at the slow corner and by 0.012 to 0.067 ns at the fast corner, with the log SRAM the earliest at both. The
+largest clock slew at a ``clk_core`` flop is 110 ps at the slow corner and 50 ps at the fast corner (release 2.0
+layout of commit bd4a895), and the sign-off's clock slew at the typical corner is 66 ps (release 2.0 sign-off run,
+limit 150 ps).
 
 Boundary timing
 ---------------
@@ -167,14 +164,14 @@ pin. The 3.3 ns input budget of ``s_axis_*`` thus means that the samples are val
 that the triggers are valid 3.75 ns before the next such edge. The minimum delays are 0 ns from the same reference,
 so the inputs must hold, and the outputs do hold, until that mean edge. The chip should balance the registers that
 drive and take these ports to the block's mean arrival, for example by giving each instance's clock pin the mean of
-the table above as its insertion delay in the chip's tree. In the sign-off timing check the registers at the block's
-ports lie within 0.052 ns of the mean at every corner (one-lane layout of commit 23a9418).
+the table above as its insertion delay in the chip's tree. In the sign-off timing check the registers
+at the block's ports lie within 0.082 ns of the mean at every corner (release 2.0 sign-off run).
 
 The Liberty models give the boundary timing referred to the clock pins, so their figures include the block's
 insertion delay. The table gives the worst pin of each group at a 0.1 ns transition on the clock and data pins and a
 10 fF load. A negative setup time allows the data to change after the clock edge at the pin.
 
-.. list-table:: Port timing in the Liberty models in ns (release 1.0 views of commit 35a2a6b)
+.. list-table:: Port timing in the Liberty models in ns (release 2.0 views, written from the layout of commit bd4a895)
    :header-rows: 1
 
    * - Pins
@@ -186,76 +183,78 @@ insertion delay. The table gives the worst pin of each group at a 0.1 ns transit
    * - ``s_axis_tdata``
      - ``clk_core``
      - setup, hold
-     - -0.40, 0.95
-     - -0.27, 0.61
-     - -0.19, 0.41
+     - -0.28, 1.01
+     - -0.17, 0.64
+     - -0.11, 0.41
    * - ``s_axis_tvalid``
      - ``clk_core``
      - setup, hold
-     - 1.20, 0.73
-     - 0.63, 0.51
-     - 0.30, 0.38
+     - 1.06, 0.59
+     - 0.57, 0.41
+     - 0.29, 0.29
    * - ``reg_addr``, ``reg_wdata``, ``reg_we``
      - ``clk_reg``
      - setup, hold
-     - 0.36, 0.35
-     - 0.20, 0.23
-     - 0.10, 0.16
+     - 0.27, 0.84
+     - 0.11, 0.55
+     - 0.01, 0.37
    * - ``reg_req``
      - ``clk_reg``
      - setup, hold
-     - 2.14, -0.01
-     - 1.23, 0.02
-     - 0.71, 0.04
+     - 1.89, 0.50
+     - 1.08, 0.34
+     - 0.63, 0.25
    * - ``trig_pulse``, ``trig_fine``
      - ``clk_core``
      - clock to output
-     - 2.37 to 3.55
-     - 1.48 to 2.17
-     - 0.99 to 1.38
+     - 2.32 to 3.92
+     - 1.43 to 2.36
+     - 0.92 to 1.46
    * - ``m_axis_tvalid``, ``m_axis_tdata``
      - ``clk_core``
      - clock to output
-     - 2.68 to 3.63
-     - 1.65 to 2.21
-     - 1.09 to 1.41
+     - 2.49 to 3.61
+     - 1.54 to 2.18
+     - 1.00 to 1.36
    * - ``reg_ack``, ``reg_rdata``
      - ``clk_reg``
      - clock to output
-     - 1.55 to 1.84
-     - 0.97 to 1.14
-     - 0.63 to 0.73
+     - 1.98 to 2.30
+     - 1.23 to 1.42
+     - 0.81 to 0.92
    * - ``clk_core``
      -
      - insertion delay
-     - 1.57 to 1.77
-     - 1.00 to 1.13
-     - 0.67 to 0.77
+     - 1.36 to 1.68
+     - 0.86 to 1.06
+     - 0.57 to 0.69
    * - ``clk_reg``
      -
      - insertion delay
-     - 0.80 to 0.84
-     - 0.51 to 0.54
-     - 0.34 to 0.37
+     - 1.28 to 1.35
+     - 0.81 to 0.86
+     - 0.54 to 0.57
    * - ``clk_core``
      -
      - minimum period
-     - 7.80
-     - 4.91
-     - 3.27
+     - 8.35
+     - 5.02
+     - 3.31
    * - ``clk_core``, ``clk_reg``
      -
      - pin capacitance (fF)
-     - 6.7, 47.8
-     - 6.6, 44.2
-     - 6.6, 40.8
+     - 25.4, 5.4
+     - 24.2, 5.5
+     - 23.2, 5.6
 
 ``s_axis_tvalid`` and ``reg_req`` have the largest setup times because each feeds the enable of a clock gate, whose
-clock arrives ahead of the registers. In release 1.0 the ``clk_reg`` pin drives a wire of about 260 um to the root
-buffer of its tree under the front end, so it presents 41 to 48 fF where ``clk_core`` presents 7 fF. Release 1.1
-places a buffer at the pin, which then presents 5 to 6 fF (see Release 1.1). The models are extracted with the same
-pattern rules as the sign-off timing, with the wire capacitance scaled by 1.12 at the slow corner and 0.88 at the
-fast one.
+clock arrives ahead of the registers. Note that the register port inputs must hold for 0.84 ns after the ``clk_reg``
+edge at the pin at the slow corner, 0.55 ns at the typical and 0.37 ns at the fast corner, because the clock reaches
+the front end's registers 1.28 to 1.35 ns after the pin at the slow corner. The slow model's minimum period of
+``clk_core`` lies just above the 8.333 ns period, while the sign-off timing of the routed layout meets setup at the
+slow corner with 0.133 ns to spare, so the chip should not take the model's figure as a limit of the block (see Not
+checked). The models are extracted with the same pattern rules as the sign-off timing, with the wire capacitance
+scaled by 1.12 at the slow corner and 0.88 at the fast one.
 
 Resets
 ------
@@ -287,10 +286,10 @@ checked.
 Scan
 ----
 
-Every flop is a mux-D scan flop on one of eight chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and no
-chain crosses a clock domain.
+Every flop is a mux-D scan flop, 5,798 in all, on one of eight chains. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``, and no chain crosses a clock domain.
 
-.. list-table:: Scan chains (one-lane layout of commit 23a9418)
+.. list-table:: Scan chains (release 2.0 layout of commit bd4a895)
    :header-rows: 1
 
    * - Chain
@@ -298,16 +297,16 @@ chain crosses a clock domain.
      - Flops
    * - 0, 1, 3, 5
      - ``clk_core``
-     - 913 each
+     - 815 each
    * - 2, 4, 6
      - ``clk_core``
-     - 914 each
+     - 816 each
    * - 7
      - ``clk_reg``
      - 90
 
-In shift mode ``scan_mode`` and ``scan_en`` are high and both clocks run at 25 MHz, so a full load takes 914 shift
-cycles (36.6 us). The two clocks need no phase relation in shift, because no chain crosses between them. The scan
+In shift mode ``scan_mode`` and ``scan_en`` are high and both clocks run at 25 MHz, so a full load takes 816 shift
+cycles (32.6 us). The two clocks need no phase relation in shift, because no chain crosses between them. The scan
 pins have 4 ns each way against the mean arrival of their chain's clock, and ``scan_en`` and ``scan_mode`` have 4 ns
 against ``clk_core``.
 
@@ -341,10 +340,10 @@ of cycles later.
 ``trig_fine`` and ``trig_pulse`` are registered at the same ``clk_core`` edge, and the code then holds until the
 channel's next fire, at least four cycles later. The I/O block should therefore take the code with ``clk_core`` at
 the first edge after the pulse rises, when the output budget makes both valid. Taking the code on the pulse's own
-rising edge races the code's change. The four ``trig_pulse`` pins differ in clock to output by up to 0.67 ns at the
-slow corner in the Liberty model (views of commit 35a2a6b), so the I/O block should retime the
-pulses with ``clk_core`` before the delay lines. A ``clk_core`` reset clears ``trig_pulse`` at once and
-``trig_fine`` with the rest of the core state.
+rising edge races the code's change. The four ``trig_pulse`` pins differ in clock to output by up to 0.24 ns at the
+slow corner in the Liberty model (release 2.0 views), so the I/O block should retime the pulses with ``clk_core``
+before the delay lines. A ``clk_core`` reset clears ``trig_pulse`` at once and ``trig_fine`` with the rest of the
+core state.
 
 Each instance drives only its own axis's four delay lines, and nothing in the fine-time path is shared between the
 two instances.
@@ -352,14 +351,15 @@ two instances.
 Area and power
 --------------
 
-The die of 2168.64 x 1364.58 um holds a core of 2148.48 x 1341.90 um. The placed cells and the five SRAMs cover
-1,583,460 um2, 55% of the core, of which the SRAMs take 750,512 um2 (one-lane layout of commit 23a9418).
+The die of 2110.56 x 1330.56 um holds a core of 2090.40 x 1307.88 um (2,733,992 um2). The routed standard cells
+cover 746,337 um2 with the fillers left out, and the five SRAMs take 750,512 um2, so together they cover
+1,496,849 um2, 55% of the core (release 2.0 layout of commit bd4a895).
 
 On the workload run of the testbench, which drives sample sets at the full rate with all four channels firing, the
-block draws 24.6 mW at the typical corner, 5.6 mW of it in the clock trees (one-lane sign-off run). The activity
-comes from a simulation of that run on the final netlist without cell delays, counted from 19,496 ns to 54,817 ns
-with ``clk_core`` at 120 MHz and ``clk_reg`` at 50 MHz. The five SRAMs add 0.01 mW, which is all that their
-Liberty models give. Two instances draw twice this.
+block draws 22.8 mW at the typical corner, 4.7 mW of it in the clock trees (release 2.0 sign-off run; release 1.1
+drew 25.0 mW). The activity comes from a simulation of that run on the final netlist without cell delays, counted from
+19,496 ns to 54,817 ns with ``clk_core`` at 120 MHz and ``clk_reg`` at 50 MHz. The five SRAMs add
+0.04 mW, which is all that their Liberty models give. Two instances draw twice this.
 
 Hand-off views
 --------------
@@ -373,182 +373,34 @@ view. The LEF view carries the antenna figures of every pin.
 Release 1.1
 -----------
 
-Release 1.1 adds a coast limit, which stops the trigger channels when the sample sets have had no head in the
-amplitude window for a programmed number of ``clk_core`` cycles. It is built as an engineering change (ECO) on the
-routed layout of release 1.0 and changes no port, pin, outline, supply or clock. The ECO adds 248 cells on filler
-sites and moves no cell of release 1.0 (ECO layout of commit 382c94c). The register map gains ``COAST_LIMIT`` at
-0x002C and the sticky bit ``STATUS.COAST``, and ``ID`` reads revision 0x02, as the Cambrai-PCT interface description
-gives in its sections Register map and Coast limit.
+Release 1.1 added a coast limit, which stops the trigger channels when the sample sets have had no head in the
+amplitude window for a programmed number of ``clk_core`` cycles. It was built as an engineering change (ECO) on the
+routed layout of release 1.0, which added 248 cells on filler sites and moved no cell of release 1.0. The same ECO
+placed a buffer at the ``clk_reg`` pin. The register map gained ``COAST_LIMIT`` at 0x002C and the sticky bit
+``STATUS.COAST``, and ``ID`` reads revision 0x02, as the Cambrai-PCT interface description gives in its sections
+Register map and Coast limit.
 
-The hand-off views of release 1.1 are in ``eco/views``, where ``make update-eco-views`` writes them from the ECO
-layout under the same file names as the views of release 1.0. The LEF view differs from that of release 1.0 only in
-the antenna figures of the ``clk_reg`` pin. The SDC views differ only in the register that each port budget takes
-as its clock reference.
-
-The ECO places a buffer (``sg13g2_buf_4``) at the ``clk_reg`` pin, which now drives the wire of about 260 um to the
-root buffer of the tree in place of the pin. The pin capacitance in the Liberty models therefore falls from 47.8,
-44.2 and 40.8 fF to 5.4, 5.5 and 5.6 fF at the slow, typical and fast corners. The models' ``clk_reg`` insertion
-delay now includes the buffer and grows by 0.21 ns at the slow corner, while the chip's driver of the pin sees about
-40 fF less. The register port moves with the later clock, so its setup times fall and its hold times and clock to
-output delays rise. Note that the register port inputs must hold for 0.57 ns after the ``clk_reg`` edge at the pin
-at the slow corner. The table gives the rows of the port timing table that changed, taken in the same way.
-
-.. list-table:: Port timing in the Liberty models that changed in release 1.1, in ns (release 1.0 views of commit
-   35a2a6b, release 1.1 views from the ECO layout of commit 382c94c)
-   :header-rows: 1
-
-   * - Pins
-     - Figure
-     - Release
-     - Slow
-     - Typical
-     - Fast
-   * - ``reg_addr``, ``reg_wdata``, ``reg_we``
-     - setup, hold
-     - 1.0
-     - 0.36, 0.35
-     - 0.20, 0.23
-     - 0.10, 0.16
-   * -
-     -
-     - 1.1
-     - 0.21, 0.57
-     - 0.11, 0.36
-     - 0.04, 0.24
-   * - ``reg_req``
-     - setup, hold
-     - 1.0
-     - 2.14, -0.01
-     - 1.23, 0.02
-     - 0.71, 0.04
-   * -
-     -
-     - 1.1
-     - 2.26, 0.20
-     - 1.29, 0.15
-     - 0.74, 0.12
-   * - ``reg_ack``, ``reg_rdata``
-     - clock to output
-     - 1.0
-     - 1.55 to 1.84
-     - 0.97 to 1.14
-     - 0.63 to 0.73
-   * -
-     -
-     - 1.1
-     - 1.76 to 2.08
-     - 1.09 to 1.28
-     - 0.72 to 0.82
-   * - ``clk_core``
-     - insertion delay
-     - 1.0
-     - 1.57 to 1.77
-     - 1.00 to 1.13
-     - 0.67 to 0.77
-   * -
-     -
-     - 1.1
-     - 1.57 to 1.84
-     - 1.00 to 1.17
-     - 0.67 to 0.79
-   * - ``clk_reg``
-     - insertion delay
-     - 1.0
-     - 0.80 to 0.84
-     - 0.51 to 0.54
-     - 0.34 to 0.37
-   * -
-     -
-     - 1.1
-     - 1.01 to 1.05
-     - 0.64 to 0.67
-     - 0.43 to 0.45
-   * - ``clk_core``
-     - minimum period
-     - 1.0
-     - 7.80
-     - 4.91
-     - 3.27
-   * -
-     -
-     - 1.1
-     - 7.95
-     - 4.91
-     - 3.27
-   * - ``clk_core``, ``clk_reg``
-     - pin capacitance (fF)
-     - 1.0
-     - 6.7, 47.8
-     - 6.6, 44.2
-     - 6.6, 40.8
-   * -
-     -
-     - 1.1
-     - 6.7, 5.4
-     - 6.6, 5.5
-     - 6.6, 5.6
-
-The other rows (``s_axis_tdata``, ``s_axis_tvalid``, ``trig_pulse``, ``trig_fine`` and ``m_axis_*``) are equal in
-both releases within 0.01 ns, and so is the spread of 0.67 ns between the four ``trig_pulse`` pins at the slow
-corner.
-
-The 32 flops that the ECO adds take their clock from leaves of the ``clk_core`` tree. The clock report of the ECO
-layout gives the arrivals below, taken as in section Clocks. The chip should take the release 1.1 means where
-section Boundary timing asks for the mean arrival. The ``clk_core`` spread at the slow corner grows from 0.155 to
-0.229 ns, within the specification's 0.3 ns.
-
-.. list-table:: Clock arrival at the registers in ns (release 1.0 layout of commit 23a9418, release 1.1 ECO layout
-   of commit 382c94c)
-   :header-rows: 1
-
-   * - Clock
-     - Corner
-     - Mean, 1.0
-     - Mean, 1.1
-     - Latest, 1.0
-     - Latest, 1.1
-   * - ``clk_core``
-     - slow
-     - 1.607
-     - 1.610
-     - 1.673
-     - 1.746
-   * - ``clk_core``
-     - fast
-     - 0.710
-     - 0.711
-     - 0.747
-     - 0.766
-   * - ``clk_reg``
-     - slow
-     - 0.926
-     - 0.976
-     - 0.942
-     - 0.992
-   * - ``clk_reg``
-     - fast
-     - 0.390
-     - 0.414
-     - 0.396
-     - 0.419
-
-The new flops join scan chains 4, 5 and 6, which grow to 926, 924 and 923 flops. A full load in shift mode
-therefore takes 926 shift cycles (37.0 us at 25 MHz). The area and power figures of section Area and power were
-not measured again for release 1.1.
+In release 2.0 the coast limit is part of the RTL, and ``COAST_LIMIT`` sits behind the configuration clock gate. The
+buffer at the ``clk_reg`` pin is placed by the clock tree script, and the block is laid out again in a smaller
+outline, 2110.56 x 1330.56 um against 2168.64 x 1364.58 um in releases 1.0 and 1.1. The hand-off views are built
+from the release 2.0 layout, and release 2.0 has no change made as an ECO.
 
 Not checked
 -----------
 
-- The power and the static drop rest on the SRAM's Liberty power, 0.01 mW for five macros (one-lane sign-off
-  run), which is near zero. The SRAMs' read and write current is therefore not counted, and both figures are estimates
-  that understate the drop near the SRAMs.
+- The power and the static drop rest on the SRAM's Liberty power, 0.04 mW for five macros
+  (release 2.0 sign-off run), which is near zero. The SRAMs' read and write current is therefore not counted, and both
+  figures are estimates that understate the drop near the SRAMs.
 - The activity comes from a run without cell delays, so glitch power is left out.
 - The model writer leaves out exceptions given with ``-through`` or ``-to``, which include the crossing bounds
   between the two clocks, so the models may be tighter than the block.
+- The difference between the slow model's minimum period of ``clk_core`` and the block's own timing at the slow
+  corner was not traced.
+- The clock report gives no arrivals at the typical corner.
 - Capture with ``scan_mode`` high and ``scan_en`` low is not timed as a mode of its own. Only the modes ``func``
   and ``shift`` are timed.
-- The GDS holds no metal fill (one-lane layout of commit 23a9418), and the density rules were not checked,
-  so fill over the block is left to the chip.
+- The GDS holds no metal fill (release 2.0 layout of commit bd4a895), and the density rules were not checked, so fill
+  over the block is left to the chip.
 - DRC and LVS take the SRAM as the kit's black box and do not check inside it. LVS checks its pins at the
   macro's edge.
 - The drop of the chip's grid, and the current density in the TopMetal1 pins and the chip's TopVia2, were not

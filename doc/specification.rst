@@ -506,16 +506,14 @@ Clocks, clock gating and scan
 -----------------------------
 
 ``clk_core`` enters at the north edge and drives one tree. ``clk_reg`` drives a small tree for the front end, which
-is placed below the north pins. The two clocks are asynchronous. Every crossing is a level through a two-flop
+is placed below the north pins. The root buffer of each tree stands next to its pin, so that the pin sees only a
+short wire and one buffer input. The two clocks are asynchronous. Every crossing is a level through a two-flop
 synchronizer, or data held stable and qualified by such a level, and each crossing path is bounded to one
 ``clk_core`` period in the constraints.
 
 Clock gates (the kit's ``sg13g2_slgcp_1`` behind ``pct_clock_gate``) gate each lane, the CORDIC stages, the fusion
 unit, each channel's queue and pulse counter, the log FIFO, every configuration register bank and each SRAM clock.
-Their test enable is ``scan_en``. The ``COAST_LIMIT`` register of release 1.1 is the exception among the
-configuration registers and holds its value through a multiplexer, so that the ECO adds no clock gate to the routed
-clock tree. A gated group with a synchronous reset has its
-gate enabled during reset.
+Their test enable is ``scan_en``. A gated group with a synchronous reset has its gate enabled during reset.
 
 Every flop is a mux-D scan flop. There are eight chains, seven on ``clk_core`` and one on ``clk_reg``, stitched by
 placement, with no chain crossing a domain and none ending on a synchronizer's first stage. In shift mode
@@ -564,116 +562,151 @@ Size
 ----
 
 The lane count is set by the sizing rule: trial synthesis counts the cells, and the lane count is then the value
-among 1, 2 and 4 whose count is nearest the statement of work's size of about 32,000 cells. Synthesis of the RTL at
-the slow corner gives 41,984 cells with one lane, 48,754 with two and 61,604 with four, so the block is built with
-one lane. One lane accepts a sample set every four cycles (250 sets per 1000 cycles), which the statement of work
-accepts for one lane, and gives a trigger latency of 24 cycles. The two-lane figures that the plan started from (500
-sets per 1000 cycles, 22 cycles) still hold when the parameter is set to 2, and the testbench runs at that value
-too.
+among 1, 2 and 4 whose count is nearest the statement of work's size of about 32,000 cells. Synthesis at the slow
+corner gave 41,984 cells with one lane, 48,754 with two and 61,604 with four for the RTL of release 1.0, so the
+block is built with one lane. One lane accepts a sample set every four cycles (250 sets per 1000 cycles), which the
+statement of work accepts for one lane, and gives a trigger latency of 24 cycles. The two-lane figures that the plan
+started from (500 sets per 1000 cycles, 22 cycles) still hold when the parameter is set to 2, and the testbench runs
+at that value too.
+
+Release 2.0 recovers area with no change at any port. Each trigger channel kept copies of values that exist
+elsewhere: the previous look-ahead position, which one register in the look-ahead unit now holds for all four, the
+record's time stamp, which the log now takes when it admits the record, and the table write data, which the SRAM now
+reads from ``TABLE_LOW`` and the register bus. The log stored the record's fourteen constant bits and copied the FIFO
+place into a write-data register, and neither is kept now. Synthesis also runs at its highest effort, which keeps
+the smallest of its builds that meets the clock. The table compares release 1.1 (its RTL at the default effort) with
+release 2.0.
 
 .. list-table:: Cells after synthesis with one lane (slow corner)
    :header-rows: 1
 
    * - Unit
-     - Cells
-     - Registers
-     - Clock gates
-     - Area (um2)
+     - Cells 1.1
+     - Cells 2.0
+     - Registers 1.1
+     - Registers 2.0
+     - Area 1.1 (um2)
+     - Area 2.0 (um2)
    * - ``u_lane[0]`` (correction and CORDIC)
-     - 7,096
+     - 7,072
+     - 6,407
      - 456
-     - 9
-     - 87,413
+     - 456
+     - 86,753
+     - 81,516
    * - ``u_unwrap``
-     - 4,643
+     - 4,626
+     - 4,488
      - 333
-     - 2
-     - 57,240
+     - 333
+     - 57,096
+     - 55,812
    * - ``u_fusion``
-     - 1,528
+     - 1,539
+     - 1,567
      - 126
-     - 2
-     - 18,527
+     - 126
+     - 18,601
+     - 19,084
    * - ``u_filter``
-     - 2,362
+     - 2,374
+     - 2,296
      - 238
-     - 1
-     - 31,676
+     - 238
+     - 31,700
+     - 31,227
    * - ``u_lookahead``
-     - 1,106
+     - 1,095
+     - 1,157
      - 196
-     - 1
-     - 18,452
+     - 244
+     - 18,460
+     - 20,535
    * - ``u_trigger[0]`` to ``u_trigger[3]``, each with its table SRAM
-     - 3,474 to 3,530
+     - 3,477 to 3,508
+     - 3,046 to 3,073
      - 899
-     - 21
-     - about 219,000
+     - 755
+     - about 218,900
+     - about 209,500
    * - ``u_log``, with the log SRAM
-     - 3,009
+     - 3,024
+     - 1,799
      - 708
-     - 11
-     - 208,190
+     - 518
+     - 208,307
+     - 188,112
    * - ``u_regs``, ``u_front``, ``u_reg_reset``
-     - 3,290
-     - 686
-     - 9
-     - 57,711
+     - 3,489
+     - 3,373
+     - 718
+     - 718
+     - 60,794
+     - 59,801
    * - ``u_input``
-     - 271
+     - 268
+     - 265
      - 145
-     - 2
-     - 8,297
-   * - top-level glue and buffers
-     - 4,671
+     - 145
+     - 8,275
+     - 8,257
+   * - top-level logic
+     - 4,689
+     - 4,197
      - 0
      - 0
-     - 41,175
+     - 41,446
+     - 35,025
    * - Total
-     - 41,984
-     - 6,484
-     - 121
-     - 1,404,978
+     - 42,169
+     - 37,767
+     - 6,516
+     - 5,798
+     - 1,406,972
+     - 1,337,366
 
-The area includes the five SRAMs (150,102 um2 each). The units furthest above their first estimates are the trigger
-channels, the unwrap unit and the log. Scan replacement then makes every register a scan flop.
-
-The coast limit of release 1.1 adds 32 registers. Its patched RTL synthesizes to 42,092 cells, which only the
-equivalence proof of the ECO uses, and the ECO adds 248 cells to the release 1.0 layout: 213 that the change list
-builds, 20 tie cells for the new flops' reset pins, a buffer at the ``clk_reg`` pin and 14 buffers of repair.
+The area includes the five SRAMs (150,102 um2 each). The top-level cells hold no registers of their own. They are
+the decision logic of the trigger channels (the compares, retire and fetch issue), which feeds both the channel's
+registers and, through ``channel_ready``, the register bank's acknowledge, so synthesis, which optimizes across the
+module borders, leaves it outside either module. The size goal of release 2.0 is at most 37,000 cells after
+synthesis, and the sign-off's count, 37,762 cells without the SRAMs, misses it by 762. The four fine-time dividers,
+whose 49-bit operands the specification sets, take about 1,100 cells each behind their two chained adders, and the
+correction and CORDIC of the lane take 6,400. Scan replacement then makes every register a scan flop.
 
 Floorplan
 ---------
 
 The starting utilization is the standard-cell area after synthesis and scan replacement plus the macro area, over
-the core area, and is 52%. The outline is fixed at a core of 2148.48 x 1341.90 um (4476 sites of 0.48 um by 355
-rows of 3.78 um) inside a die of 2168.64 x 1364.58 um (2.959 mm2), with a margin of 10.08 um at the sides and
-11.34 um at the top and bottom. It was derived once from the one-lane netlist: 748,776 um2 of cells after scan
-replacement and 750,512 um2 of SRAM (five macros of 784.48 x 191.34 um) give 2.883 mm2 of core at 52%, laid out at
-1.6:1 east-west in whole rows and sites. The floorplan check holds the starting utilization at 52% within half a
-point, so the outline must be derived again if the netlist's area moves by more than about 1%.
+the core area, and is 52%. Release 2.0 fixes the core at 2090.40 x 1307.88 um (4355 sites of 0.48 um by 346 rows of
+3.78 um) inside a die of 2110.56 x 1330.56 um (2.808 mm2), with a margin of 10.08 um at the sides and 11.34 um at the
+top and bottom. The floorplan derived it from the netlist of the RTL freeze: 671,172 um2 of cells after scan
+replacement and 750,512 um2 of SRAM (five macros of 784.48 x 191.34 um) give 2.734 mm2 of core at 52%, laid out at
+1.6:1 east-west in whole rows and sites. The area sets the die, since the east stack below needs a core of only
+about 1,190 um. Until the freeze the floorplan derives the outline from each run's netlist, because the floorplan
+check holds the starting utilization at 52% within half a point. Release 1.0 and 1.1 had a core of 2148.48 x
+1341.90 um.
 
 The data flow runs west to east through the middle of the block, and no SRAM lies across it. The sample pins are on
 the west edge, the lane in the west third, then unwrap, fusion and the filter at the centre. The four table SRAMs
-stand at the east end in two pairs that face each other across an SRAM channel. Table 0 is at the north edge and
-table 1 below it, with their pin edges toward the channel between them. The south-east pair mirrors this, with table
-3 at the south edge and table 2 above it. The channels hold only the SRAM input and capture registers, their hold
-buffers and tie cells. Between the pairs lies the east band, which holds the look-ahead, the four channels' queues,
+stand in a stack at the east end, 20 um west of the core's east edge, so that nets can pass their east ends in a
+corridor that takes no cells. From north to south, table 0 stands at the north edge with its pins facing south into
+a channel of its own, whose south side is a 10 um halo on the back of table 1. Table 1 faces south into the east
+band, table 2 faces north into it, and table 3 stands at the south edge, facing north into its own channel under the
+back of table 2. Each table's address, write and capture registers lie in a 25 um strip along its pin edge, so two
+strips lie in the band and one in each channel. The band holds the look-ahead, the four channels' queues,
 comparators, dividers and pulse logic, and the output registers, next to the trigger and position stream pins. The
 log SRAM stands at the north edge in the north-west corner, with the log controller and the register front end below
 it. The register port, clock and reset pins are on the north edge between the log SRAM and table 0, and the scan
-pins on the south edge west of the south-east pair.
+pins on the south edge west of the stack.
 
-The heights at the east end follow from the core height of 1341.90 um. The four SRAMs take 765.36 um, and the rest
-is shared between the two SRAM channels (at least 100 um each) and the band (at least 150 um), with 10 um halos at
-the band. The channels are set to 140 um, which the row grid makes 142.74 um, and the band takes the remaining
-271.06 um. Every net of a channel's registers leaves by the channel's west mouth and turns around the west end of
-an SRAM toward the band, so the mouths and the band's west corners are where routing crowds. With channels at their
-100 um minimum (101.16 um, band 354.22 um), global routing after repair left 13 tracks over capacity, clustered at
-the band's south-west corner. With 142.74 um channels it left 3 tracks on scattered edges and 1.4% less wire. The
-band cannot go much lower, because its east edge carries the 97 trigger and position stream pins at a 2.5 um
-pitch (243 um), so the channels take the rest. The floorplan script places the SRAMs from these settings and stops if
-the heights do not fit.
+The heights at the east end follow from the core height of 1307.88 um. The four SRAMs take 765.36 um, the two halos
+20 um, and each channel is set to 110 um, which the row grid makes 106.28 um. The band takes the remaining 309.96 um,
+of which 255.96 um lie between its two register strips. The 97 trigger and position stream pins take Metal3 and
+Metal5 at a 2.5 um pitch, so they span 122.5 um within that part of the east edge. The nets of tables 0 and 3, about
+140 each, leave their channels round the SRAMs' ends, and a 7.2 um column of Metal2 and Metal4 carries about 20 of
+them, so the rows are cut 25 um short of each SRAM's west end. Release 1.0's two facing pairs, with both strips of a
+pair in one channel, left more tracks over the router's reserve at this outline (19 to 24 against 1 with the 1.1
+netlist). The floorplan script places the SRAMs from these settings and stops if the heights do not fit.
 
 Power grid and routing
 ----------------------
@@ -700,5 +733,7 @@ RTL freeze
 
 The RTL was first frozen at commit 28d4bcb, with two lanes. The sizing rule (section Size) then set the lane count to
 one, which changed only the default of the ``LANES`` parameter, at commit 23a9418. The RTL is frozen again at
-release 1.0 (commit b6bfb82), whose RTL is that of commit 23a9418. A later change to the RTL needs a reason from a report, a review or a failing test, given in its commit
-message.
+release 1.0 (commit b6bfb82), whose RTL is that of commit 23a9418. Release 1.1 changed it only by a patch applied
+in its ECO. Release 2.0 folds that patch into the RTL and recovers area, and its RTL is frozen at commit b3d858e,
+after which the outline, the pins and the die goal were fixed. A later change to the RTL needs a reason from a
+report, a review or a failing test, given in its commit message.
