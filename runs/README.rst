@@ -4,7 +4,10 @@ Runs
 Releases
 --------
 
-A release is named by its commit, since tags do not travel with the repository.
+A release is named by its commit, since tags do not travel with the repository. Each release builds from a clean
+checkout of its commit with the tools named in ``tools/README.rst`` of that commit: ``make signoff`` rebuilds its
+layout, views and sign-off, and ``SIGNOFF_ARGS=--release`` applies the release bars. At commit 94f3d8c that one
+command rebuilds release 1.0 and then the ECO of release 1.1 on it (``make eco`` builds the ECO alone).
 
 .. list-table::
    :header-rows: 1
@@ -12,15 +15,23 @@ A release is named by its commit, since tags do not travel with the repository.
    * - Release
      - Commit
      - Content
+     - Build
      - Record
    * - 1.0
      - b6bfb82
      - the block at one lane
+     - ``make signoff``
      - ``release_1_0.rst``
    * - 1.1
      - 94f3d8c
      - the coast limit, as an ECO on the routed release 1.0 database
+     - ``make signoff`` (release 1.0, then the ECO)
      - ``release_1_1.rst``
+   * - 2.0
+     - d91e04e
+     - release 1.1's function with the area recovered, laid out again in a smaller outline
+     - ``make signoff``
+     - ``release_2_0.rst``
 
 Runs
 ----
@@ -218,3 +229,93 @@ Runs
      - 0
      - 42,092
      - ``release_1_1.rst``
+   * - 2.0, first layout of the recovered RTL
+     - 37aef80 with the highest synthesis effort
+     - GDS and views
+     - +0.356 (slow)
+     - 0.000
+     - +0.077 (fast)
+     - 34 tracks over the router's reserve, none short
+     - 0 (router)
+     - 38,401
+     - ``release_2_0.rst``
+   * - 2.0, placement without its own buffering (trial)
+     - the same netlist
+     - final database
+     - +0.421 (slow)
+     - 0.000
+     - +0.079 (fast)
+     - 233 tracks over the reserve, none short
+     - 0 (router)
+     - 38,401
+     - ``release_2_0.rst``
+   * - 2.0, table and log write data without registers
+     - working tree before 0584ed6, default effort
+     - GDS
+     - +0.535 (slow)
+     - 0.000
+     - +0.086 (fast)
+     - 17 tracks over the reserve, none short
+     - 0 (router)
+     - 39,845
+     - ``release_2_0.rst``
+   * - 2.0, the same at the highest effort, SRAM ends 10, 25 and 40 um
+     - working tree before 0584ed6
+     - final database
+     - +0.491, +0.554, +0.627 (slow)
+     - 0.000
+     - +0.074, +0.078, +0.082 (fast)
+     - 118, 11 and 17 tracks over the reserve, none short
+     - 0 (router)
+     - 37,878
+     - ``release_2_0.rst``
+   * - 2.0, trigger channels 0 and 3 kept beside their own tables (trial)
+     - the same netlist, SRAM ends 25 um
+     - global route, failed
+     - -0.474 (slow, before repair)
+     - -29.484
+     - -0.056
+     - 31,149 tracks over the reserve, 13,231 edges short
+     - not run
+     - 37,878
+     - ``release_2_0.rst``
+   * - 2.0, RTL freeze
+     - bd4a895
+     - GDS and views
+     - +0.464 (slow)
+     - 0.000
+     - +0.054 (fast)
+     - 63 tracks over the reserve, none short
+     - 0 (router)
+     - 37,767
+     - ``release_2_0.rst``
+   * - 2.0, sign-off at the freeze, with the kit's extra DRC rules
+     - bd4a895 layout
+     - sign-off, FAIL on rebuilt (views committed later) and goals (size)
+     - +0.133 (setup, func, slow)
+     - 0.000
+     - +0.081 (func, fast)
+     - 63 tracks over the reserve, none short
+     - 0 (862 rules)
+     - 37,762
+     - ``release_2_0.rst``
+   * - 2.0 record run
+     - 7ae4f8b, the same layout
+     - sign-off without coverage, mutants, DRC and LVS, ``--record``, OPEN on goals (size)
+     - +0.133 (setup, func, slow)
+     - 0.000
+     - +0.081 (func, fast)
+     - 63 tracks over the reserve, none short
+     - not run
+     - 37,762
+     - ``release_2_0.rst``
+   * - Release 2.0
+     - d91e04e, clean clone
+     - sign-off with the release bars, FAIL on goals (size) alone, own items pass
+     - +0.133 (setup, func, slow)
+     - 0.000
+     - +0.081 (func, fast)
+     - 63 tracks over the reserve, none short
+     - 0 (590 rules)
+     - 37,762
+     - ``release_2_0.rst``
