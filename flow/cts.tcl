@@ -20,30 +20,34 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 }
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$tree_options
 
-# clk_reg root at its pin
-# The builder places the clk_reg tree amid the front end's registers, some 250 um from the pin, and may hang clock
-# gates on the pin net itself, so the wire would load the chip's clock net. A buffer next to the pin takes
-# everything that the pin drove.
-set block [ord::get_db_block]
-set clock_port [$block findBTerm clk_reg]
-set pin_net [$clock_port getNet]
-set tree_net [odb::dbNet_create $block clk_reg_tree]
-$tree_net setSigType CLOCK
-if {[$pin_net getNonDefaultRule] ne "NULL"} {
-  $tree_net setNonDefaultRule [$pin_net getNonDefaultRule]
+# roots at the clock pins
+# The builder places each tree's root amid its registers, 180 um from the clk_core pin and 250 um from clk_reg, and
+# may hang clock gates on the pin net itself, so the wire would load the chip's clock net. A buffer next to each pin
+# takes everything that the pin drove.
+proc buffer_clock_pin {port_name} {
+  set block [ord::get_db_block]
+  set clock_port [$block findBTerm $port_name]
+  set pin_net [$clock_port getNet]
+  set tree_net [odb::dbNet_create $block ${port_name}_tree]
+  $tree_net setSigType CLOCK
+  if {[$pin_net getNonDefaultRule] ne "NULL"} {
+    $tree_net setNonDefaultRule [$pin_net getNonDefaultRule]
+  }
+  foreach iterm [$pin_net getITerms] {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${port_name}_root]
+  [$root findITerm A] connect $pin_net
+  [$root findITerm X] connect $tree_net
+  set pin_box [$clock_port getBBox]
+  set core_box [$block getCoreArea]
+  set root_x [expr {max([$core_box xMin], min([$core_box xMax] - [[$root getMaster] getWidth], [$pin_box xMin]))}]
+  $root setLocation $root_x [expr {[$core_box yMax] - [[$root getMaster] getHeight]}]
+  $root setPlacementStatus PLACED
 }
-foreach iterm [$pin_net getITerms] {
-  $iterm disconnect
-  $iterm connect $tree_net
-}
-set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clk_reg_root]
-[$root findITerm A] connect $pin_net
-[$root findITerm X] connect $tree_net
-set pin_box [$clock_port getBBox]
-set core_box [$block getCoreArea]
-set root_x [expr {max([$core_box xMin], min([$core_box xMax] - [[$root getMaster] getWidth], [$pin_box xMin]))}]
-$root setLocation $root_x [expr {[$core_box yMax] - [[$root getMaster] getHeight]}]
-$root setPlacementStatus PLACED
+buffer_clock_pin clk_core
+buffer_clock_pin clk_reg
 global_connect
 
 # port budgets move to the mean arrival

@@ -74,19 +74,21 @@ dict for {role pin} $sram_pins {
 }
 puts $report ""
 
-# largest clk_core leaf slew
+# largest leaf slew of each clock
 # The slews print as fast:slow, since the fast and slow corners are the ones loaded.
-set fast_slew 0.0
-set slow_slew 0.0
-foreach pin [dict get $registers clk_core] {
-  with_output_to_variable text {sta::report_slews $pin}
-  foreach {match fast slow} [regexp -all -inline {([0-9.]+):([0-9.]+)} $text] {
-    set fast_slew [expr {max($fast_slew, $fast)}]
-    set slow_slew [expr {max($slow_slew, $slow)}]
+dict for {clock pins} $registers {
+  set fast_slew 0.0
+  set slow_slew 0.0
+  foreach pin $pins {
+    with_output_to_variable text {sta::report_slews $pin}
+    foreach {match fast slow} [regexp -all -inline {([0-9.]+):([0-9.]+)} $text] {
+      set fast_slew [expr {max($fast_slew, $fast)}]
+      set slow_slew [expr {max($slow_slew, $slow)}]
+    }
   }
+  puts $report [format "largest %s leaf slew: %.0f ps at the slow corner, %.0f ps at the fast corner" \
+    $clock [expr {1000 * $slow_slew}] [expr {1000 * $fast_slew}]]
 }
-puts $report [format "largest clk_core leaf slew: %.0f ps at the slow corner, %.0f ps at the fast corner" \
-  [expr {1000 * $slow_slew}] [expr {1000 * $fast_slew}]]
 puts $report ""
 close $report
 
