@@ -17,7 +17,7 @@ include tools/bench.mk
 .DELETE_ON_ERROR:
 .PHONY: test synth floorplan global-place place ci-flow check-placed check-floorplan test-check-floorplan picture picture-final equivalence equivalence-synth FORCE
 .PHONY: cts global-route route final gds clock-report
-.PHONY: bench-lanes views update-views scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan test-clock-report signoff
+.PHONY: bench-lanes views update-views check-views test-check-views scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan test-clock-report signoff
 
 synth: $(BUILD)/1_synth.v $(BUILD)/synth_cells.txt
 floorplan: $(BUILD)/2_floorplan.odb
@@ -54,7 +54,7 @@ $(BUILD)/synth_cells.txt: $(BUILD)/1_synth.v tools/cell_counts.tcl
 # Scripts in the flow folder other than the stage scripts are settings that every stage reads.
 STAGE_SCRIPTS := $(FLOW)/floorplan.tcl $(FLOW)/global_place.tcl $(FLOW)/place.tcl
 STAGE_SCRIPTS += $(FLOW)/cts.tcl $(FLOW)/global_route.tcl $(FLOW)/route.tcl $(FLOW)/finish.tcl
-STAGE_SCRIPTS += $(FLOW)/views.tcl $(FLOW)/views_timing.tcl $(FLOW)/views_sdc.tcl
+STAGE_SCRIPTS += $(FLOW)/views.tcl $(FLOW)/views_parasitics.tcl $(FLOW)/views_timing.tcl $(FLOW)/views_sdc.tcl
 LAYOUT_SETTINGS := $(filter-out $(STAGE_SCRIPTS),$(sort $(shell find $(FLOW) -type f 2>/dev/null)))
 
 $(BUILD)/2_floorplan.md5: $(BUILD)/1_synth.v $(SDC) $(FLOW)/floorplan.tcl $(LAYOUT_SETTINGS) FORCE
@@ -145,8 +145,8 @@ VIEW_FILES := $(VIEWS)/pct_top.gds $(VIEWS)/pct_top.lef $(VIEWS)/pct_top.v $(VIE
 	$(VIEWS)/pct_top_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/pct_top_$(corner).lib $(VIEWS)/pct_top_$(corner).spef)
 views: $(VIEW_FILES)
 
-$(VIEWS)/views.md5: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(SDC) $(FLOW)/views.tcl $(FLOW)/views_timing.tcl \
-		$(FLOW)/views_sdc.tcl $(LAYOUT_SETTINGS) FORCE
+$(VIEWS)/views.md5: $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds $(SDC) $(FLOW)/views.tcl \
+		$(FLOW)/views_parasitics.tcl $(FLOW)/views_timing.tcl $(FLOW)/views_sdc.tcl $(LAYOUT_SETTINGS) FORCE
 	$(call stamp,$(LAYOUT_TOOL) THREADS=$(THREADS))
 
 $(VIEWS)/pct_top.gds: $(VIEWS)/views.md5
@@ -164,7 +164,15 @@ $(VIEWS)/pct_views.sdc: $(SDC)
 	mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-$(VIEWS)/pct_top_%.lib $(VIEWS)/pct_top_%.spef: $(VIEWS)/views.md5 $(VIEWS)/pct_views.sdc
+# One nominal extraction by the open extractor, as at sign-off, gives the parasitics of every corner. The layout
+# tool's own extraction reads about 4% more wire capacitance, which put the models' clk_core minimum period up to
+# 27 ps above sign-off's.
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/pct_top_$(corner).spef)
+$(VIEW_SPEFS) &: $(VIEWS)/views.md5
+	BUILD_DIR=$(BUILD) $(OPENROAD) -threads $(THREADS) $(FLOW)/views_parasitics.tcl > $(BUILD)/views_parasitics.log 2>&1 \
+		|| { grep -E '^\[(ERROR|WARNING)|^Error' $(BUILD)/views_parasitics.log | tail -20; exit 1; }
+
+$(VIEWS)/pct_top_%.lib: $(VIEWS)/pct_top_%.spef $(VIEWS)/pct_views.sdc
 	CORNER=$* MODE=func TIMING_SDC=$(VIEWS)/pct_views.sdc $(call layout,$(FLOW)/views_timing.tcl,views_$*)
 	$(call view_header,$(VIEWS)/pct_top_$*.lib)
 
@@ -182,6 +190,12 @@ update-views: $(VIEW_FILES)
 # own checks of the final layout
 GATE_NETLIST ?= $(VIEWS)/pct_top.v
 CHECKS ?= $(BUILD)/checks
+
+# the timing models against sign-off's report of the same layout
+SIGNOFF_OUT ?= build/signoff/pct
+check-views: $(VIEW_FILES)
+	VIEWS_DIR=$(VIEWS) LAYOUT_DEF=$(BUILD)/6_final.def SIGNOFF_OUT=$(SIGNOFF_OUT) CHECK_DIR=$(CHECKS)/views \
+		$(OPENROAD) -threads 1 scripts/check_views.tcl
 
 scan-shift: $(GATE_NETLIST)
 	tclsh scripts/scan_shift.tcl $(GATE_NETLIST) $(BUILD)/reports/scan_chains.txt $(CHECKS)/scan_shift
@@ -208,6 +222,17 @@ test-clock-report: $(BUILD)/6_final.odb
 
 test-check-final-floorplan: $(BUILD)/6_final.def
 	FLOORPLAN_DEF=$(BUILD)/2_floorplan.def PLACED_DEF=$(BUILD)/6_final.def $(OPENROAD) tests/check_floorplan_turned_sram.tcl
+
+# the view check must fail on models written with nominal wire capacitance at the slow and fast corners
+NOMINAL_VIEWS := $(BUILD)/tests/views_nominal
+test-check-views: $(VIEW_FILES)
+	mkdir -p $(NOMINAL_VIEWS)
+	cp $(VIEWS)/pct_top.v $(VIEWS)/pct_top.lef $(NOMINAL_VIEWS)/
+	$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,cp $(VIEWS)/pct_top_typ_1p20V_25C.spef $(NOMINAL_VIEWS)/pct_top_$(corner).spef && \
+		VIEWS_DIR=$(NOMINAL_VIEWS) CORNER=$(corner) MODE=func TIMING_SDC=$(VIEWS)/pct_views.sdc $(call layout,$(FLOW)/views_timing.tcl,views_nominal_$(corner)) &&) true
+	! VIEWS_DIR=$(NOMINAL_VIEWS) LAYOUT_DEF=$(BUILD)/6_final.def SIGNOFF_OUT=$(SIGNOFF_OUT) CHECK_DIR=$(CHECKS)/views_nominal \
+		$(OPENROAD) -threads 1 scripts/check_views.tcl > $(BUILD)/tests/check_views_nominal.log
+	grep -q '^FAIL minimum_period slow_1p08V_125C' $(BUILD)/tests/check_views_nominal.log
 
 # sign-off
 # The script runs every item even after one fails, and fails at the end if any did.

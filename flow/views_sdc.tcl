@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] settings.tcl]
 set build_dir $::env(BUILD_DIR)
-set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
+# the slow libraries and parasitics of the timing models
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
 read_db $build_dir/6_final.odb
 read_spef $build_dir/views/pct_top_slow_1p08V_125C.spef
 

@@ -52,6 +52,7 @@ own_checks() {
     item ${prefix}reset_known $make BUILD=$folder -o $folder/views/pct_top.v reset-known
     item ${prefix}floorplan $make BUILD=$folder -o $folder/6_final.def -o $folder/2_floorplan.def check-final-floorplan
     item ${prefix}clock_skew clock_skew $folder
+    item ${prefix}views $make BUILD=$folder -o $folder/6_final.odb -o $folder/6_final.def -o $folder/6_final.gds check-views
 }
 
 own_checks "" $build
