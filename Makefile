@@ -16,7 +16,7 @@ include tools/bench.mk
 
 .DELETE_ON_ERROR:
 .PHONY: test synth floorplan global-place place ci-flow check-placed check-floorplan test-check-floorplan picture picture-final equivalence equivalence-synth FORCE
-.PHONY: cts global-route route final gds clock-report
+.PHONY: cts global-route route final gds clock-report picture-spares
 .PHONY: bench-lanes views update-views check-views test-check-views scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan test-clock-report signoff
 
 synth: $(BUILD)/1_synth.v $(BUILD)/synth_cells.txt
@@ -137,6 +137,13 @@ picture: $(BUILD)/3_place.odb
 picture-final: $(BUILD)/6_final.def
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/6_final.def IMAGE_FILE=$(BUILD)/6_final.png $(OPENROAD) $(FLOW)/picture.tcl
 	convert $(BUILD)/6_final.png -resize 560x -colors 6 -depth 4 PNG8:$(BUILD)/pct_routed.png
+
+# the final layout with the spare cells marked
+picture-spares: $(BUILD)/6_final.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/6_final.def CELL_LIST=$(BUILD)/reports/spare_cells.txt \
+		IMAGE_FILE=$(BUILD)/6_final_spares.png MARK_FILE=$(BUILD)/reports/spare_marks.txt $(OPENROAD) eco/picture.tcl
+	convert $(BUILD)/6_final_spares.png -fill none -stroke '#1030ff' -strokewidth 2 \
+		-draw "$$(cat $(BUILD)/reports/spare_marks.txt)" -resize 560x -colors 8 -depth 4 PNG8:$(BUILD)/pct_spares.png
 
 # hand-off views
 VIEWS := $(BUILD)/views

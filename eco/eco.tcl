@@ -114,7 +114,15 @@ foreach {layer adjustment} $route_adjustment {
 global_route -start_incremental
 set changes_file [env_or ECO_CHANGES eco/changes.tcl]
 apply {{file} {source $file}} $changes_file
-puts "ECO changes: [llength $eco_cells] cells, [llength $eco_flops] of them flops, [llength $eco_nets] nets"
+puts "ECO changes: [llength $eco_cells] cells, [llength $eco_flops] of them flops, [llength $eco_nets] nets,\
+  [llength $eco_spares] spare cells"
+foreach name $eco_spares {
+  foreach iterm [[find_inst $name] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      error "ECO: the change list leaves [[$iterm getMTerm] getName] of spare $name open"
+    }
+  }
+}
 step_done changes
 
 index_free_space
@@ -123,12 +131,12 @@ step_done placement
 
 # clock and reset of the new flops
 # A clock leaf, scan enable net or tie net takes a new load only below the fanout limit that the clock leaves
-# are built to, because their drivers stay as they are.
+# are built to, because their drivers stay as they are. The ties of the spare groups are held for their spares.
 set fanout_limit $cts_cluster_size
 set clock_flops [ungated_flops clk_core]
 set ties {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_tiehi"} {
+  if {[[$inst getMaster] getName] eq "sg13g2_tiehi" && ![$inst isDoNotTouch]} {
     lappend ties $inst
   }
 }
@@ -454,6 +462,7 @@ puts $record "cells added [::tcl::mathop::+ 0 {*}[dict values $added]]"
 foreach master_name [lsort [dict keys $added]] {
   puts $record [format "  %-24s %d" $master_name [dict get $added $master_name]]
 }
+puts $record "spare cells taken [llength $eco_spares]"
 puts $record "cells removed $base_fillers_removed, all fillers ($fillers_added fillers placed in the gaps left)"
 puts $record "base cells moved [llength $moved]"
 puts $record "nets created $nets_created"

@@ -3,6 +3,7 @@ set eco_flops {}
 set eco_nets {}
 set eco_changed_nets [dict create]
 set eco_targets [dict create]
+set eco_spares {}
 
 # names
 # The database keeps bus brackets escaped, and a change list may give them either way.
@@ -139,4 +140,36 @@ proc place_near {name inst_name} {
   set inst [find_inst $name]
   find_inst $inst_name
   dict set ::eco_targets [$inst getName] $inst_name
+}
+
+# A change list takes a spare cell (spare_<group>_<kind>, listed in the layout's spare_cells.txt) with free_spare,
+# which frees its tied inputs, and then joins its pins with reconnect. The spare keeps its place like every base cell.
+proc free_spare {name} {
+  set inst [find_inst $name]
+  if {![string match spare_* [$inst getName]]} {
+    error "ECO: $name is not a spare cell"
+  }
+
+  # The layout holds spare gates and their tie nets against repair, and the database refuses to rewire a held object.
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      $net setDoNotTouch 0
+      $iterm disconnect
+      $net setDoNotTouch 1
+      mark_changed $net
+    }
+  }
+  lappend ::eco_spares [$inst getName]
+  return $inst
 }

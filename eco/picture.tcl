@@ -21,12 +21,13 @@ save_image -area [list 0 0 $width $height] -width 800 \
   -display_option {Misc/Instances/Pins false} \
   $::env(IMAGE_FILE)
 
-# a square around each cell that the ECO added, as drawing commands for the image
+# a square around each listed cell, as drawing commands for the image
+# The lists of added and of spare cells give an instance and its master first on each cell's line.
 set cells [open $::env(CELL_LIST)]
 set marks [open $::env(MARK_FILE) w]
 foreach line [split [read $cells] \n] {
   set words [regexp -inline -all {\S+} $line]
-  if {[llength $words] != 2} {
+  if {[llength $words] < 2 || ![string match sg13g2_* [lindex $words 1]]} {
     continue
   }
   set inst [$block findInst [lindex $words 0]]

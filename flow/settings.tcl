@@ -41,6 +41,29 @@ set pin_distance 2.5
 # placement
 set place_density 0.62
 
+# spare cells
+# Groups of spare gates for metal-only changes are spread over the units in proportion to their cells. A group is
+# the nine cells below (141.52 um2) and three ties (21.77 um2), 163.30 um2 in all. The groups may take 4,000 um2,
+# which the routed area goal includes, so 24 groups (3,919 um2) are placed.
+# The inverter and buffer inputs are tied high with the flop's reset, so that the 19 tied inputs of a group need
+# only three ties at the library's fanout limit of 8.
+set spare_area 4000.0
+set spare_kinds {
+  inv sg13g2_inv_1 {A 1}
+  nand2 sg13g2_nand2_1 {A 0 B 0}
+  nor2 sg13g2_nor2_1 {A 0 B 0}
+  aoi21 sg13g2_a21oi_1 {A1 0 A2 0 B1 0}
+  oai21 sg13g2_o21ai_1 {A1 0 A2 0 B1 0}
+  xor2 sg13g2_xor2_1 {A 0 B 0}
+  mux2 sg13g2_mux2_1 {A0 0 A1 0 S 0}
+  buf sg13g2_buf_1 {A 1}
+  flop sg13g2_sdfrbpq_1 {D 0 RESET_B 1}
+}
+# The release 2.0 global route overflowed only at the west ends of tables 1 and 2, up to 187 um west of them, where
+# the band's traffic and the nets of tables 0 and 3 turn. No spare is placed within 200 um of those ends, between
+# the outer edges of the two tables.
+set spare_keep_out 200.0
+
 # clock tree
 # The registers at the ports must stay near the mean arrival, so the skew is bounded under 2% of the period.
 set cts_cluster_size 8

@@ -65,9 +65,12 @@ foreach statement [split $text \;] {
     dict set outputs $name [dict get $pins Q]
     lappend scan_flops $name
   } elseif {[regexp {^sg13g2_(buf|dlygate\w*|inv)_\d+$} $cell -> kind] && [dict exists $pins A]} {
+    # spare buffers and inverters have no output net
     set inverts [expr {$kind eq "inv"}]
-    set output [expr {$inverts ? [dict get $pins Y] : [dict get $pins X]}]
-    dict lappend loads [dict get $pins A] [list [expr {$inverts ? "inv" : "buf"}] $output]
+    set output_pin [expr {$inverts ? "Y" : "X"}]
+    if {[dict exists $pins $output_pin]} {
+      dict lappend loads [dict get $pins A] [list [expr {$inverts ? "inv" : "buf"}] [dict get $pins $output_pin]]
+    }
   }
 }
 unset text
