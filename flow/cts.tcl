@@ -50,6 +50,15 @@ buffer_clock_pin clk_core
 buffer_clock_pin clk_reg
 global_connect
 
+# port nets held
+# Each port net is kept as it is from here on, because repair once hung a reset flop on the rst_reg_n pin beside
+# its buffer.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getNet] ne "NULL"} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+
 # port budgets move to the mean arrival
 set ::clock_tree_built 1
 read_constraints
