@@ -14,9 +14,7 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # An offset of 1.8 um is in the middle of that window, and the pitch and spacing are whole rows.
 add_pdn_stripe -grid core -layer Metal5 -width 2.0 -spacing 35.8 -pitch 75.6 -offset 1.8
 # TopMetal1 straps every 37.8 um keep the Metal1 rail runs short. At 75.6 um the static drop under the lanes reached 4.3%.
-# The offset keeps their via stacks out of the last gcell column west of the table SRAMs, the band's mouth, where
-# they took 8 of its 19 vertical tracks.
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 16.7 -pitch 37.8 -offset 21.16
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 16.7 -pitch 37.8 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

@@ -13,11 +13,9 @@ set floorplan_core_margin 10.0
 # macros
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 # Each channel holds the registers of one SRAM. The band between tables 1 and 2 holds their registers, the logic of
-# the four trigger channels and the east pins, and takes the height that the channels leave. The band's west mouth
-# carries every net between the band and the west half and runs at its horizontal capacity, so the channels are set
-# to 104 um, 102.50 um on rows, and the band gains two rows over 110 um.
+# the four trigger channels and the east pins, and takes the height that the channels leave.
 set sram_channel_min 100.0
-set sram_channel_height 104.0
+set sram_channel_height 110.0
 set sram_band_min 150.0
 set sram_back_halo 10.0
 # The nets of tables 0 and 3, some 140 each, turn round the SRAMs' west ends toward the band, and a 7.2 um column of
