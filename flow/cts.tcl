@@ -54,8 +54,9 @@ global_connect
 # Each port net is kept as it is from here on, because repair once hung a reset flop on the rst_reg_n pin beside
 # its buffer.
 foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getNet] ne "NULL"} {
-    [$bterm getNet] setDoNotTouch 1
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+    $net setDoNotTouch 1
   }
 }
 
