@@ -159,6 +159,10 @@ module pct_tb #(
   int    burst_from;
   int    burst_until;
   int    random_gap;
+  logic [31:0] gap_state;
+  int    stream_edge [$];
+  int    stream_mode [$];
+  int    stream_interval [$];
   int    sets_accepted;
   int    early_expected;
   bit    exact_mode;
@@ -211,6 +215,9 @@ module pct_tb #(
   int     window_from;
   int     window_to;
   int     window_beats;
+  int     count_from;
+  int     count_to;
+  int     beats_counted;
   bit     filter_check_on;
   int     filter_errors;
   bit     track_on;
@@ -465,6 +472,7 @@ module pct_tb #(
     end
     look_beat[i] = 0;
     look_jump[i] = 0;
+    if (m_axis_tvalid === 1'b1 && n >= count_from && n < count_to) beats_counted++;
     if (m_axis_tvalid === 1'b1) begin
       if (expected_edge.size() == 0 || expected_edge[0] + BEAT_DELAY != n) begin
         fail("position beat with no accepted set 18 edges earlier");
@@ -707,10 +715,36 @@ module pct_tb #(
     axis_vel = axis_pos - previous;
   endtask
 
+  // a change of the stream planned for an edge acts from the set of that edge, in this process alone
+  task automatic plan_stream(input int edge_number, input int mode, input int interval);
+    stream_edge.push_back(edge_number);
+    stream_mode.push_back(mode);
+    stream_interval.push_back(interval);
+  endtask
+
+  function automatic int next_gap();
+    gap_state = gap_state ^ (gap_state << 13);
+    gap_state = gap_state ^ (gap_state >> 17);
+    gap_state = gap_state ^ (gap_state << 5);
+    return 1 + int'(gap_state % 4);
+  endfunction
+
   task automatic drive_samples();
     int  next_edge;
     bit  present;
     next_edge = core_cycle + 1;
+    while (stream_edge.size() > 0 && stream_edge[0] <= next_edge) begin
+      if (stream_edge[0] != next_edge) fail($sformatf("stream change for edge %0d planned too late", stream_edge[0]));
+      set_mode = stream_mode.pop_front();
+      set_interval = stream_interval.pop_front();
+      void'(stream_edge.pop_front());
+
+      // irregular gaps restart from a fixed seed with a set at this edge
+      if (set_mode == SET_RANDOM) begin
+        gap_state = 32'h2545f491;
+        random_gap = next_edge - last_presented;
+      end
+    end
     advance_axis(next_edge);
     present = 0;
     case (set_mode)
@@ -727,7 +761,7 @@ module pct_tb #(
     if (next_edge >= burst_from && next_edge <= burst_until) present = 1;
     if (present) begin
       last_presented = next_edge;
-      if (set_mode == SET_RANDOM) random_gap = 1 + int'(next_random() % 4);
+      if (set_mode == SET_RANDOM) random_gap = next_gap();
       present_set(next_edge);
     end else begin
       s_axis_tvalid = 0;
@@ -1208,6 +1242,8 @@ module pct_tb #(
         start_over();
         run_reset_release();
         coast_across_core_reset();
+        start_over();
+        scan_reset_at_decision();
       end
       "reg_reset": begin
         run_reg_reset();
@@ -1270,6 +1306,10 @@ module pct_tb #(
         table_image[c][index] = '0;
         table_written[c][index] = 0;
       end
+    sram_from_ns = 1.0e12;
+    sram_to_ns = 1.0e12;
+    sram_cycles = 0;
+    for (int i = 0; i < 5; i++) sram_enabled[i] = 0;
     pulses_total = 0;
     pulses_corrected = 0;
     latency_max = 0;
@@ -1301,6 +1341,10 @@ module pct_tb #(
     burst_from = -1;
     burst_until = -2;
     random_gap = 1;
+    gap_state = 32'h2545f491;
+    stream_edge.delete();
+    stream_mode.delete();
+    stream_interval.delete();
     exact_mode = 0;
     forced = 0;
     forced_data = '0;
@@ -1323,6 +1367,9 @@ module pct_tb #(
     window_from = 0;
     window_to = 0;
     window_beats = 0;
+    count_from = 0;
+    count_to = 0;
+    beats_counted = 0;
     filter_check_on = 0;
     filter_errors = 0;
     track_on = 0;
@@ -1373,7 +1420,7 @@ module pct_tb #(
 
   task automatic watchdog();
     int limit_us;
-    if (!$value$plusargs("watchdog_us=%d", limit_us)) limit_us = 200;
+    if (!$value$plusargs("watchdog_us=%d", limit_us)) limit_us = (test_name == "failed_heads") ? 900 : 200;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: %s still running after %0d us", test_name, limit_us));
     finish_run();

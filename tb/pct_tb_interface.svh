@@ -844,6 +844,21 @@
     settle_coast('{1, 0, 0, 0});
   endtask
 
+  // a full-rate stream with every head in its window holds the count between 0 and D - 1, so a limit of D - 1 stops
+  // firing and a limit of D does not. With four lanes D - 1 is 0, which turns the limit off.
+  task automatic limit_against_spacing(input int limit);
+    bit stops;
+    stops = limit != 0 && limit < SET_SPACING;
+    coast_setup(limit);
+    load_ramp(0, 0, 40);
+    kick_in_stream();
+    wait_edge(ramp_pulse(40) + 10);
+    expect_fires(0, stops ? 0 : 1, "R");
+    expect_pulse(0, 0, 40);
+    expect_coast(stops, $sformatf("with a limit of %0d and a set every %0d cycles", limit, SET_SPACING));
+    settle_coast('{stops ? 1 : 0, 0, 0, 0});
+  endtask
+
   task automatic run_coast_timing();
     bring_up(31, 0, 0, 1, 0);
     reg_write(ADDR_AMP_MIN, 32'd9000);
@@ -853,6 +868,7 @@
     limit_below_count();
     for (int offset = -1; offset <= 0; offset++) limit_against_reach(offset);
     resume_against_clear();
+    for (int limit = SET_SPACING - 1; limit <= SET_SPACING; limit++) limit_against_spacing(limit);
   endtask
 
   // each reset alone in an outage with a limit set, with the first access after it held across the reset
@@ -893,6 +909,38 @@
     expect_coast(0, "with a limit of 150 written soon after a core reset");
     wait_edge(core_release_edge + 200);
     expect_coast(1, "200 edges after a core reset with no set since");
+  endtask
+
+  // with scan_mode high the pin drives the reset without its synchronizer, so a pulse over one edge reaches the logic
+  // as a synchronous reset of one edge. Every channel decides a fire at that edge, and nothing of it may leave.
+  task automatic scan_reset_at_decision();
+    int decision;
+    bring_up(31, 0, 0, 1, 0);
+    coast_setup(0);
+    for (int c = 0; c < 4; c++) begin
+      write_entry(c, 256, entry(c, 256, ramp_target(40), DIR_RISING, 1, 2));
+      enable_channel(c, 1, 4);
+    end
+    kick_soon(0, 200);
+    decision = ramp_pulse(40) - 3;
+    wait_edge(decision - 6);
+    scan_mode = 1;
+    wait_edge(decision - 3);
+    #(1.0);
+    assert_core_reset_now();
+    @(posedge clk_core);
+    #(1.0006);
+    rst_core_n = 1;
+
+    // the logic leaves reset two edges sooner than through the synchronizer
+    core_release_edge = core_cycle - 2;
+    accept_from = core_cycle + 3;
+    wait_edge(decision + 4);
+    scan_mode = 0;
+    wait_edge(kick_edge + 210);
+    check_read(ADDR_LOG_COUNT, 32'h0, "LOG_COUNT after a scan mode reset at a fire decision");
+    for (int c = 0; c < 4; c++)
+      check_read(channel_addr(c, CH_FIRE_COUNT), 32'h0, "FIRE_COUNT after a scan mode reset at a fire decision");
   endtask
 
   task automatic coast_across_reg_reset();

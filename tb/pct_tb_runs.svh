@@ -59,6 +59,33 @@
       fail($sformatf("channel %0d logged %0d missed entries, expected %0d", c, misses_logged[c], count));
   endtask
 
+  // SRAM access rates over the activity window, as its printed times bound it
+  // The bench does not reach into the DUT, so the accesses are those of the model, whose SRAMs act at the same edges.
+  localparam string SRAM_NAMES [5] = '{"table_0", "table_1", "table_2", "table_3", "log"};
+  localparam string SRAM_PATHS [5] = '{"u_trigger[0].u_unit.u_table.u_macro", "u_trigger[1].u_unit.u_table.u_macro",
+                                       "u_trigger[2].u_unit.u_table.u_macro", "u_trigger[3].u_unit.u_table.u_macro",
+                                       "u_log.u_log_sram.u_macro"};
+
+  real sram_from_ns;
+  real sram_to_ns;
+  int  sram_cycles;
+  int  sram_enabled [5];
+
+  always @(negedge clk_core)
+    if ($realtime - core_high_ns > sram_from_ns && $realtime - core_high_ns <= sram_to_ns) begin
+      sram_cycles++;
+      for (int i = 0; i < 5; i++) if (pct_model_pkg::sram_activity::accessed[i]) sram_enabled[i]++;
+    end
+
+  task automatic report_sram_access();
+    if (sram_cycles == 0) fail("no clk_core edge counted in the activity window");
+    for (int i = 0; i < 5; i++) begin
+      $display("%s enabled in %0d of %0d cycles", SRAM_PATHS[i], sram_enabled[i], sram_cycles);
+      $display("FIGURE sram_access_rate_%s %0.6f", SRAM_NAMES[i], real'(sram_enabled[i]) / sram_cycles);
+      if (sram_enabled[i] == 0) fail($sformatf("SRAM %s not enabled in the activity window", SRAM_PATHS[i]));
+    end
+  endtask
+
   task automatic run_workload();
     int  start_edge;
     int  end_edge;
@@ -110,9 +137,11 @@
     window_to = start_edge + 3000;
     window_beats = 0;
     $display("FIGURE activity_from_ns %0d", int'($realtime));
+    sram_from_ns = int'($realtime);
     end_edge = start_edge + 4000;
     while (core_cycle < end_edge) service_port(1, 1);
     $display("FIGURE activity_to_ns %0d", int'($realtime));
+    sram_to_ns = int'($realtime);
     track_on = 0;
     $display("FIGURE sets_per_kcycle %0d", window_beats * 1000 / (window_to - window_from));
     if (window_beats * 1000 / (window_to - window_from) < 1000 / SET_SPACING)
@@ -128,6 +157,7 @@
     end
     expect_status(32'h0, "after the workload");
     $display("workload: worst distance of a beat from the axis %0.1f units over %0d beats", track_worst, track_count);
+    report_sram_access();
   endtask
 
   task automatic run_reversals();
@@ -382,7 +412,8 @@
     for (int t = first; t < edge_number; t += SET_SPACING) schedule_set(t, position);
   endtask
 
-  // the kick at edge, then the axis on the ramp, with every head out or the stream stopped until edge back
+  // the kick at edge, then the axis on the ramp, with every head out or the stream stopped until edge back. With back
+  // at the kick's edge a full-rate stream runs on along the ramp.
   task automatic kick_at(input int edge_number, input bit heads_out, input int back);
     kick_edge = edge_number;
     schedule_set(edge_number, kick_base + COAST_STEP);
@@ -398,11 +429,23 @@
           set_heads(0.1);
           set_mode = SET_EVERY;
         end
-        before_set(back);
-        set_heads(1.0);
-        set_mode = SET_EVERY;
+        if (back > edge_number) begin
+          before_set(back);
+          set_heads(1.0);
+          set_mode = SET_EVERY;
+        end
       end
     join_none
+  endtask
+
+  // the kick on the grid of the running full-rate stream, which keeps the count below D
+  task automatic kick_in_stream();
+    int start;
+    @(negedge clk_core);
+    #(1.0);
+    start = last_presented + SET_SPACING * ((core_cycle + 8 - last_presented + SET_SPACING - 1) / SET_SPACING);
+    kick_at(start, 0, start);
+    freeze_velocity();
   endtask
 
   // the velocity is frozen once the kick has reached the beat, so that an inexact set cannot start an oscillation
@@ -479,10 +522,13 @@
     end
   endtask
 
+  localparam int SATURATED_OUTAGE = 65800;
+
   task automatic run_coast_outages();
     int last;
     int none [4] = '{-1, -1, -1, -1};
     int later [4] = '{130, 220, 300, 301};
+    int saturated [4] = '{65528, 65529, 65700, 65900};
     bring_up(31, 0, 0, 1, 0);
     reg_write(ADDR_AMP_MIN, 32'd9000);
     reg_write(ADDR_AMP_MAX, 32'd11000);
@@ -564,6 +610,37 @@
     expect_pulse(0, 1, 200);
     settle_coast('{0, 1, 1, 1});
     expect_status(32'hF0, "after the stream returned");
+
+    // every head out past the top of the count with a limit of 0xFFFF: the count holds at 0xFFFF, so a clear after the
+    // edge at which it would wrap leaves COAST set, and only a set with a head in its window lets a clear resume firing.
+    // The heads follow the prediction while they are out, so they rejoin on the ramp 526,000 units on. Channels 0 and 1
+    // are decided as the count reaches 0xFFFF and one edge later, channel 2 after the first clear and channel 3 after
+    // the second.
+    coast_setup(16'hFFFF);
+    last = last_firing(16'hFFFF);
+    for (int c = 0; c < 4; c++) begin
+      write_entry(c, 0, entry(c, 0, ramp_target(saturated[c]), DIR_RISING, 1, 2));
+      enable_channel(c, 0, 4);
+    end
+    kick_soon(1, SATURATED_OUTAGE);
+    wait_edge(kick_edge + 60000);
+    expect_coast(0, "60000 cycles into an outage with a limit of 0xFFFF");
+    wait_edge(kick_edge + 10 + SET_SPACING + 65536 + 8);
+    expect_coast(1, "after an outage past the top of the count");
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_COAST);
+    expect_coast(1, "after a clear past the edge at which the count would wrap");
+    wait_edge(ramp_pulse(saturated[2]) + 10);
+    expect_fires(0, 1, "R");
+    expect_pulse(0, 0, last);
+    expect_fires(1, 0, "");
+    expect_fires(2, 0, "");
+    wait_edge(kick_edge + SATURATED_OUTAGE + 40);
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_COAST);
+    expect_coast(0, "after a clear with the stream back from the saturated outage");
+    wait_edge(ramp_pulse(saturated[3]) + 10);
+    expect_fires(3, 1, "R");
+    expect_pulse(3, 0, saturated[3]);
+    settle_coast('{0, 1, 1, 0});
   endtask
 
   task automatic write_entry_core_reset(input int c, input int index, input logic [63:0] value, input real delay_ns);
@@ -1246,11 +1323,17 @@
     check_read(addr, mask, what);
   endtask
 
+  // sets of the early and irregular stream accepted and dropped as early, with one, two and four lanes
+  localparam int IRREGULAR_ACCEPTED [3] = '{86, 147, 224};
+  localparam int IRREGULAR_EARLY [3] = '{138, 77, 0};
+
   task automatic run_early_sets();
     logic [31:0] data;
     logic [31:0] first;
     longint position;
     int first_edge;
+    int stream_start;
+    int lane_index;
     check_read(ADDR_ID, ID_VALUE, "ID");
     check_read(ADDR_FILTER, 32'h00000804, "FILTER reset value");
     check_read(ADDR_AMP_MIN, 32'h0, "AMP_MIN reset value");
@@ -1307,20 +1390,30 @@
     for (int c = 0; c < 4; c++) enable_channel(c, 0, 8);
     axis_goal = 9000.0;
     axis_speed = 25.0;
-    align_to_sets();
-    axis_mode = AXIS_MOVE;
 
     // early and irregular sets
-    set_interval = 1;
-    wait_cycles(100);
-    set_mode = SET_RANDOM;
-    wait_cycles(300);
-    set_interval = SET_SPACING;
-    set_mode = SET_EVERY;
+    // a set at every edge for 100 edges and then gaps of 1 to 4 edges from a fixed seed for 300, starting at an edge
+    // that takes a set of the full-rate stream, so the counts follow from the acceptance rule alone
+    @(negedge clk_core);
+    #(1.0);
+    axis_mode = AXIS_MOVE;
+    stream_start = last_presented + SET_SPACING * ((core_cycle + 4 - last_presented + SET_SPACING - 1) / SET_SPACING);
+    plan_stream(stream_start, SET_EVERY, 1);
+    plan_stream(stream_start + 100, SET_RANDOM, 1);
+    plan_stream(stream_start + 400, SET_EVERY, SET_SPACING);
+    count_from = stream_start + BEAT_DELAY;
+    count_to = stream_start + 400 + BEAT_DELAY;
+    wait_edge(count_to);
     while (axis_pos != 9000.0) @(negedge clk_core);
     hold_axis();
     wait_cycles(60);
-    check_read(ADDR_EARLY_COUNT, 32'(early_expected), "EARLY_COUNT");
+    lane_index = (LANES == 1) ? 0 : (LANES == 2) ? 1 : 2;
+    if (beats_counted != IRREGULAR_ACCEPTED[lane_index])
+      fail($sformatf("%0d sets of the early and irregular stream accepted, expected %0d", beats_counted,
+                     IRREGULAR_ACCEPTED[lane_index]));
+    check_read(ADDR_EARLY_COUNT, 32'(IRREGULAR_EARLY[lane_index]), "EARLY_COUNT after the early and irregular sets");
+    if (early_expected != IRREGULAR_EARLY[lane_index])
+      fail($sformatf("the bench counted %0d early sets, expected %0d", early_expected, IRREGULAR_EARLY[lane_index]));
     read_status(data);
 
     // four lanes take a set at every edge, so none can be early

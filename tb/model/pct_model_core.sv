@@ -344,6 +344,8 @@ module pct_model_core
   // sram arrays act on their input registers at every edge, reset or not
 
   task automatic run_srams();
+    for (int c = 0; c < 4; c++) sram_activity::accessed[c] = table_input[c].kind != SRAM_IDLE;
+    sram_activity::accessed[4] = log_input.kind != SRAM_IDLE;
     for (int c = 0; c < 4; c++) begin
       table_result[c] = table_input[c];
       case (table_input[c].kind)

@@ -18,6 +18,11 @@ package pct_model_pkg;
     SRAM_WRITE
   } sram_kind_t;
 
+  // SRAMs that act at the last edge, tables 0 to 3 and then the log, for the bench's access rates
+  class sram_activity;
+    static bit accessed [5];
+  endclass
+
   // one SRAM access, also the form of a queued table entry
   typedef struct packed {
     sram_kind_t  kind;
