@@ -5,7 +5,8 @@ The plan was reviewed against the statement of work before design work began, by
 who worked concrete cases through it. A second reading of the plan added the cases R14 to R19, the review of the first
 full layout added R20, a reading of the interface description as a testbench author added R21, and the coast limit of
 release 1.1 added R22. The plan of release 2.0 (area recovery in a smaller outline) was reviewed before it was
-issued (F1 to F5), and its change list by one reviewer before it was built (R23 to R27). Each finding is fixed in the
+issued (F1 to F5), and its change list by one reviewer before it was built (R23 to R27). The plan of release 2.1
+(hand-off readiness) was reviewed before it was issued (G1 to G5). Each finding is fixed in the
 specification or the RTL, and the table names the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
@@ -227,3 +228,41 @@ specification or the RTL, and the table names the testbench run (``+test=NAME``)
      - A core reset clears ``TABLE_LOW`` two edges after ``core_srst_sram`` stops the SRAM, so the argument holds, and
        the count of clock gates is four.
      - ``+test=reload``, ``+test=core_reset``
+   * - G1
+     - Spare scan flops with a tied clock fail the floorplan and scan check and the scan shift check, which take an
+       off-chain scan flop for a fault, and a spare made before the stitch stops the stitch at its tie cell.
+     - high
+     - The spare flops take ``clk_core`` before the tree is built and join the chains at the stitch, so neither check
+       needs an exception. A spare flop's D is tied, so it never ends a chain.
+     - the floorplan and scan check, the scan shift check through all eight chains, and the equivalence proof of the
+       placed netlist, on the release 2.1 layout
+   * - G2
+     - About 50 groups of nine spare kinds with their ties take about 8,250 um2, against 7,505 um2 left under the
+       release 2.0 routed-area goal before the clock pin buffer, repair and hold cells.
+     - high
+     - The spares are sized by area, at most 4,000 um2 with their ties, which gives 24 groups (3,919 um2). The goal is
+       unchanged.
+     - the goal on ``cell_area_um2``
+   * - G3
+     - In ``early_sets`` the stream's mode changed right after a wait that returns at a falling edge, while the sample
+       driver read the mode in another process at the same edge, so process order decided one accepted set, and the
+       run compared its count with a figure that the same process computed.
+     - medium
+     - The mode changes are made in the stimulus process at a stated edge, and the run asserts fixed counts of
+       accepted and early sets for each lane count.
+     - ``+test=early_sets`` at one, two and four lanes in both simulators, and a run with the old ordering that fails
+   * - G4
+     - A model whose ``clk_core`` minimum period is at most the period can still disagree with sign-off by 150 ps,
+       as a view with nominal wire capacitance or no uncertainty would.
+     - medium
+     - The models are written from the sign-off Liberty and parasitics, and a check holds their minimum period to the
+       period less sign-off's worst register-to-register setup slack within 20 ps at the slow and fast corners, and
+       their port arcs to sign-off's port timing.
+     - ``make check-views`` against the sign-off report of the release layout, and ``make test-check-views``
+   * - G5
+     - One macro power figure is added to every SRAM, so the busiest SRAM's rate applied to all five would overstate
+       the workload's power.
+     - medium
+     - The busiest SRAM's rate sets ``power.macro_mw`` for the IR check and is named a bound. The workload's power is
+       the sign-off cell power plus each SRAM's own rate times the datasheet's energy per access at 120 MHz.
+     - the power and IR checks with the bound, and the per-SRAM table of the run record "Release 2.1"

@@ -48,6 +48,11 @@ output_ns = [0.0, 10.0]
 workload = "test=workload"
 from_ns = "activity_from_ns"
 to_ns = "activity_to_ns"
+# SRAM power bound for the IR check, added to each of the five SRAMs: the busiest SRAM's access rate on the workload
+# (the log, 2.831% of cycles) times 91.42 pJ an access (total typical power, 91.42 uW/MHz, in the datasheet of
+# RM_IHPSG13_1P_512x64_c2_bm_bist, section Power Characteristics) at 120 MHz. The SRAM's Liberty gives it almost no
+# power. The workload's own SRAM power uses each SRAM's rate and is in the run record.
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.3106
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
