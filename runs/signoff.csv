@@ -2,18 +2,23 @@ name,figure,value
 pct,bench_activity_from_ns,19496
 pct,bench_activity_to_ns,54817
 pct,bench_sets_per_kcycle,250
+pct,bench_sram_access_rate_log,0.028315
+pct,bench_sram_access_rate_table_0,0.007079
+pct,bench_sram_access_rate_table_1,0.007079
+pct,bench_sram_access_rate_table_2,0.007079
+pct,bench_sram_access_rate_table_3,0.007079
 pct,bench_trigger_latency_cycles,24
-pct,cell_area_um2,746337
+pct,cell_area_um2,751494
 pct,core_area_um2,2.73399e+06
 pct,die_area_um2,2.80823e+06
 pct,excepted_endpoints,5954
 pct,exceptions,10
-pct,hold_slack_ns,0.081416
+pct,hold_slack_ns,0.086214
 pct,max_delays_ns,8.333
 pct,period_ns,8.333
-pct,power_mw,22.8469
-pct,setup_slack_ns,0.133064
+pct,power_mw,25.0228
+pct,setup_slack_ns,0.348234
 pct,synth_cells,37762
-pct,timed_endpoints,24499
+pct,timed_endpoints,24547
 pct,trigger_latency_spread_cycles,0
-pct,wire_length_um,3.08647e+06
+pct,wire_length_um,3.01789e+06
