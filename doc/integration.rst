@@ -6,17 +6,17 @@ places it twice, once per axis. Each instance is a flat hard block on IHP SG13G2
 ``clk_reg`` trees, its own reset pins, its own register port and its own scan chains. The two instances share no
 signal, and the chip needs no timing relation between them. The function, the ports and the register map are given
 in the Cambrai-PCT specification and the Cambrai-PCT interface description. These notes give what the chip needs to
-place, supply, clock, reset, test and time the two instances. The figures describe release 2.0. Each is taken from
-the release 2.0 layout (build of commit bd4a895, which the release run of commit d91e04e rebuilt unchanged), from
-the hand-off views written from that layout, or from the sign-off run of the same layout (run record "Release
-2.0").
+place, supply, clock, reset, test and time the two instances. The figures describe release 2.1. Each is taken from
+the release 2.1 layout (build of commit 4077704, which the release run rebuilt unchanged), from the hand-off views
+written from that layout, or from the sign-off run of the same layout (run record "Release 2.1"). The outline and
+the pins are those of release 2.0.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 2110.56 x 1330.56 um (2.808 mm2) with its long axis east-west, and its core is
-2090.40 x 1307.88 um (release 2.0 layout, build of commit bd4a895). A quarter turn would put the Metal2 pins on the
-east and west edges, across the kit's preferred direction for that layer, so the block is placed unturned.
+The block is a rectangle of 2110.56 x 1330.56 um (2.808 mm2) with its long axis east-west, and its core is 2090.40 x
+1307.88 um. A quarter turn would put the Metal2 pins on the east and west edges, across the kit's preferred
+direction for that layer, so the block is placed unturned.
 
 The sample stream faces the converter interface on the west edge, the triggers and the position stream face the I/O
 block and the motion core on the east edge, the register port, clocks and resets are on the north edge, and the scan
@@ -26,7 +26,7 @@ six tracks (2.52 um on Metal3 and Metal5, 2.88 um on Metal2). The east pins use 
 positions, so two pins share most positions on that edge, one on each layer. The LEF view gives the rectangle of
 every pin.
 
-.. list-table:: Pins by edge, centres from the south-west corner (release 2.0 layout of commit bd4a895)
+.. list-table:: Pins by edge, centres from the south-west corner (release 2.1 layout)
    :header-rows: 1
 
    * - Edge
@@ -76,20 +76,21 @@ Supplies
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V. The SRAM array supply joins ``VDD`` inside the block.
 The supply pins are the TopMetal1 straps of the block's grid, 2.2 um wide and running north-south over the core
 within y 10.71 to 1319.85 um. There are 55 ``VDD`` straps and 55 ``VSS`` straps at a pitch of 37.8 um for each net,
-the first ``VSS`` strap centred at x 23.68 um and the first ``VDD`` strap at x 42.58 um (release 2.0 layout, build of
-commit bd4a895). Below them the grid has Metal5 straps east-west and Metal1 rails. The block has no shape on
-TopMetal2, and the LEF view blocks Metal1 to TopMetal1 over the whole outline.
+the first ``VSS`` strap centred at x 23.68 um and the first ``VDD`` strap at x 42.58 um. Below them the grid has
+Metal5 straps east-west and Metal1 rails. The block has no shape on TopMetal2, and the LEF view blocks Metal1 to
+TopMetal1 over the whole outline.
 
 The chip joins the block by running its TopMetal2 straps east-west over the block and placing TopVia2 where they
 cross each ``VDD`` and ``VSS`` strap. Every strap must be joined, because the block's drop is computed with every
 pin shape held at the supply. The drop along a TopMetal1 strap between the chip's TopMetal2 straps belongs to the
 chip, as does all of the drop in the chip's grid and bumps.
 
-The static drop of the block's own grid is 0.038% on ``VDD`` (0.45 mV) and 0.033% on ``VSS`` (0.40 mV) at the
-workload's power (release 2.0 sign-off run). The specification limits the static drop to 3% of the supply per rail,
-and the drops of the block and the chip add. At 1.2 V the limit is 36 mV, so the chip's grid and bumps may drop at
-most 35.5 mV (2.96%) at the block's pins. The block's figure rests on the SRAM's Liberty power, which is near zero
-(see Not checked).
+The static drop of the block's own grid is 0.044% on ``VDD`` (0.52 mV) and 0.028% on ``VSS`` (0.34 mV) at the
+workload's power, with 0.3106 mW added to each SRAM as a bound on its access power (release 2.1 sign-off run). The
+bound is the busiest SRAM's access rate on the workload times the datasheet's energy per access at 120 MHz, as the
+specification gives in its section Power grid and routing. The specification limits the static drop to 3% of the
+supply per rail, and the drops of the block and the chip add. At 1.2 V the limit is 36 mV, so the chip's grid and
+bumps may drop at most 35.48 mV (2.956%) at the block's ``VDD`` pins and 35.66 mV (2.972%) at its ``VSS`` pins.
 
 Clocks
 ------
@@ -98,18 +99,17 @@ Clocks
 time one against the other. Every crossing inside the block goes through a two-flop synchronizer and is bounded to
 one ``clk_core`` period in the constraints. In shift mode both clocks run at 25 MHz.
 
-Each clock pin drives one tree inside the block. The ``clk_reg`` pin drives only a buffer (``sg13g2_buf_4``), which
-the clock tree script places next to the pin and which drives the tree under the register front end. The
-``clk_core`` pin drives the root buffer of its tree, about 180 um from the pin. The pin capacitance in the Liberty
-models is therefore 5.4, 5.5 and 5.6 fF for ``clk_reg`` and 25.4, 24.2 and 23.2 fF for ``clk_core`` at the slow,
-typical and fast corners.
+Each clock pin drives one tree inside the block, and each drives only a buffer (``sg13g2_buf_4``) that the clock
+tree script places next to the pin and that drives the rest of the tree. The pin capacitance in the Liberty models is
+5.2, 5.3 and 5.4 fF for ``clk_core`` and 5.0, 5.1 and 5.2 fF for ``clk_reg`` at the slow, typical and fast corners
+(release 2.0: 25.4, 24.2 and 23.2 fF for ``clk_core``, whose root buffer stood about 180 um from the pin).
 
 The arrivals below are taken from the clock pin to the register clock pins, midway between the early and late
 arrival with the 5% derate, on the flow's extraction of the routed layout. The rows count the flops, and the SRAM
 clock pins are given apart below. The clock report gives the slow and fast corners only. The specification limits
 the spread to 0.3 ns at every corner.
 
-.. list-table:: Clock arrival at the registers in ns (release 2.0 layout of commit bd4a895)
+.. list-table:: Clock arrival at the registers in ns (release 2.1 layout)
    :header-rows: 1
 
    * - Clock
@@ -121,38 +121,38 @@ the spread to 0.3 ns at every corner.
      - Spread
    * - ``clk_core``
      - slow
-     - 5,708
-     - 1.449
-     - 1.644
-     - 1.546
-     - 0.196
+     - 5,732
+     - 1.587
+     - 1.738
+     - 1.675
+     - 0.150
    * - ``clk_core``
      - fast
-     - 5,708
-     - 0.634
-     - 0.708
-     - 0.667
-     - 0.074
+     - 5,732
+     - 0.699
+     - 0.765
+     - 0.734
+     - 0.067
    * - ``clk_reg``
      - slow
      - 90
-     - 1.241
-     - 1.269
-     - 1.251
-     - 0.028
+     - 1.104
+     - 1.131
+     - 1.119
+     - 0.027
    * - ``clk_reg``
      - fast
      - 90
-     - 0.531
-     - 0.551
-     - 0.537
-     - 0.020
+     - 0.475
+     - 0.486
+     - 0.482
+     - 0.011
 
-The table counts the flops alone. The five SRAM clock pins on ``clk_core`` arrive ahead of the mean, by 0.069 to
-0.179 ns at the slow corner and by 0.012 to 0.067 ns at the fast corner, with the log SRAM the earliest at both. The
-largest clock slew at a ``clk_core`` flop is 110 ps at the slow corner and 50 ps at the fast corner (release 2.0
-layout of commit bd4a895), and the sign-off's clock slew at the typical corner is 66 ps (release 2.0 sign-off run,
-limit 150 ps).
+The table counts the flops alone, the 24 spare flops included. The five SRAM clock pins on ``clk_core`` arrive ahead
+of the mean, by 0.036 to 0.166 ns at the slow corner and by 0.012 to 0.068 ns at the fast corner, with the log SRAM
+the earliest at both. The largest clock slew at a flop is 90 ps (``clk_core``) and 60 ps (``clk_reg``) at the slow
+corner and 40 and 30 ps at the fast corner, and the sign-off's clock slew at the typical corner is 58 ps (release
+2.1 sign-off run, limit 150 ps).
 
 Boundary timing
 ---------------
@@ -162,16 +162,20 @@ The port budgets are given in the specification, section Timing targets. They as
 pin. The 3.3 ns input budget of ``s_axis_*`` thus means that the samples are valid no later than 3.3 ns after the
 ``clk_core`` edge as it reaches the block's registers on average, and the 3.75 ns output budget of ``trig_*`` means
 that the triggers are valid 3.75 ns before the next such edge. The minimum delays are 0 ns from the same reference,
-so the inputs must hold, and the outputs do hold, until that mean edge. The chip should balance the registers that
-drive and take these ports to the block's mean arrival, for example by giving each instance's clock pin the mean of
-the table above as its insertion delay in the chip's tree. In the sign-off timing check the registers
-at the block's ports lie within 0.082 ns of the mean at every corner (release 2.0 sign-off run).
+so the inputs must hold, and the outputs do hold, until that mean edge. The sign-off timing takes as that reference
+a register whose arrival is the mean, 1.772, 1.133 and 0.771 ns after the ``clk_core`` pin and 1.161, 0.732 and
+0.492 ns after the ``clk_reg`` pin at the slow, typical and fast corners (release 2.1 sign-off run). These arrivals
+include the buffer at each clock pin. The chip should balance the registers that drive and take these ports to that
+reference, for example by giving each instance's clock pins these figures as their insertion delay in the chip's
+tree. In the sign-off timing check the registers at the block's ports lie within 0.067 ns of the mean at every
+corner.
 
 The Liberty models give the boundary timing referred to the clock pins, so their figures include the block's
-insertion delay. The table gives the worst pin of each group at a 0.1 ns transition on the clock and data pins and a
-10 fF load. A negative setup time allows the data to change after the clock edge at the pin.
+insertion delay, the pin buffers included. The table gives the worst pin of each group at a 0.1 ns transition on the
+clock and data pins and a 10 fF load. A negative setup time allows the data to change after the clock edge at the
+pin.
 
-.. list-table:: Port timing in the Liberty models in ns (release 2.0 views, written from the layout of commit bd4a895)
+.. list-table:: Port timing in the Liberty models in ns (release 2.1 views)
    :header-rows: 1
 
    * - Pins
@@ -183,78 +187,99 @@ insertion delay. The table gives the worst pin of each group at a 0.1 ns transit
    * - ``s_axis_tdata``
      - ``clk_core``
      - setup, hold
-     - -0.28, 1.01
-     - -0.17, 0.64
-     - -0.11, 0.41
+     - -0.54, 1.24
+     - -0.37, 0.82
+     - -0.27, 0.57
    * - ``s_axis_tvalid``
      - ``clk_core``
      - setup, hold
-     - 1.06, 0.59
-     - 0.57, 0.41
-     - 0.29, 0.29
+     - 0.96, 0.73
+     - 0.48, 0.53
+     - 0.19, 0.40
    * - ``reg_addr``, ``reg_wdata``, ``reg_we``
      - ``clk_reg``
      - setup, hold
-     - 0.27, 0.84
-     - 0.11, 0.55
-     - 0.01, 0.37
+     - 0.41, 0.73
+     - 0.18, 0.49
+     - 0.05, 0.34
    * - ``reg_req``
      - ``clk_reg``
      - setup, hold
-     - 1.89, 0.50
-     - 1.08, 0.34
-     - 0.63, 0.25
+     - 1.07, 0.60
+     - 0.64, 0.40
+     - 0.41, 0.28
    * - ``trig_pulse``, ``trig_fine``
      - ``clk_core``
      - clock to output
-     - 2.32 to 3.92
-     - 1.43 to 2.36
-     - 0.92 to 1.46
+     - 2.62 to 4.00
+     - 1.67 to 2.45
+     - 1.12 to 1.57
    * - ``m_axis_tvalid``, ``m_axis_tdata``
      - ``clk_core``
      - clock to output
-     - 2.49 to 3.61
-     - 1.54 to 2.18
-     - 1.00 to 1.36
+     - 2.80 to 4.11
+     - 1.76 to 2.50
+     - 1.17 to 1.59
    * - ``reg_ack``, ``reg_rdata``
      - ``clk_reg``
      - clock to output
-     - 1.98 to 2.30
-     - 1.23 to 1.42
-     - 0.81 to 0.92
+     - 1.71 to 2.04
+     - 1.08 to 1.27
+     - 0.73 to 0.84
    * - ``clk_core``
      -
      - insertion delay
-     - 1.36 to 1.68
-     - 0.86 to 1.06
-     - 0.57 to 0.69
+     - 1.63 to 1.90
+     - 1.06 to 1.24
+     - 0.73 to 0.87
    * - ``clk_reg``
      -
      - insertion delay
-     - 1.28 to 1.35
-     - 0.81 to 0.86
-     - 0.54 to 0.57
+     - 1.17 to 1.20
+     - 0.76 to 0.78
+     - 0.52 to 0.53
    * - ``clk_core``
      -
      - minimum period
-     - 8.35
-     - 5.02
-     - 3.31
+     - 7.98
+     - 4.83
+     - 3.21
    * - ``clk_core``, ``clk_reg``
      -
      - pin capacitance (fF)
-     - 25.4, 5.4
-     - 24.2, 5.5
-     - 23.2, 5.6
+     - 5.2, 5.0
+     - 5.3, 5.1
+     - 5.4, 5.2
 
 ``s_axis_tvalid`` and ``reg_req`` have the largest setup times because each feeds the enable of a clock gate, whose
-clock arrives ahead of the registers. Note that the register port inputs must hold for 0.84 ns after the ``clk_reg``
-edge at the pin at the slow corner, 0.55 ns at the typical and 0.37 ns at the fast corner, because the clock reaches
-the front end's registers 1.28 to 1.35 ns after the pin at the slow corner. The slow model's minimum period of
-``clk_core`` lies just above the 8.333 ns period, while the sign-off timing of the routed layout meets setup at the
-slow corner with 0.133 ns to spare, so the chip should not take the model's figure as a limit of the block (see Not
-checked). The models are extracted with the same pattern rules as the sign-off timing, with the wire capacitance
-scaled by 1.12 at the slow corner and 0.88 at the fast one.
+clock arrives ahead of the registers. Note that the register port inputs must hold for 0.73 ns after the ``clk_reg``
+edge at the pin at the slow corner, 0.49 ns at the typical and 0.34 ns at the fast corner, because the clock reaches
+the front end's registers about 1.1 ns after the pin at the slow corner. The sample inputs must hold for 1.24 ns at
+the slow corner, since the ``clk_core`` pin buffer adds its delay to the tree.
+
+The minimum period of ``clk_core`` in each model is the period less the worst setup slack between two ``clk_core``
+registers of the block, clock gates and SRAMs included and paths from and to ports left out. It therefore includes the
+block's setup uncertainty of 250 ps and its 5% derates, and the chip adds no uncertainty of its own to this figure.
+At the slow and fast corners it equals the period less the worst such slack of the sign-off timing of the same
+layout within 20 ps, which ``make check-views`` holds on every sign-off run (run record "Release 2.1"). At the slow
+corner the worst path runs from ``u_lookahead.lookahead_position[16]`` into the fine-time divider of trigger
+channel 1.
+
+The setup and hold times of the inputs include the block's 5% derates but no uncertainty. The clock-to-output times
+include neither, so the chip must apply 5% early and late derates to the cell delays of each instance, with no
+derate on timing checks, and its own uncertainty at every port. Without those derates the clock-to-output times at
+the slow corner come out 0.10 to 0.20 ns shorter for setup and longer for hold than in the block's own timing, which
+hides misses on both sides. Timed this way, with a ``sg13g2_buf_2`` driver and a 10 fF load at every port and the
+budgets counted from the block's mean clock arrival, the models give every port the slack of the sign-off timing
+within 20 ps, which ``make check-views`` also holds. The reset pins, which are bounded by ``set_max_delay``, and
+``scan_en`` and ``scan_mode``, which are held low in functional operation, are not compared.
+
+The models and the SPEF views are written from the same parasitics as the sign-off timing. These come from one
+extraction with the kit's pattern rules and the technology LEF's via resistances, with every capacitance scaled by
+1.12 at the slow corner and 0.88 at the fast one. The cells are timed with the platform's Liberty that the sign-off
+reads (revision 0.1.3). The kit's later revision 0.1.4, which the layout steps read, is about 2% slower. On the
+release 2.0 layout it gave a slow ``clk_core`` minimum period of 8.351 ns against 8.200 ns, so a chip that times the
+block with that revision will see its slow-corner paths about 2% longer than the block's sign-off.
 
 Resets
 ------
@@ -286,27 +311,27 @@ checked.
 Scan
 ----
 
-Every flop is a mux-D scan flop, 5,798 in all, on one of eight chains. Chain n runs from ``scan_in[n]`` to
-``scan_out[n]``, and no chain crosses a clock domain.
+Every flop is a mux-D scan flop, 5,822 in all with the 24 spare flops, on one of eight chains. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a clock domain.
 
-.. list-table:: Scan chains (release 2.0 layout of commit bd4a895)
+.. list-table:: Scan chains (release 2.1 layout)
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
-   * - 0, 1, 3, 5
+   * - 0
      - ``clk_core``
-     - 815 each
-   * - 2, 4, 6
+     - 818
+   * - 1 to 6
      - ``clk_core``
-     - 816 each
+     - 819 each
    * - 7
      - ``clk_reg``
      - 90
 
-In shift mode ``scan_mode`` and ``scan_en`` are high and both clocks run at 25 MHz, so a full load takes 816 shift
-cycles (32.6 us). The two clocks need no phase relation in shift, because no chain crosses between them. The scan
+In shift mode ``scan_mode`` and ``scan_en`` are high and both clocks run at 25 MHz, so a full load takes 819 shift
+cycles (32.8 us). The two clocks need no phase relation in shift, because no chain crosses between them. The scan
 pins have 4 ns each way against the mean arrival of their chain's clock, and ``scan_en`` and ``scan_mode`` have 4 ns
 against ``clk_core``.
 
@@ -340,8 +365,8 @@ of cycles later.
 ``trig_fine`` and ``trig_pulse`` are registered at the same ``clk_core`` edge, and the code then holds until the
 channel's next fire, at least four cycles later. The I/O block should therefore take the code with ``clk_core`` at
 the first edge after the pulse rises, when the output budget makes both valid. Taking the code on the pulse's own
-rising edge races the code's change. The four ``trig_pulse`` pins differ in clock to output by up to 0.24 ns at the
-slow corner in the Liberty model (release 2.0 views), so the I/O block should retime the pulses with ``clk_core``
+rising edge races the code's change. The four ``trig_pulse`` pins differ in clock to output by up to 0.41 ns at the
+slow corner in the Liberty model (release 2.1 views), so the I/O block should retime the pulses with ``clk_core``
 before the delay lines. A ``clk_core`` reset clears ``trig_pulse`` at once and ``trig_fine`` with the rest of the
 core state.
 
@@ -352,14 +377,38 @@ Area and power
 --------------
 
 The die of 2110.56 x 1330.56 um holds a core of 2090.40 x 1307.88 um (2,733,992 um2). The routed standard cells
-cover 746,337 um2 with the fillers left out, and the five SRAMs take 750,512 um2, so together they cover
-1,496,849 um2, 55% of the core (release 2.0 layout of commit bd4a895).
+cover 751,490 um2 with the fillers left out and the 288 spare cells counted, and the five SRAMs take 750,512 um2, so
+together they cover 1,502,002 um2, 55% of the core (release 2.1 layout).
 
 On the workload run of the testbench, which drives sample sets at the full rate with all four channels firing, the
-block draws 22.8 mW at the typical corner, 4.7 mW of it in the clock trees (release 2.0 sign-off run; release 1.1
-drew 25.0 mW). The activity comes from a simulation of that run on the final netlist without cell delays, counted from
-19,496 ns to 54,817 ns with ``clk_core`` at 120 MHz and ``clk_reg`` at 50 MHz. The five SRAMs add
-0.04 mW, which is all that their Liberty models give. Two instances draw twice this.
+standard cells draw 23.43 mW at the typical corner, 5.26 mW of it in the clock trees (release 2.1 sign-off run). The
+activity comes from a simulation of that run on the final netlist without cell delays, counted from 19,496 ns to
+54,817 ns with ``clk_core`` at 120 MHz and ``clk_reg`` at 50 MHz. The SRAMs' Liberty models give them almost no
+power, so their access power is taken from the datasheet's 91.42 pJ an access at 120 MHz and each SRAM's access rate
+on the same run.
+
+.. list-table:: SRAM access power on the workload (estimate, typical corner)
+   :header-rows: 1
+
+   * - SRAM
+     - Cycles enabled
+     - Rate
+     - Power (mW)
+   * - table 0 to table 3 (``u_trigger[c].u_unit.u_table``)
+     - 30 of 4,238 each
+     - 0.708% each
+     - 0.078 each
+   * - log (``u_log.u_log_sram``)
+     - 120 of 4,238
+     - 2.831%
+     - 0.311
+   * - all five
+     -
+     -
+     - 0.621
+
+The block thus draws about 24.05 mW on the workload. The IR check counts the log's 0.311 mW for every SRAM, 1.55 mW
+in all, as a bound. Two instances draw twice this.
 
 Hand-off views
 --------------
@@ -367,8 +416,9 @@ Hand-off views
 The Makefile builds the GDS, the LEF view, Liberty timing models at the slow (1.08 V, 125 C), typical (1.2 V, 25 C)
 and fast (1.32 V, -40 C) corners, the netlist, SPEF for each corner and the SDC for the modes ``func`` and
 ``shift``. Each Liberty model is written in a session with only its own corner loaded, from the functional
-constraints without a driving cell. The kit has no SRAM Liberty at -40 C, so the fast model uses the SRAM's -55 C
-view. The LEF view carries the antenna figures of every pin.
+constraints without a driving cell, the sign-off Liberty of the standard cells and the parasitics of the SPEF views
+(section Boundary timing). The kit has no SRAM Liberty at -40 C, so the fast model uses the SRAM's -55 C view. The
+LEF view carries the antenna figures of every pin.
 
 Release 1.1
 -----------
@@ -382,26 +432,30 @@ Register map and Coast limit.
 
 In release 2.0 the coast limit is part of the RTL, and ``COAST_LIMIT`` sits behind the configuration clock gate. The
 buffer at the ``clk_reg`` pin is placed by the clock tree script, and the block is laid out again in a smaller
-outline, 2110.56 x 1330.56 um against 2168.64 x 1364.58 um in releases 1.0 and 1.1. The hand-off views are built
-from the release 2.0 layout, and release 2.0 has no change made as an ECO.
+outline, 2110.56 x 1330.56 um against 2168.64 x 1364.58 um in releases 1.0 and 1.1. Release 2.0 has no change
+made as an ECO.
+
+Release 2.1 keeps the RTL, the outline and the pins of release 2.0. Its layout is new: each clock pin is buffered
+beside the pin, 24 groups of spare cells are placed for metal-only changes (specification, section Spare cells), and
+the Liberty models are written from the sign-off Liberty and parasitics. The spare cells are named ``spare_NN_KIND``
+and the ECO stage takes a named spare with ``free_spare``.
 
 Not checked
 -----------
 
-- The power and the static drop rest on the SRAM's Liberty power, 0.04 mW for five macros
-  (release 2.0 sign-off run), which is near zero. The SRAMs' read and write current is therefore not counted, and both
-  figures are estimates that understate the drop near the SRAMs.
+- The SRAM power is an estimate from the datasheet's typical figure and the workload's access rates, and the IR drop
+  is computed with a bound at the busiest SRAM's rate for all five.
 - The activity comes from a run without cell delays, so glitch power is left out.
 - The model writer leaves out exceptions given with ``-through`` or ``-to``, which include the crossing bounds
   between the two clocks, so the models may be tighter than the block.
-- The difference between the slow model's minimum period of ``clk_core`` and the block's own timing at the slow
-  corner was not traced.
+- The typical models and the shift mode are not compared with the sign-off timing.
 - The clock report gives no arrivals at the typical corner.
 - Capture with ``scan_mode`` high and ``scan_en`` low is not timed as a mode of its own. Only the modes ``func``
   and ``shift`` are timed.
-- The GDS holds no metal fill (release 2.0 layout of commit bd4a895), and the density rules were not checked, so fill
-  over the block is left to the chip.
+- The GDS holds no metal fill, and the density rules were not checked, so fill over the block is left to the chip.
 - DRC and LVS take the SRAM as the kit's black box and do not check inside it. LVS checks its pins at the
   macro's edge.
 - The drop of the chip's grid, and the current density in the TopMetal1 pins and the chip's TopVia2, were not
   checked at the block level.
+- A metal-only change on the spare cells has not been made yet. Whether the ECO stage's router keeps every base
+  layer unchanged was not checked.

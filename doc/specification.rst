@@ -515,8 +515,9 @@ Clock gates (the kit's ``sg13g2_slgcp_1`` behind ``pct_clock_gate``) gate each l
 unit, each channel's queue and pulse counter, the log FIFO, every configuration register bank and each SRAM clock.
 Their test enable is ``scan_en``. A gated group with a synchronous reset has its gate enabled during reset.
 
-Every flop is a mux-D scan flop. There are eight chains, seven on ``clk_core`` and one on ``clk_reg``, stitched by
-placement, with no chain crossing a domain and none ending on a synchronizer's first stage. In shift mode
+Every flop is a mux-D scan flop, the spare flops included (section Spare cells). There are eight chains, seven on
+``clk_core`` and one on ``clk_reg``, stitched by placement, with no chain crossing a domain and none ending on a
+synchronizer's first stage. In shift mode
 (``scan_mode`` and ``scan_en`` high, both clocks at 25 MHz) the reset pins drive the flops directly. The scan ports
 are present in the RTL with their outputs tied low and are connected by the scan step after the floorplan.
 
@@ -708,6 +709,22 @@ them, so the rows are cut 25 um short of each SRAM's west end. Release 1.0's two
 pair in one channel, left more tracks over the router's reserve at this outline (19 to 24 against 1 with the 1.1
 netlist). The floorplan script places the SRAMs from these settings and stops if the heights do not fit.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare gates allow a metal-only change after tape-out. The layout places 24 groups, each of one ``sg13g2_inv_1``,
+``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``mux2_1``, ``buf_1`` and ``sdfrbpq_1`` with two
+``sg13g2_tielo`` and one ``sg13g2_tiehi``, 163.30 um2 a group and 3,919 um2 in all. Their area is bounded by the
+routed-area goal of release 2.0, which counts them and left about 4,000 um2 for them. The units get groups in
+proportion to their cells (five for the lane, three each for unwrap and the register bank, two for each trigger
+channel and the filter, one each for the log, fusion and look-ahead), and each group stands on free sites near the
+median of a west-to-east slice of its unit's cells. No group stands within 200 um of the west ends of tables 1 and
+2, where the band's traffic meets the west half. Every gate input is tied, the inverter's, buffer's and flop reset's
+high and the others low, with at most eight loads a tie, and the gates, ties and tie nets are held against repair.
+The spare flops take ``clk_core`` from the tree and join the scan chains like every other flop, with D tied low, so
+that a change can take a clocked flop. The cells are named ``spare_NN_KIND`` and are listed with their places in the
+layout's ``reports/spare_cells.txt``.
+
 Power grid and routing
 ----------------------
 
@@ -716,17 +733,26 @@ straps, with the block's supply pins on TopMetal1, and TopMetal2 is left to the 
 Metal4 supply pins (VDD, VDDARRAY, VSS), and VDDARRAY joins VDD. The static IR drop must stay within 3% on each
 rail. The block is one flat level, so the whole drop budget is its own, and there is no hierarchy to time flat.
 
+The SRAM's Liberty model gives it almost no power. The IR check therefore adds a bound to each of the five SRAMs: the
+busiest SRAM's access rate on the workload, the log's 2.831% of cycles, times 91.42 pJ an access at 120 MHz, which
+is 0.3106 mW. The energy is the total typical power of 91.42 uW/MHz in the datasheet of
+``RM_IHPSG13_1P_512x64_c2_bm_bist``, section Power Characteristics (71.40 at the slow corner and 108.3 at the fast
+one). The workload's power is the sign-off cell power plus each SRAM's own rate times the same energy at 120 MHz.
+Both figures are estimates, since the datasheet gives typical power only.
+
 Verification
 ------------
 
 The reference model (``pct_model``) is written from this specification and the interface description. It is
 behavioural, bit-exact and cycle-exact at every port, and runs beside the RTL in the self-checking testbench
 (``pct_tb``), which compares every output at every edge. The testbench has twelve runs, and four of them go on,
-after a core reset, with the collision and reset cases of the interface description. The workload run drives sets
-at the full rate with all four channels firing, prints ``FIGURE sets_per_kcycle`` and gives the activity for power.
+after a core reset, with the collision and reset cases of the interface description. The workload run drives sets at
+the full rate with all four channels firing, prints ``FIGURE sets_per_kcycle`` and gives the activity for power.
 Every run that fires prints ``FIGURE trigger_latency_cycles`` and fails if any pulse differs from the specified
-latency. The testbench takes the lane count as a parameter. Sign-off runs it at one lane, and ``make test`` also runs
-every run at two and four lanes, where the latency is 22 and 21 cycles.
+latency. The workload run also prints each SRAM's access rate over the activity window, the cycles in which the
+model's copy of that SRAM is enabled over all cycles, since the testbench does not reach inside the design. The
+testbench takes the lane count as a parameter. Sign-off runs it at one lane, and ``make test`` also runs every run
+at two and four lanes, where the latency is 22 and 21 cycles.
 
 RTL freeze
 ~~~~~~~~~~

@@ -32,6 +32,11 @@ command rebuilds release 1.0 and then the ECO of release 1.1 on it (``make eco``
      - release 1.1's function with the area recovered, laid out again in a smaller outline
      - ``make signoff``
      - ``release_2_0.rst``
+   * - 2.1
+     - 9773515
+     - release 2.0 readied for hand-off: clock pin buffers, spare cells, views that agree with sign-off, SRAM power
+     - ``make signoff``
+     - ``release_2_1.rst``
 
 Runs
 ----
@@ -319,3 +324,103 @@ Runs
      - 0 (590 rules)
      - 37,762
      - ``release_2_0.rst``
+   * - 2.1, clock pin buffers on the release 2.0 floorplan (trial)
+     - uncommitted
+     - GDS
+     - +0.200 (slow)
+     - 0.000
+     - +0.052 (fast)
+     - 39 tracks over the reserve, none short
+     - 0 (router)
+     - 37,762
+     - ``release_2_1.rst``
+   * - 2.1, TopMetal1 straps off the band's mouth (trial)
+     - uncommitted
+     - global route
+     -
+     -
+     -
+     - 51 tracks over the reserve, none short
+     -
+     - 37,762
+     - ``release_2_1.rst``
+   * - 2.1, channels of 102.50 um (trial)
+     - uncommitted
+     - global route
+     -
+     -
+     -
+     - 41 tracks over the reserve, none short
+     -
+     - 37,762
+     - ``release_2_1.rst``
+   * - 2.1, straps and channels
+     - 3221bf2
+     - GDS
+     - +0.611 (slow)
+     - 0.000
+     - +0.079 (fast)
+     - 34 tracks over the reserve, none short
+     - 0 (router)
+     - 37,762
+     - ``release_2_1.rst``
+   * - 2.1, the same with spare cells and held port nets
+     - 8c3d117
+     - GDS
+     - +0.405 (slow)
+     - 0.000
+     - +0.089 (fast)
+     - 47 tracks over the reserve, none short
+     - 0 (router)
+     - 37,762
+     - ``release_2_1.rst``
+   * - 2.1, release 2.0 floorplan with spare cells and held port nets
+     - 439f11c
+     - sign-off without function checks, DRC and LVS, FAIL on grid (supply nets held)
+     - +0.348 (setup, func, slow)
+     - 0.000
+     - +0.086 (func, fast)
+     - 27 tracks over the reserve, none short
+     - not run
+     - 37,762
+     - ``release_2_1.rst``
+   * - 2.1 layout
+     - 4077704
+     - GDS and views
+     - +0.575 (slow)
+     - 0.000
+     - +0.074 (fast)
+     - 27 tracks over the reserve, none short
+     - 0 (router)
+     - 37,762
+     - ``release_2_1.rst``
+   * - 2.1 record run
+     - 4077704, the same layout
+     - sign-off without coverage, mutants, DRC and LVS, ``--record``, open on goals (size)
+     - +0.348 (setup, func, slow)
+     - 0.000
+     - +0.086 (func, fast)
+     - 27 tracks over the reserve, none short
+     - not run
+     - 37,762
+     - ``release_2_1.rst``
+   * - 2.1, DRC with the kit's extra rules
+     - 4077704, the same layout
+     - sign-off DRC alone
+     -
+     -
+     -
+     -
+     - 0 (862 rules)
+     - 37,762
+     - ``release_2_1.rst``
+   * - Release 2.1
+     - 9773515, clean clone
+     - sign-off with the release bars, FAIL on goals (size) alone, own items pass
+     - +0.348 (setup, func, slow)
+     - 0.000
+     - +0.086 (func, fast)
+     - 27 tracks over the reserve, none short
+     - 0 (590 rules)
+     - 37,762
+     - ``release_2_1.rst``
