@@ -410,7 +410,16 @@ Left out or estimated
 - The typical models and the shift mode are not compared with sign-off, and the model writer still leaves out
   ``-through`` and ``-to`` exceptions.
 - In the RTL check 82 of 18,949 compare points rest on 20,000 random cycles (release 2.0: 92).
-- No metal-only change has been made on the spares, and the ``clk_reg`` domain has no spare flop.
+- No metal-only change has been made on the spares, and the ``clk_reg`` domain has no spare flop. The western
+  spare group of each trigger channel stands 100 to 250 um from most of its channel's logic, pushed out by the
+  keep-out, and the top-level decision logic has no group of its own.
+- Two other places in the testbench still act at the same time step as another process: ``command`` restores the
+  stream's mode at a falling edge, and ``align_to_sets`` reads the cycle count at a rising edge. Neither feeds a
+  fixed count now.
+- The view check reads the sign-off's worst path of each endpoint. At the fast corner 122 ``clk_core`` endpoints
+  show a worse path from a port or from ``clk_reg``, which could hide a register-to-register path from the check.
+  The layout tool's own timing on the sign-off SPEF agreed within 0.2 ps on the release 2.0 layout, so none is
+  hidden there, but the check cannot show that in general.
 - The release bars leave the kit's extra DRC rules out. All 862 rules passed, 0 markers in 46 minutes, in a DRC run
   of its own on the layout of commit 4077704, whose DEF the release run rebuilt byte for byte. Density was not
   checked, and the SRAMs are black boxes in DRC and LVS.
