@@ -248,24 +248,50 @@ signoff:
 
 # the testbench at other lane counts, which keeps the parameter working
 BENCH_RUNS := $(patsubst +test=%,%,$(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"])'))
+ECO_BENCH_RUNS := $(patsubst +test=%,%,$(shell python3 -c 'import json; print(*json.load(open("eco/design.json"))["bench"]["plusargs"])'))
 BENCH_LANES ?= 2 4
 bench-lanes:
 	$(foreach lanes,$(BENCH_LANES),($(call bench_lanes,$(lanes),$(BENCH_RUNS),$(BUILD)/bench_lanes$(lanes))) &&) true
 
-# ECO on the routed database
-# The ECO script edits a copy of the final database with the change list ECO_CHANGES. The GDS, views and checks of
-# the ECO come from the rules above, run by a second make with BUILD set to the ECO's folder, which takes the ECO's
-# layout files as given. With the empty change list the run must add no cell and rebuild the committed views.
+# release 2.2: a metal-only change on the release 2.1 layout
+# The patches apply to copies of the release 2.1 RTL and testbench in the ECO's build folder. The ECO script edits a
+# copy of the release 2.1 final database with the change list ECO_CHANGES, using spare cells and metal alone. The
+# GDS, views and checks of the ECO come from the rules above, run by a second make with BUILD set to the ECO's
+# folder, which takes the ECO's layout files as given. The release 2.1 floorplan and scan chains are the ECO's too.
 ECO_BUILD ?= build/eco
-ECO_CHANGES ?= eco/empty.tcl
-ECO_SCRIPTS := $(sort $(wildcard eco/*.tcl) $(ECO_CHANGES))
-ECO_LAYOUT := $(addprefix $(ECO_BUILD)/,6_final.odb 6_final.def 6_final.v 6_final.spef reports/scan_chains.txt \
-	reports/eco_record.txt reports/eco_cells.txt)
-ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) $(addprefix -o ,$(ECO_LAYOUT) $(ECO_BUILD)/6_final.md5 $(ECO_BUILD)/2_floorplan.def)
-.PHONY: eco-layout eco check-eco-views picture-eco
+ECO_CHANGES ?= eco/coast_default.tcl
+ECO_SOURCES := $(RTL) $(sort $(wildcard tb/*.sv tb/*.svh tb/model/*.sv))
+ECO_RTL := $(addprefix $(ECO_BUILD)/src/,$(RTL))
+ECO_SCRIPTS := eco/eco.tcl eco/edit.tcl eco/query.tcl $(ECO_CHANGES)
+ECO_LAYOUT := $(addprefix $(ECO_BUILD)/,6_final.odb 6_final.def 6_final.v 6_final.spef reports/eco_record.txt \
+	reports/eco_nets.txt reports/eco_spares.txt reports/spare_cells.txt)
+ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) $(addprefix -o ,$(ECO_LAYOUT) $(ECO_BUILD)/6_final.md5 $(ECO_BUILD)/2_floorplan.def \
+	$(ECO_BUILD)/reports/scan_chains.txt)
+EMPTY_ECO_BUILD := build/eco_empty
+.PHONY: eco-sources eco-synth eco-layout eco eco-equivalence eco-bench-lanes update-eco-views check-eco-views check-empty-eco
+.PHONY: picture-eco compare-eco-gds test-compare-gds eco-paths test-eco-metal-only
 
 ifneq ($(BUILD),$(ECO_BUILD))
+eco-sources: $(ECO_BUILD)/src/rtl/pct_top.sv
+eco-synth: $(ECO_BUILD)/1_synth.v
 eco-layout: $(ECO_LAYOUT)
+
+$(ECO_BUILD)/src.md5: $(ECO_SOURCES) eco/rtl.patch eco/tb.patch FORCE
+	$(call stamp,patch)
+
+$(ECO_BUILD)/src/rtl/pct_top.sv: $(ECO_BUILD)/src.md5
+	rm -rf $(ECO_BUILD)/src
+	mkdir -p $(ECO_BUILD)/src
+	cp -r rtl tb $(ECO_BUILD)/src/
+	patch -p1 -s -d $(ECO_BUILD)/src < eco/rtl.patch
+	patch -p1 -s -d $(ECO_BUILD)/src < eco/tb.patch
+
+$(ECO_BUILD)/1_synth.md5: $(RTL) eco/rtl.patch $(SDC) tools/synth.tcl tools/synth_base_choices.tcl tools/synth_eco.tcl FORCE
+	$(call stamp,$(SYNTHESIS_TOOL) LANES=$(LANES))
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.md5 $(BUILD)/1_synth.v | $(ECO_BUILD)/src/rtl/pct_top.sv
+	rm -rf $@ $(ECO_BUILD)/1_synth_stages
+	$(synthesize_eco)
 
 $(ECO_BUILD)/6_final.md5: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC) $(ECO_SCRIPTS) $(LAYOUT_SETTINGS) FORCE
 	$(call stamp,$(LAYOUT_TOOL) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS))
@@ -276,24 +302,82 @@ $(ECO_LAYOUT): private ECO_BASE := $(BUILD)
 $(ECO_LAYOUT): private BUILD := $(ECO_BUILD)
 $(ECO_LAYOUT) &: $(ECO_BUILD)/6_final.md5
 	rm -f $(BUILD)/6_final.gds
+	mkdir -p $(BUILD)/reports
 	cp $(ECO_BASE)/2_floorplan.def $(BUILD)/2_floorplan.def
+	cp $(ECO_BASE)/reports/scan_chains.txt $(BUILD)/reports/scan_chains.txt
 	BASE_DIR=$(ECO_BASE) ECO_CHANGES=$(ECO_CHANGES) ROUTE_THREADS=$(ROUTE_THREADS) $(call layout,eco/eco.tcl,eco)
 
 # GDS, views and clock report of the ECO layout
 eco: $(ECO_LAYOUT)
 	$(ECO_MAKE) gds views clock-report
 
-# the views of an empty change list must equal the committed ones
-check-eco-views: eco
-	grep -qx 'cells added 0' $(ECO_BUILD)/reports/eco_record.txt
-	cmp $(ECO_BUILD)/views/pct_top.lef lef/pct_top.lef
-	$(foreach corner,$(VIEW_CORNERS),cmp $(ECO_BUILD)/views/pct_top_$(corner).lib lib/pct_top_$(corner).lib &&) true
-	cmp $(ECO_BUILD)/views/pct_top_func.sdc sdc/pct_top_func.sdc
-	cmp $(ECO_BUILD)/views/pct_top_shift.sdc sdc/pct_top_shift.sdc
+# equivalence of the ECO netlist with the patched RTL
+eco-equivalence: $(ECO_LAYOUT) $(BUILD)/1_synth.v | $(ECO_BUILD)/src/rtl/pct_top.sv
+	$(call equivalence,$(ECO_BUILD)/6_final.v,$(BUILD)/1_synth_stages,$(ECO_BUILD)/equivalence,scan,$(ECO_RTL))
 
-# layout picture with the cells that the ECO added marked
+# committed hand-off models and constraints of release 2.2, written from the ECO layout
+update-eco-views: eco
+	mkdir -p eco/views
+	cp $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/views/pct_top_$(corner).lib) eco/views/
+	cp $(ECO_BUILD)/views/pct_top_func.sdc $(ECO_BUILD)/views/pct_top_shift.sdc eco/views/
+
+# worst setup and hold through every net that the ECO touched, on both layouts, at both corners in both modes
+eco_paths = MODE=$(2) PATH_DB=$(1)/6_final.odb PATH_SPEF=$(1)/6_final.spef PATH_NETS=$(BUILD)/reports/eco_nets.txt \
+	PATH_REPORT=$(BUILD)/reports/paths_$(3)_$(2).txt $(call layout,eco/paths.tcl,paths_$(3)_$(2))
+eco-paths: $(ECO_BUILD)/reports/eco_paths.txt
+
+$(ECO_BUILD)/reports/eco_paths.txt: private ECO_BASE := $(BUILD)
+$(ECO_BUILD)/reports/eco_paths.txt: private BUILD := $(ECO_BUILD)
+$(ECO_BUILD)/reports/eco_paths.txt: $(ECO_LAYOUT) eco/paths.tcl
+	$(foreach mode,func shift,$(call eco_paths,$(ECO_BASE),$(mode),base) && $(call eco_paths,$(BUILD),$(mode),eco) &&) true
+	{ echo "net corner mode setup_before hold_before setup_after hold_after"; \
+		for mode in func shift; do paste -d ' ' $(BUILD)/reports/paths_base_$$mode.txt $(BUILD)/reports/paths_eco_$$mode.txt \
+		| awk -v mode=$$mode '{print $$1, $$2, mode, $$3, $$4, $$7, $$8}'; done; } | column -t > $@
+
+# the models of the ECO layout against sign-off's report of it
+ECO_SIGNOFF_OUT ?= build/signoff/pct_eco
+check-eco-views: eco
+	$(MAKE) BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.def \
+		-o $(ECO_BUILD)/6_final.gds $(addprefix -o ,$(ECO_LAYOUT)) check-views
+
+# The empty change list must leave every net and cell as it was and rebuild the committed views.
+check-empty-eco: $(BUILD)/6_final.odb
+	$(MAKE) ECO_BUILD=$(EMPTY_ECO_BUILD) ECO_CHANGES=eco/empty.tcl eco
+	grep -qx 'nets rerouted 0' $(EMPTY_ECO_BUILD)/reports/eco_record.txt
+	cmp $(EMPTY_ECO_BUILD)/views/pct_top.lef lef/pct_top.lef
+	$(foreach corner,$(VIEW_CORNERS),cmp $(EMPTY_ECO_BUILD)/views/pct_top_$(corner).lib lib/pct_top_$(corner).lib &&) true
+	cmp $(EMPTY_ECO_BUILD)/views/pct_top_func.sdc sdc/pct_top_func.sdc
+	cmp $(EMPTY_ECO_BUILD)/views/pct_top_shift.sdc sdc/pct_top_shift.sdc
+
+# the stage must refuse a change list that moves a cell, and write no database
+test-eco-metal-only: private ECO_BASE := $(BUILD)
+test-eco-metal-only: private BUILD := $(ECO_BUILD)/tests/moved
+test-eco-metal-only: $(BUILD)/6_final.odb
+	rm -rf $(BUILD)
+	mkdir -p $(BUILD)/reports
+	! (BASE_DIR=$(ECO_BASE) ECO_CHANGES=tests/eco_not_metal_only.tcl $(call layout,eco/eco.tcl,eco))
+	grep -F 'ECO: the change is not metal-only: spare_11_buf moved' $(BUILD)/eco.log
+	test ! -e $(BUILD)/6_final.odb
+
+# metal and via layers that the ECO changed, from the two GDS files
+compare-eco-gds: $(BUILD)/6_final.gds eco
+	klayout -b -r scripts/compare_gds_layers.py -rd old=$(BUILD)/6_final.gds -rd new=$(ECO_BUILD)/6_final.gds \
+		-rd report=$(ECO_BUILD)/reports/gds_layers.txt > $(ECO_BUILD)/gds_layers.log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/gds_layers.log; exit 1; }
+	cat $(ECO_BUILD)/reports/gds_layers.txt
+
+# the comparison must report base layers on a GDS with one cell moved by a site, and none on an unchanged copy
+test-compare-gds: $(BUILD)/6_final.gds
+	klayout -b -r tests/compare_gds_moved_cell.py -rd gds=$< -rd work=$(BUILD)/tests/compare_gds -rd case=unchanged
+	klayout -b -r tests/compare_gds_moved_cell.py -rd gds=$< -rd work=$(BUILD)/tests/compare_gds -rd case=moved
+
+# the bench runs of release 2.2 at other lane counts
+eco-bench-lanes: eco-sources
+	$(foreach lanes,$(BENCH_LANES),($(call bench_lanes,$(lanes),$(ECO_BENCH_RUNS),$(ECO_BUILD)/bench_lanes$(lanes),eco/design.json)) &&) true
+
+# layout picture with the spare cells that the ECO took marked
 picture-eco: $(ECO_LAYOUT)
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_BUILD)/6_final.def CELL_LIST=$(ECO_BUILD)/reports/eco_cells.txt \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_BUILD)/6_final.def CELL_LIST=$(ECO_BUILD)/reports/eco_spares.txt \
 		IMAGE_FILE=$(ECO_BUILD)/6_final.png MARK_FILE=$(ECO_BUILD)/reports/eco_marks.txt $(OPENROAD) eco/picture.tcl
 	convert $(ECO_BUILD)/6_final.png -fill none -stroke '#1030ff' -strokewidth 2 \
 		-draw "$$(cat $(ECO_BUILD)/reports/eco_marks.txt)" -resize 560x -colors 8 -depth 4 PNG8:$(ECO_BUILD)/pct_eco.png
@@ -306,6 +390,9 @@ test:
 	sh scripts/ci_flow.sh > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; status=0; \
 	signoff run signoff/pct.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function || status=1; \
 	$(MAKE) bench-lanes || status=1; \
+	$(MAKE) eco-sources || status=1; \
+	signoff run signoff/pct_eco.toml --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff_function || status=1; \
+	$(MAKE) eco-bench-lanes || status=1; \
 	wait $$flow || status=1; \
 	cat $(BUILD)/ci_flow.log; \
 	exit $$status

@@ -1,9 +1,6 @@
-set eco_cells {}
-set eco_flops {}
-set eco_nets {}
-set eco_changed_nets [dict create]
-set eco_targets [dict create]
 set eco_spares {}
+set eco_changed_nets [dict create]
+set eco_connections {}
 
 # names
 # The database keeps bus brackets escaped, and a change list may give them either way.
@@ -14,6 +11,10 @@ proc name_forms {name} {
 
 proc stored_name {name} {
   return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
+}
+
+proc plain_name {name} {
+  return [string map {\\[ [ \\] ]} $name]
 }
 
 proc find_net {name} {
@@ -43,31 +44,49 @@ proc as_net {net} {
   return [find_net $net]
 }
 
-proc pin_of {inst_name pin} {
-  set inst [find_inst $inst_name]
+proc pin_of {inst pin} {
+  if {![string match *_p_odb__dbInst $inst]} {
+    set inst [find_inst $inst]
+  }
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
-    error "ECO: no pin $pin on $inst_name ([[$inst getMaster] getName])"
+    error "ECO: no pin $pin on [$inst getName] ([[$inst getMaster] getName])"
   }
   return $iterm
 }
 
-proc net_at {inst_name pin} {
-  set net [[pin_of $inst_name $pin] getNet]
+proc net_at {inst pin} {
+  set iterm [pin_of $inst $pin]
+  set net [$iterm getNet]
   if {$net eq "NULL"} {
-    error "ECO: pin $inst_name/$pin is not connected"
+    error "ECO: pin [[$iterm getInst] getName]/$pin is not connected"
   }
   return $net
 }
 
-proc driver_pin {net} {
-  set net [as_net $net]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
+# Synthesis names a register after its RTL name with a suffix for its kind, such as $_SDFF_PP0_.
+proc register {name} {
+  set plain [plain_name $name]
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set inst_name [plain_name [$inst getName]]
+    if {$inst_name eq $plain || [string first "$plain\$" $inst_name] == 0} {
+      lappend found $inst
     }
   }
-  error "ECO: no cell drives net [$net getName]"
+  if {[llength $found] != 1} {
+    error "ECO: [llength $found] registers match $name"
+  }
+  return [lindex $found 0]
+}
+
+proc driver_of {net} {
+  foreach iterm [[as_net $net] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "ECO: no cell drives [[as_net $net] getName]"
 }
 
 proc mark_changed {net} {
@@ -76,100 +95,145 @@ proc mark_changed {net} {
   }
 }
 
-proc unused_name {kind name} {
-  foreach form [name_forms $name] {
-    if {[[ord::get_db_block] find[dict get {net Net instance Inst} $kind] $form] ne "NULL"} {
-      error "ECO: $kind $name exists already"
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
     }
   }
+  return [expr {$count + [llength [$net getBTerms]]}]
+}
+
+proc is_tie {inst} {
+  return [string match sg13g2_tie* [[$inst getMaster] getName]]
 }
 
 # edits
 proc new_net {name} {
-  unused_name net $name
+  foreach form [name_forms $name] {
+    if {[[ord::get_db_block] findNet $form] ne "NULL"} {
+      error "ECO: net $name exists already"
+    }
+  }
   set net [odb::dbNet_create [ord::get_db_block] [stored_name $name]]
-  lappend ::eco_nets [$net getName]
   mark_changed $net
   return $net
 }
 
-proc new_cell {name master_name connections} {
-  unused_name instance $name
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "ECO: no master $master_name"
-  }
-  set inst [odb::dbInst_create [ord::get_db_block] $master [stored_name $name]]
-  foreach {pin net} $connections {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} {
-      odb::dbInst_destroy $inst
-      error "ECO: no pin $pin on $master_name"
-    }
-    set net [as_net $net]
-    $iterm connect $net
-    mark_changed $net
-  }
-  lappend ::eco_cells [$inst getName]
-  return $inst
-}
-
-# CLK, RESET_B, SCE and SCD are joined when the flop is stitched
-proc new_flop {name master_name d_net q_net} {
-  if {$master_name ni {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}} {
-    error "ECO: $master_name is not a scan flop with reset (sg13g2_sdfrbpq_1 or _2)"
-  }
-  set inst [new_cell $name $master_name [list D $d_net Q $q_net]]
-  lappend ::eco_flops [$inst getName]
-  return $inst
-}
-
-proc reconnect {inst_name pin net} {
-  set iterm [pin_of $inst_name $pin]
-  set net [as_net $net]
-  mark_changed [$iterm getNet]
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
-  }
-  $iterm connect $net
-  mark_changed $net
-}
-
-# A new cell is placed near its connections, or next to the instance named here.
-proc place_near {name inst_name} {
-  set inst [find_inst $name]
-  find_inst $inst_name
-  dict set ::eco_targets [$inst getName] $inst_name
-}
-
-# A change list takes a spare cell (spare_<group>_<kind>, listed in the layout's spare_cells.txt) with free_spare,
-# which frees its tied inputs, and then joins its pins with reconnect. The spare keeps its place like every base cell.
-proc free_spare {name} {
+# A spare keeps its place, its clock, reset and scan pins, and any tied input that the change list leaves alone.
+proc take_spare {name} {
   set inst [find_inst $name]
   if {![string match spare_* [$inst getName]]} {
     error "ECO: $name is not a spare cell"
   }
-
-  # The layout holds spare gates and their tie nets against repair, and the database refuses to rewire a held object.
-  $inst setDoNotTouch 0
+  if {[$inst getName] in $::eco_spares} {
+    error "ECO: spare $name is taken twice"
+  }
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal]} {
-      continue
-    }
-    set tied 0
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
-        set tied 1
-      }
-    }
-    if {$tied} {
-      $net setDoNotTouch 0
-      $iterm disconnect
-      $net setDoNotTouch 1
-      mark_changed $net
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+      error "ECO: spare $name drives [[$iterm getNet] getName] already"
     }
   }
+  $inst setDoNotTouch 0
   lappend ::eco_spares [$inst getName]
   return $inst
+}
+
+# Only the pins of taken spares and of the cells whose nets the change breaks into are reconnected. The
+# layout holds spare ties and their nets against repair, and the database refuses to rewire a held object.
+proc connect {inst pin net} {
+  set iterm [pin_of $inst $pin]
+  set inst [$iterm getInst]
+  set net [as_net $net]
+  set old [$iterm getNet]
+  set old_name [expr {$old eq "NULL" ? "open" : [$old getName]}]
+  if {$old ne "NULL"} {
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $held
+    mark_changed $old
+  }
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
+  mark_changed $net
+  lappend ::eco_connections [list [$inst getName] $pin $old_name [$net getName]]
+}
+
+# output of a taken spare on a new net
+proc drive {inst pin name} {
+  set net [new_net $name]
+  connect $inst $pin $net
+  return $net
+}
+
+# tie of a spare group, which has room for one more load
+proc group_tie {group level} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_${group}_tie_${level}_* [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [load_count [$iterm getNet]] < $::cts_cluster_size} {
+          return [$iterm getNet]
+        }
+      }
+    }
+  }
+  error "ECO: no tie $level of spare group $group has room"
+}
+
+# branches of a buffered net
+# Buffers and inverters are followed from the net, and the copy of the wanted polarity whose nearest pin is closest
+# to the cell, with room for one more load below the library's fanout limit of 8, is returned.
+proc buffered_copy {net polarity inst} {
+  set net [as_net $net]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  set best_distance inf
+  set queue [list [list $net 0]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item current inverted
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    set wanted [expr {($polarity eq "inverted") == $inverted}]
+    if {$wanted && [load_count $current] < $::cts_cluster_size} {
+      foreach iterm [$current getITerms] {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {!$found} {
+          continue
+        }
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $current
+        }
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^sg13g2_(buf|inv)_\d+$} $master -> kind]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$inverted ^ ($kind eq "inv")}]]
+        }
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "ECO: no $polarity copy of [$net getName] has room for a load"
+  }
+  return $best
 }

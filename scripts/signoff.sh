@@ -3,9 +3,10 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build/pct}
+eco_build=${ECO_BUILD:-build/eco}
 make=${MAKE:-make}
 cores=${SIGNOFF_CORES:-8}
-mkdir -p $build/checks
+mkdir -p $build/checks $eco_build/checks
 passed=0
 failed=0
 failures=""
@@ -41,24 +42,33 @@ clock_skew() {
     ! grep -q '^FAIL ' $report
 }
 
+# release 2.1, then the metal-only ECO of release 2.2 on its database
 item layout $make gds views clock-report
+item eco_layout $make eco eco-synth
 item signoff run_signoff signoff/pct.toml $build
+item eco_signoff run_signoff signoff/pct_eco.toml $eco_build
 
 # The own checks judge the layouts that the first items built, even if sources change during the run.
 own_checks() {
     prefix=$1
     folder=$2
+    signoff_out=$3
     item ${prefix}scan_shift $make BUILD=$folder -o $folder/views/pct_top.v scan-shift
     item ${prefix}reset_known $make BUILD=$folder -o $folder/views/pct_top.v reset-known
     item ${prefix}floorplan $make BUILD=$folder -o $folder/6_final.def -o $folder/2_floorplan.def check-final-floorplan
     item ${prefix}clock_skew clock_skew $folder
-    item ${prefix}views $make BUILD=$folder -o $folder/6_final.odb -o $folder/6_final.def -o $folder/6_final.gds check-views
+    item ${prefix}views $make BUILD=$folder SIGNOFF_OUT=$signoff_out -o $folder/6_final.odb -o $folder/6_final.def \
+        -o $folder/6_final.gds check-views
 }
 
-own_checks "" $build
+own_checks "" $build build/signoff/pct
+own_checks eco_ $eco_build build/signoff/pct_eco
 
-# An ECO with the empty change list must add no cell and rebuild the committed views.
-item eco_empty $make check-eco-views
+# the masks that the ECO changed
+item eco_masks $make -o $build/6_final.gds -o $eco_build/6_final.gds compare-eco-gds
+
+# An ECO with the empty change list must leave every net as it was and rebuild the committed views.
+item eco_empty $make check-empty-eco
 
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"
