@@ -236,6 +236,10 @@ Collisions
      - The event wins: ``COAST`` stays set. While no set with a head in its window has come since the limit was
        reached, the count meets the limit at every edge, so a clear has no effect until such a set brings the count
        below the limit.
+   * - A write of ``COAST_LIMIT`` or of 1 to ``STATUS.COAST`` after a core reset, before the first set with a head
+       in its window
+     - The write stores the limit, and the clear finds ``COAST`` already 0. Nothing sets ``COAST`` until the edge
+       after the one at which that set clears the count, and the limit then in place judges from there.
    * - A write of ``COAST_LIMIT`` against the count reaching the limit
      - The edge that carries out the write is judged against the old limit, so a count that reaches the old limit
        there sets ``COAST``. The new limit judges from the next edge. A write of 0 does not clear ``COAST``.
@@ -269,8 +273,8 @@ those that ``rst_core_n`` gives, and ``rst_reg_n`` leaves every register as it i
    * - 0x0000
      - ``ID``
      - RO
-     - 0x50435402
-     - block identifier, 7:0 revision (0x02)
+     - 0x50435403
+     - block identifier, 7:0 revision (0x03)
    * - 0x0004
      - ``FILTER``
      - RW
@@ -326,7 +330,7 @@ those that ``rst_core_n`` gives, and ``rst_reg_n`` leaves every register as it i
    * - 0x002C
      - ``COAST_LIMIT``
      - RW
-     - 0
+     - 0x00001000
      - 15:0 coast limit in ``clk_core`` cycles, 0 turns it off
 
 .. list-table:: Head registers, at 0x0100 + 0x20 h for head h
@@ -471,8 +475,10 @@ the entry as missed and counts it in ``MISS_COUNT``, and neither that entry nor 
 retires in that time makes a log record. ``CH_STATUS``, ``CH_READY``, the underrun and the position stream behave as
 without the limit. A pulse that was decided before firing stopped leaves at full width and is recorded. Firing
 resumes when a write of 1 to ``STATUS`` bit 3 clears ``COAST``, which takes effect only while the count is below the
-limit. The count, the edge at which firing stops and the outcome of a limit write are given in the Cambrai-PCT
-specification, section Coast limit.
+limit. The limit resets to 0x1000 (4,096 cycles), and after a core reset ``COAST`` cannot be set until the first
+sample set with a head in its window has reached the unwrap stage. The count, the edge from which ``COAST`` can be
+set, the edge at which firing stops and the outcome of a limit write are given in the Cambrai-PCT specification,
+section Coast limit.
 
 Table and log data
 ~~~~~~~~~~~~~~~~~~
@@ -509,9 +515,12 @@ disabled. A homing sequence writes the four shadow offsets and then ``COMMAND`` 
 that the new offsets and the preset act on the same sample set. A channel is loaded by writing ``TBL_ADDR`` and the
 entries of one half, and is started by writing ``CH_CONTROL`` with ``ENABLE`` and the half. While it runs, software
 reloads the idle half and marks it ready in ``CH_READY``. The channel swaps into a ready half after the last entry of
-the active one and clears that half's ready bit, and ``CH_STATUS`` shows which half is active. ``COAST_LIMIT`` is 0
-after reset, and software that wants the channels to stop on an unmeasured position writes it with at least the
-spacing of the sample sets in ``clk_core`` cycles. Once ``STATUS.COAST`` is set, software clears it after the heads
+the active one and clears that half's ready bit, and ``CH_STATUS`` shows which half is active. ``COAST_LIMIT`` is
+0x1000 after a core reset, so the channels stop on an unmeasured position 4,096 cycles after the last sample set with
+a head in its window, once the first such set has come. Software whose sets can be more than 4,096 cycles apart writes
+the limit with at least its longest spacing in ``clk_core`` cycles, or 0 to turn it off, after every core reset.
+Software of releases 2.1 and earlier, which expects the limit off after reset, runs unchanged only while no two sets
+with a head in their window after the first are more than 4,096 cycles apart. Once ``STATUS.COAST`` is set, software clears it after the heads
 are back in their window.
 
 Resets
@@ -536,15 +545,16 @@ directly.
        after the pin falls, and the front end drops its buffered transfer when its synchronizer shows the flag low.
        The core completes no access from the second edge after the pin falls, so a table write acknowledged at the
        first edge reaches the SRAM and none later does. A read that it completed before then can still be acknowledged with its data if the
-       front end had not yet seen the reset. A channel comes out of reset disabled. ``COAST_LIMIT``, the coast count
-       and ``STATUS.COAST`` are cleared with the rest of the core state, so the coast limit is off after the reset.
+       front end had not yet seen the reset. A channel comes out of reset disabled. ``COAST_LIMIT`` is set to 0x1000, and
+       the coast count and ``STATUS.COAST`` are cleared with the rest of the core state. ``COAST`` is then held off
+       until the first set with a head in its window after the reset.
    * - ``rst_reg_n`` low
      - The front end is cleared and ``reg_ack`` and ``reg_rdata`` are low. The core abandons a transfer whose request
        level falls before it has acknowledged it, and a table or log access that has not yet taken the SRAM is not
        made. A posted write that ``reg_ack`` has already acknowledged is lost in the same way, and so is a table write
        still waiting for the fetch. A write that the core has carried out stays done. The core's operation continues.
-       The coast count runs on, ``STATUS.COAST`` is set as usual and ``COAST_LIMIT`` keeps its value, and the first
-       access after the reset ends sees the values that the core kept.
+       The coast count runs on, ``STATUS.COAST`` is set as usual and ``COAST_LIMIT`` keeps its value, and whether
+       ``COAST`` can be set is unchanged. The first access after the reset ends sees the values that the core kept.
    * - ``rst_core_n`` rises
      - Counted in ``clk_core`` edges after the pin rises: the first sample set is accepted at edge 5, and the core
        serves register transfers from edge 21. The front end takes the first transfer at the third ``clk_reg`` edge

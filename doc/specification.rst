@@ -439,8 +439,9 @@ Coast limit
 When no head is in its amplitude window, or when the sample stream stops, the filter goes on extrapolating and the
 channels compare a position that no head has measured. The coast limit bounds the time for which they fire on it. A
 16-bit count measures the ``clk_core`` cycles since the last set with a head in its window. When the count reaches
-``COAST_LIMIT``, ``STATUS.COAST`` is set and the four channels fire nothing until software clears that bit. A limit
-of 0, the reset value, turns the coast limit off.
+``COAST_LIMIT``, ``STATUS.COAST`` is set and the four channels fire nothing until software clears that bit. The limit
+resets to 0x1000 (4,096 cycles, 34.1 us), so the coast limit is on after a core reset. Software can write any value,
+and a limit of 0 turns the coast limit off.
 
 A set has a head in its window when at least one of its four heads is inside the amplitude window at the unwrap
 stage, that is when the unwrap stage registers a valid set that is not marked ``all_out`` at edge 13 (``9 + D``).
@@ -455,6 +456,15 @@ before that edge is not 0. The count reaches the limit L at that edge, called e 
 ``COAST`` at every edge while the limit is not 0. A limit of ``D - 1`` or less sets ``COAST`` even when every set has
 a head in its window, so the smallest useful limit is D (4 with one lane), and a sender that spaces its sets further
 apart needs a limit of at least its longest spacing in cycles.
+
+After a core reset ``COAST`` cannot be set until the first set with a head in its window has cleared the count. A
+flag, cleared by the core reset, is set at the edge at which the count becomes 0 for that set (edge ``s + 14`` for set
+s, ``s + 10 + D`` in general), and ``COAST`` can be set from the next edge on (``s + 15``, ``s + 11 + D``). From then
+on every rule of this section applies as written. Before that edge the count runs as above and saturates, and its
+reaching a limit sets nothing. A ``COAST_LIMIT`` write while the flag is clear stores the new limit, which judges the
+edges after the flag is set. ``COAST`` is 0 while the flag is clear, because only a core reset clears the flag and it
+clears ``COAST`` too, so a ``STATUS`` clear then has no effect. Without the flag, the default limit would set
+``COAST`` 4,096 cycles after the reset on a stream that starts later.
 
 A crossing decision (edge 21 of its set, ``17 + D`` in general) fires nothing when ``COAST`` was 1 in the cycle
 before its edge. Decisions registered from edge e + 1 on fire nothing, so firing stops in the cycle in which the
@@ -483,12 +493,21 @@ the later edges against the new one. A count that reaches the old limit at the e
 and a new limit at or below the count's new value at the next edge sets ``COAST`` at that edge. A write of 0 stops
 further setting and leaves ``COAST`` as it is.
 
-A core reset clears ``COAST_LIMIT``, the count and ``COAST`` with the rest of the core state. A reset of the register
-port alone changes none of them, so the count runs on, ``COAST`` is set as usual and the first access after the reset
-ends works on the values that the core kept.
+A core reset sets ``COAST_LIMIT`` to 0x1000 and clears the count, ``COAST`` and the flag with the rest of the core
+state, so a core reset in the middle of a stream holds ``COAST`` off again until the next set with a head in its
+window. A reset of the register port alone changes none of them, so the count runs on, ``COAST`` is set as usual and
+the first access after the reset ends works on the values that the core kept.
+
+Software written for an earlier release, which never writes ``COAST_LIMIT`` or clears ``COAST``, runs unchanged only
+while, after the first set with a head in its window, no two such sets are more than 4,096 cycles apart. At a spacing
+of 4,097 cycles or a longer pause the count reaches 4,096, ``COAST`` is set and the channels stay silent until it is
+cleared or the core is reset. Such software must write ``COAST_LIMIT`` (0 to turn the limit off) after every core
+reset.
 
 Release 1.0 (commit b6bfb82) has no coast limit, reads 0x01 in the revision field of ``ID`` and reads ``STATUS`` bit
-3 as 0. Release 1.1 adds the coast limit as an ECO on the release 1.0 layout.
+3 as 0. Release 1.1 adds the coast limit as an ECO on the release 1.0 layout. Releases 1.1 to 2.1 reset
+``COAST_LIMIT`` to 0, have no flag and read revision 0x02. Release 2.2 resets the limit to 0x1000, adds the flag and
+reads revision 0x03, as a metal-only ECO on the release 2.1 layout.
 
 Resets
 ------
