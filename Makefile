@@ -384,15 +384,19 @@ picture-eco: $(ECO_LAYOUT)
 endif
 
 # the test that every landing runs
-# The flow through placement runs beside the function checks, and its log follows theirs.
+# The flow through placement and the function checks of release 2.2 run beside the function checks of release 2.1,
+# and their logs follow theirs.
 test:
-	mkdir -p $(BUILD)
+	mkdir -p $(BUILD) $(ECO_BUILD)
 	sh scripts/ci_flow.sh > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; status=0; \
+	$(MAKE) eco-sources || status=1; \
+	signoff run signoff/pct_eco.toml --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff_function \
+		> $(ECO_BUILD)/signoff_function.log 2>&1 & eco=$$!; \
 	signoff run signoff/pct.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function || status=1; \
 	$(MAKE) bench-lanes || status=1; \
-	$(MAKE) eco-sources || status=1; \
-	signoff run signoff/pct_eco.toml --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff_function || status=1; \
 	$(MAKE) eco-bench-lanes || status=1; \
+	wait $$eco || status=1; \
+	cat $(ECO_BUILD)/signoff_function.log; \
 	wait $$flow || status=1; \
 	cat $(BUILD)/ci_flow.log; \
 	exit $$status

@@ -43,10 +43,15 @@ clock_skew() {
 }
 
 # release 2.1, then the metal-only ECO of release 2.2 on its database
+# The sign-off of release 2.1 runs beside the synthesis of the patched RTL and the sign-off of release 2.2.
 item layout $make gds views clock-report
-item eco_layout $make eco eco-synth
-item signoff run_signoff signoff/pct.toml $build
+item eco_layout $make eco
+run_signoff signoff/pct.toml $build > $build/checks/signoff_run.log 2>&1 &
+base_signoff=$!
+item eco_synthesis $make eco-synth
 item eco_signoff run_signoff signoff/pct_eco.toml $eco_build
+item signoff wait $base_signoff
+cat $build/checks/signoff_run.log
 
 # The own checks judge the layouts that the first items built, even if sources change during the run.
 own_checks() {
