@@ -90,8 +90,13 @@ set id_cells {}
 foreach bit {1 10 12 14 16 17 22 24 30} {
   lappend id_cells {*}[fanin_cells [pin_of [register u_regs.core_rdata\[$bit\]] D] 6]
 }
-lassign [only [products_computing [lsort -unique $id_cells] [list address [list sparse $address_bits]] {$address == 0}] \
-  "the read select of ID"] select_first select_second
+set selects {}
+foreach pair [products_computing [lsort -unique $id_cells] [list address [list sparse $address_bits]] {$address == 0}] {
+  if {[has_room [lindex $pair 0]] && [has_room [lindex $pair 1]]} {
+    lappend selects $pair
+  }
+}
+lassign [only $selects "the read select of ID with room for a load"] select_first select_second
 set id_select [take_spare spare_11_nand2]
 set id_mux [take_spare spare_23_mux2]
 connect $id_select A $select_first

@@ -49,6 +49,14 @@ foreach name $eco_spares {
   }
 }
 
+# No net that the change touched may pass the library's fanout limit, since no buffer may be added.
+foreach name [dict keys $eco_changed_nets] {
+  set net [$block findNet $name]
+  if {[load_count $net] > $cts_cluster_size} {
+    error "ECO: $name drives [load_count $net] loads, over the fanout limit of $cts_cluster_size"
+  }
+}
+
 # The nets whose pins changed lose their wires, and only they are routed again.
 foreach name [lsort [dict keys $eco_changed_nets]] {
   set net [$block findNet $name]

@@ -105,6 +105,11 @@ proc load_count {net} {
   return [expr {$count + [llength [$net getBTerms]]}]
 }
 
+# The library's fanout limit is 8, as for the clock tree's leaves.
+proc has_room {net} {
+  return [expr {[load_count [as_net $net]] < $::cts_cluster_size}]
+}
+
 proc is_tie {inst} {
   return [string match sg13g2_tie* [[$inst getMaster] getName]]
 }
@@ -147,6 +152,9 @@ proc connect {inst pin net} {
   set inst [$iterm getInst]
   set net [as_net $net]
   set old [$iterm getNet]
+  if {$old eq $net} {
+    return
+  }
   set old_name [expr {$old eq "NULL" ? "open" : [$old getName]}]
   if {$old ne "NULL"} {
     set held [$old isDoNotTouch]
@@ -175,7 +183,7 @@ proc group_tie {group level} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_${group}_tie_${level}_* [$inst getName]]} {
       foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [load_count [$iterm getNet]] < $::cts_cluster_size} {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [has_room [$iterm getNet]]} {
           return [$iterm getNet]
         }
       }
@@ -204,7 +212,7 @@ proc buffered_copy {net polarity inst} {
     }
     dict set seen [$current getName] 1
     set wanted [expr {($polarity eq "inverted") == $inverted}]
-    if {$wanted && [load_count $current] < $::cts_cluster_size} {
+    if {$wanted && [has_room $current]} {
       foreach iterm [$current getITerms] {
         lassign [$iterm getAvgXY] found pin_x pin_y
         if {!$found} {
