@@ -6,8 +6,9 @@ who worked concrete cases through it. A second reading of the plan added the cas
 full layout added R20, a reading of the interface description as a testbench author added R21, and the coast limit of
 release 1.1 added R22. The plan of release 2.0 (area recovery in a smaller outline) was reviewed before it was
 issued (F1 to F5), and its change list by one reviewer before it was built (R23 to R27). The plan of release 2.1
-(hand-off readiness) was reviewed before it was issued (G1 to G5). Each finding is fixed in the
-specification or the RTL, and the table names the testbench run (``+test=NAME``) or flow run that covers it.
+(hand-off readiness) was reviewed before it was issued (G1 to G5), and so was that of release 2.2 (a metal-only
+change, H1 and H2). Each finding is fixed in the specification, the RTL or the ECO's change list, and the table names
+the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -266,3 +267,24 @@ specification or the RTL, and the table names the testbench run (``+test=NAME``)
      - The busiest SRAM's rate sets ``power.macro_mw`` for the IR check and is named a bound. The workload's power is
        the sign-off cell power plus each SRAM's own rate times the datasheet's energy per access at 120 MHz.
      - the power and IR checks with the bound, and the per-SRAM table of the run record "Release 2.1"
+   * - H1
+     - ``COAST_LIMIT`` takes ``core_srst`` through its data input on the configuration clock gate, which a write of
+       ``FILTER``, ``AMP_MIN`` or ``AMP_MAX`` also opens, so its data input holds its own output. Inverters at the
+       data input and at every load would store the reset's 0 as 1 and read it back as 0, leaving the limit off
+       after reset, and a hold path through the raw output would toggle bit 12 on every such write.
+     - high
+     - A spare mux forces bit 12's data input high while ``core_srst`` is asserted, as synthesis builds the bits that
+       reset to 1 in ``AMP_MAX`` and ``FILTER``. The flop, its loads and its scan link stay, and the patched RTL resets
+       ``COAST_LIMIT`` to 0x1000.
+     - ``limit_across_config_writes`` in ``+test=early_sets`` and ``+test=core_reset``, on the patched RTL and in the
+       sign-off's runs on the synthesized and ECO netlists, and the sign-off's equiv and rtl proofs of the ECO netlist
+   * - H2
+     - With the default limit, software of release 2.1 that never writes ``COAST_LIMIT`` or clears ``STATUS.COAST``
+       stops firing on a stream of one set every 5,000 cycles, or after a pause of more than 4,096 cycles between two
+       sets with a head in their window, and stays silent until the next core reset.
+     - medium
+     - The specification and the integration notes state the bound: such software runs unchanged only while, after
+       the first set, no two sets with a head in their window are more than 4,096 cycles apart, and otherwise writes
+       ``COAST_LIMIT`` after every core reset.
+     - ``run_default_limit`` in ``+test=early_sets``: ``COAST`` stays clear at a spacing of 4,096 cycles and is set at
+       4,097, at the edge that the specification gives

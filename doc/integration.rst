@@ -9,7 +9,8 @@ in the Cambrai-PCT specification and the Cambrai-PCT interface description. Thes
 place, supply, clock, reset, test and time the two instances. The figures describe release 2.1. Each is taken from
 the release 2.1 layout (build of commit 4077704, which the release run rebuilt unchanged), from the hand-off views
 written from that layout, or from the sign-off run of the same layout (run record "Release 2.1"). The outline and
-the pins are those of release 2.0.
+the pins are those of release 2.0. Release 2.2 keeps that layout but for a metal-only change, and the section
+Release 2.2 gives what it changes.
 
 Outline and pins
 ----------------
@@ -438,7 +439,34 @@ made as an ECO.
 Release 2.1 keeps the RTL, the outline and the pins of release 2.0. Its layout is new: each clock pin is buffered
 beside the pin, 24 groups of spare cells are placed for metal-only changes (specification, section Spare cells), and
 the Liberty models are written from the sign-off Liberty and parasitics. The spare cells are named ``spare_NN_KIND``
-and the ECO stage takes a named spare with ``free_spare``.
+and a change list takes a named spare with ``take_spare``.
+
+Release 2.2
+-----------
+
+Release 2.2 changes three things that software sees, as the Cambrai-PCT specification (section Coast limit) and
+the interface description (sections Register map, Coast limit and Resets) give:
+
+- ``COAST_LIMIT`` resets to 0x1000 (4,096 ``clk_core`` cycles, 34.1 us) on a core reset, where releases 1.1 to 2.1
+  reset it to 0. A reset of the register port alone changes nothing of the coast limit.
+- After a core reset ``STATUS.COAST`` cannot be set until the first sample set with a head in its window has reached
+  the unwrap stage. The flag that holds it off is set at the edge at which that set clears the coast count, and
+  ``COAST`` can be set from the next edge on.
+- ``ID`` reads 0x50435403, revision 0x03.
+
+Software of earlier releases, which expects the limit off after reset and never writes ``COAST_LIMIT`` or clears
+``COAST``, runs unchanged only while, after the first set with a head in its window, no two such sets are more than
+4,096 cycles apart. A slower stream or a longer pause sets ``COAST`` and silences the channels until a clear or a core
+reset. Such software must write ``COAST_LIMIT`` after every core reset, with at least its longest spacing or 0.
+
+The change is made on the release 2.1 layout with seven of its spare cells and metal alone. No cell is added, removed,
+moved or resized, and the outline, the pins, the clock tree and the supply grid stay. The layers that differ from the
+release 2.1 GDS are Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5, so a chip built with release 2.1 needs
+these 8 masks again. Every base layer, Cont, Metal1 and the layers from TopVia1 up are unchanged. The LEF view is
+release 2.1's, and the Liberty models and the view constraints of release 2.2 are written from the ECO layout
+(``eco/views/``). On the release 2.2 layout the sign-off's slack, clock arrivals, power and IR drop equal release
+2.1's within 0.001 ns, 0.001 mW and 0.001%, so the figures of these notes hold for both releases (run record "Release
+2.2").
 
 Not checked
 -----------
@@ -457,5 +485,4 @@ Not checked
   macro's edge.
 - The drop of the chip's grid, and the current density in the TopMetal1 pins and the chip's TopVia2, were not
   checked at the block level.
-- A metal-only change on the spare cells has not been made yet. Whether the ECO stage's router keeps every base
-  layer unchanged was not checked.
+- The spare groups are spread by unit, and none serves the ``clk_reg`` domain or the top-level decision logic.

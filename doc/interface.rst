@@ -520,8 +520,8 @@ the active one and clears that half's ready bit, and ``CH_STATUS`` shows which h
 a head in its window, once the first such set has come. Software whose sets can be more than 4,096 cycles apart writes
 the limit with at least its longest spacing in ``clk_core`` cycles, or 0 to turn it off, after every core reset.
 Software of releases 2.1 and earlier, which expects the limit off after reset, runs unchanged only while no two sets
-with a head in their window after the first are more than 4,096 cycles apart. Once ``STATUS.COAST`` is set, software clears it after the heads
-are back in their window.
+with a head in their window after the first are more than 4,096 cycles apart. Once ``STATUS.COAST`` is set, software
+clears it after the heads are back in their window.
 
 Resets
 ------
@@ -537,17 +537,17 @@ directly.
      - Result
    * - ``rst_core_n`` low
      - ``m_axis_tvalid`` and ``trig_pulse`` go low at once, and samples are ignored from the moment the pin falls.
-       All other ``clk_core`` state, configuration included, is cleared synchronously: the SRAM enables at the second
-       edge after the pin falls and the rest at the third. SRAM contents are kept, but the table address, the queues
-       and the log pointers are cleared, so the log reads empty. The front end takes no transfer while the core is
-       in reset. A posted write that it had acknowledged but the core had not carried out is discarded. A read that
-       it has not acknowledged is served again once the core is ready. The core's ready flag falls at the third edge
+       All other ``clk_core`` state, configuration included, is cleared synchronously: the SRAM enables at the second edge
+       after the pin falls and the rest at the third. SRAM contents are kept, but the table address, the queues and
+       the log pointers are cleared, so the log reads empty. The front end takes no transfer while the core is in
+       reset. A posted write that it had acknowledged but the core had not carried out is discarded. A read that it
+       has not acknowledged is served again once the core is ready. The core's ready flag falls at the third edge
        after the pin falls, and the front end drops its buffered transfer when its synchronizer shows the flag low.
        The core completes no access from the second edge after the pin falls, so a table write acknowledged at the
-       first edge reaches the SRAM and none later does. A read that it completed before then can still be acknowledged with its data if the
-       front end had not yet seen the reset. A channel comes out of reset disabled. ``COAST_LIMIT`` is set to 0x1000, and
-       the coast count and ``STATUS.COAST`` are cleared with the rest of the core state. ``COAST`` is then held off
-       until the first set with a head in its window after the reset.
+       first edge reaches the SRAM and none later does. A read that it completed before then can still be acknowledged
+       with its data if the front end had not yet seen the reset. A channel comes out of reset disabled.
+       ``COAST_LIMIT`` is set to 0x1000, and the coast count and ``STATUS.COAST`` are cleared with the rest of the
+       core state. ``COAST`` is then held off until the first set with a head in its window after the reset.
    * - ``rst_reg_n`` low
      - The front end is cleared and ``reg_ack`` and ``reg_rdata`` are low. The core abandons a transfer whose request
        level falls before it has acknowledged it, and a table or log access that has not yet taken the SRAM is not

@@ -744,6 +744,13 @@ The spare flops take ``clk_core`` from the tree and join the scan chains like ev
 that a change can take a clocked flop. The cells are named ``spare_NN_KIND`` and are listed with their places in the
 layout's ``reports/spare_cells.txt``.
 
+A metal-only change takes spares by name and reconnects their pins and the nets that it breaks into. It adds,
+removes, moves and resizes no cell, leaves every filler, routes again only the nets whose pins it moved, and cures an
+antenna fault only by moving wire to another layer. Release 2.2 takes seven spares (``spare_10_mux2``,
+``spare_11_flop``, ``_inv``, ``_aoi21``, ``_mux2`` and ``_nand2``, and ``spare_23_mux2``). The output pins of
+``spare_12_mux2`` and ``spare_12_inv`` lie under the wires of routed neighbours and cannot be reached without moving
+them.
+
 Power grid and routing
 ----------------------
 
@@ -777,8 +784,9 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL was first frozen at commit 28d4bcb, with two lanes. The sizing rule (section Size) then set the lane count to
-one, which changed only the default of the ``LANES`` parameter, at commit 23a9418. The RTL is frozen again at
-release 1.0 (commit b6bfb82), whose RTL is that of commit 23a9418. Release 1.1 changed it only by a patch applied
-in its ECO. Release 2.0 folds that patch into the RTL and recovers area, and its RTL is frozen at commit b3d858e,
-after which the outline, the pins and the die goal were fixed. A later change to the RTL needs a reason from a
-report, a review or a failing test, given in its commit message.
+one, which changed only the default of the ``LANES`` parameter, at commit 23a9418. The RTL is frozen again at release
+1.0 (commit b6bfb82), whose RTL is that of commit 23a9418. Release 1.1 changed it only by a patch applied in its ECO.
+Release 2.0 folds that patch into the RTL and recovers area, and its RTL is frozen at commit b3d858e, after which the
+outline, the pins and the die goal were fixed. Release 2.1 keeps that RTL, and release 2.2 changes it only by the
+patch ``eco/rtl.patch``, which its metal-only ECO implements. A later change to the RTL needs a reason from a report,
+a review or a failing test, given in its commit message.
