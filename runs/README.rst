@@ -7,7 +7,8 @@ Releases
 A release is named by its commit, since tags do not travel with the repository. Each release builds from a clean
 checkout of its commit with the tools named in ``tools/README.rst`` of that commit: ``make signoff`` rebuilds its
 layout, views and sign-off, and ``SIGNOFF_ARGS=--release`` applies the release bars. At commit 94f3d8c that one
-command rebuilds release 1.0 and then the ECO of release 1.1 on it (``make eco`` builds the ECO alone).
+command rebuilds release 1.0 and then the ECO of release 1.1 on it (``make eco`` builds the ECO alone). From
+release 2.2 on it rebuilds release 2.1 and then the metal-only ECO of release 2.2 on it, and signs off both.
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +38,11 @@ command rebuilds release 1.0 and then the ECO of release 1.1 on it (``make eco``
      - release 2.0 readied for hand-off: clock pin buffers, spare cells, views that agree with sign-off, SRAM power
      - ``make signoff``
      - ``release_2_1.rst``
+   * - 2.2
+     - 51ea11a
+     - the coast limit on after a core reset and revision 0x03, as a metal-only ECO on the release 2.1 layout
+     - ``make signoff`` (release 2.1, then the ECO)
+     - ``release_2_2.rst``
 
 Runs
 ----
@@ -424,3 +430,65 @@ Runs
      - 0 (590 rules)
      - 37,762
      - ``release_2_1.rst``
+   * - 2.2, ECO with neighbours held only
+     - working tree before e5242b6
+     - ECO stage, extracted timing
+     - +0.575 (the stage's own timing)
+     - 0.000
+     - +0.074 (fast)
+     - incremental, 0 router violations
+     - 0 (router)
+     - 0 added, 2 untouched nets moved
+     - ``release_2_2.rst``
+   * - 2.2, ECO with other nets fixed, ID bit at the read-data flop
+     - working tree before e5242b6
+     - ECO stage, extracted timing
+     - -0.068 (read path into ``core_rdata[0]``)
+     - -0.068
+     - +0.074 (fast)
+     - incremental, 0 router violations
+     - 0 (router)
+     - 0 added
+     - ``release_2_2.rst``
+   * - 2.2, ECO forcing the read term with most slack
+     - e5242b6
+     - sign-off of ``pct_eco`` stopped after its electrical check failed on fanout (9 against 8 on ``net3577``)
+     - +0.348 (setup, func, slow)
+     - 0.000
+     - +0.086 (func, fast)
+     - 0 router violations
+     - not run
+     - 0 added
+     - ``release_2_2.rst``
+   * - 2.2 record runs
+     - 437bf2b, the release layouts
+     - sign-off of ``pct_eco``, ``--record``, SIGNOFF PASS (31 passed); ``pct`` on the release 2.1 layout, OPEN on
+       goals (size), its figures unchanged
+     - +0.348 (setup, func, slow)
+     - 0.000
+     - +0.086 (func, fast)
+     - 0 router violations, 21 nets rerouted
+     - 0 (862 rules)
+     - 37,817 (patched RTL)
+     - ``release_2_2.rst``
+   * - 2.2, DRC with the kit's extra rules
+     - 437bf2b, the release 2.2 layout
+     - sign-off DRC alone
+     -
+     -
+     -
+     -
+     - 0 (862 rules)
+     - 37,817
+     - ``release_2_2.rst``
+   * - Release 2.2
+     - 51ea11a, clean clone
+     - sign-off with the release bars of both configurations: ``pct_eco`` SIGNOFF PASS (32 passed), ``pct`` FAIL on
+       goals (size) alone; own items 16 of 17, the one failed being that sign-off
+     - +0.348 (setup, func, slow)
+     - 0.000
+     - +0.086 (func, fast)
+     - 0 router violations, 21 nets rerouted
+     - 0 (590 rules)
+     - 37,817 (patched RTL)
+     - ``release_2_2.rst``
