@@ -38,7 +38,7 @@ comparison passed (below), and the ECO with the empty change list rerouted no ne
 Both DEF files of the release run equal those of the ``--record`` runs on commit 437bf2b, byte for byte, and the ECO's
 equals the one that the kit's DRC deck with its extra rules judged in a run of its own: 862 rules, 0 markers, 64
 minutes. ``.ci/run`` passed with an empty home folder on a clean clone of commit 51ea11a in 13 minutes, beside the
-release run.
+release run, and on a clean clone of commit 1b3842a, which adds the documents, in 11 minutes.
 
 .. list-table::
    :header-rows: 1
