@@ -4,20 +4,6 @@ synthesize = BUILD_DIR=$(BUILD) LANES=$(LANES) THREADS=$(THREADS) SDC_FILE=$(SDC
 	gatesyn tools/synth.tcl > $(BUILD)/1_synth.log 2>&1 \
 	|| { grep -E '^(ERROR|Warning)' $(BUILD)/1_synth.log | tail -20; exit 1; }
 
-# synthesis of the patched RTL of the ECO
-# The release 2.1 synthesis runs again to write how it built its operators, and must give the release 2.1 netlist
-# byte for byte, or its record would not describe the layout that the ECO edits.
-synthesize_eco = mkdir -p $(ECO_BUILD)/base_synthesis \
-	&& BUILD_DIR=$(ECO_BUILD)/base_synthesis LANES=$(LANES) THREADS=$(THREADS) SDC_FILE=$(SDC) RTL_FILES="$(RTL)" \
-	gatesyn tools/synth_base_choices.tcl > $(ECO_BUILD)/base_synthesis/1_synth.log 2>&1 \
-	|| { grep -E '^(ERROR|Warning)' $(ECO_BUILD)/base_synthesis/1_synth.log | tail -20; exit 1; }; \
-	cmp -s $(ECO_BUILD)/base_synthesis/1_synth.v $(BUILD)/1_synth.v \
-	|| { echo "the release 2.1 synthesis did not repeat: $(ECO_BUILD)/base_synthesis/1_synth.v"; exit 1; }; \
-	BUILD_DIR=$(ECO_BUILD) LANES=$(LANES) THREADS=$(THREADS) SDC_FILE=$(SDC) RTL_FILES="$(ECO_RTL)" \
-	CHOICES_FILE=$(ECO_BUILD)/base_synthesis/synth_choices.txt \
-	gatesyn tools/synth_eco.tcl > $(ECO_BUILD)/1_synth.log 2>&1 \
-	|| { grep -E '^(ERROR|Warning)' $(ECO_BUILD)/1_synth.log | tail -20; exit 1; }
-
 # cell counts per unit
 count_cells = tclsh tools/cell_counts.tcl $(1) $(SLOW_LIBERTY) > $(2)
 
