@@ -6,7 +6,7 @@ BUILD ?= build/pct
 FLOW ?= flow
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SLOW_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+SLOW_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/pct.sdc
@@ -246,52 +246,34 @@ test-check-views: $(VIEW_FILES)
 signoff:
 	+MAKE="$(MAKE)" BUILD=$(BUILD) sh scripts/signoff.sh
 
-# the testbench at other lane counts, which keeps the parameter working
+# the testbench at other lane counts and at the 120 MHz grade's period
+# Two and four lanes run at the period of design.json, and one lane at 8.333 ns, so the part still passes at the
+# slower grade's clock ratio between the sample stream and the register port.
 BENCH_RUNS := $(patsubst +test=%,%,$(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"])'))
-ECO_BENCH_RUNS := $(patsubst +test=%,%,$(shell python3 -c 'import json; print(*json.load(open("eco/design.json"))["bench"]["plusargs"])'))
-BENCH_LANES ?= 2 4
+CORE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 bench-lanes:
-	$(foreach lanes,$(BENCH_LANES),($(call bench_lanes,$(lanes),$(BENCH_RUNS),$(BUILD)/bench_lanes$(lanes))) &&) true
+	($(call bench_lanes,2,$(BENCH_RUNS),$(BUILD)/bench_lanes2,,$(CORE_PERIOD))) && \
+	($(call bench_lanes,4,$(BENCH_RUNS),$(BUILD)/bench_lanes4,,$(CORE_PERIOD))) && \
+	($(call bench_lanes,1,$(BENCH_RUNS),$(BUILD)/bench_lanes1_8333,,8.333))
 
-# release 2.2: a metal-only change on the release 2.1 layout
-# The patches apply to copies of the release 2.1 RTL and testbench in the ECO's build folder. The ECO script edits a
-# copy of the release 2.1 final database with the change list ECO_CHANGES, using spare cells and metal alone. The
-# GDS, views and checks of the ECO come from the rules above, run by a second make with BUILD set to the ECO's
-# folder, which takes the ECO's layout files as given. The release 2.1 floorplan and scan chains are the ECO's too.
+# metal-only ECO
+# The ECO script edits a copy of the final database with the change list ECO_CHANGES, using spare cells and metal
+# alone. The GDS, views and checks of the ECO come from the rules above, run by a second make with BUILD set to the
+# ECO's folder, which takes the ECO's layout files as given. The base layout's floorplan and scan chains are the ECO's
+# too. A functional change also needs its RTL and testbench patches and a sign-off configuration of its own.
 ECO_BUILD ?= build/eco
-ECO_CHANGES ?= eco/coast_default.tcl
-ECO_SOURCES := $(RTL) $(sort $(wildcard tb/*.sv tb/*.svh tb/model/*.sv))
-ECO_RTL := $(addprefix $(ECO_BUILD)/src/,$(RTL))
+ECO_CHANGES ?= eco/empty.tcl
 ECO_SCRIPTS := eco/eco.tcl eco/edit.tcl eco/query.tcl $(ECO_CHANGES)
 ECO_LAYOUT := $(addprefix $(ECO_BUILD)/,6_final.odb 6_final.def 6_final.v 6_final.spef reports/eco_record.txt \
 	reports/eco_nets.txt reports/eco_spares.txt reports/spare_cells.txt)
 ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) $(addprefix -o ,$(ECO_LAYOUT) $(ECO_BUILD)/6_final.md5 $(ECO_BUILD)/2_floorplan.def \
 	$(ECO_BUILD)/reports/scan_chains.txt)
 EMPTY_ECO_BUILD := build/eco_empty
-.PHONY: eco-sources eco-synth eco-layout eco eco-equivalence eco-bench-lanes update-eco-views check-eco-views check-empty-eco
+.PHONY: eco-layout eco check-empty-eco
 .PHONY: picture-eco compare-eco-gds test-compare-gds eco-paths test-eco-metal-only
 
 ifneq ($(BUILD),$(ECO_BUILD))
-eco-sources: $(ECO_BUILD)/src/rtl/pct_top.sv
-eco-synth: $(ECO_BUILD)/1_synth.v
 eco-layout: $(ECO_LAYOUT)
-
-$(ECO_BUILD)/src.md5: $(ECO_SOURCES) eco/rtl.patch eco/tb.patch FORCE
-	$(call stamp,patch)
-
-$(ECO_BUILD)/src/rtl/pct_top.sv: $(ECO_BUILD)/src.md5
-	rm -rf $(ECO_BUILD)/src
-	mkdir -p $(ECO_BUILD)/src
-	cp -r rtl tb $(ECO_BUILD)/src/
-	patch -p1 -s -d $(ECO_BUILD)/src < eco/rtl.patch
-	patch -p1 -s -d $(ECO_BUILD)/src < eco/tb.patch
-
-$(ECO_BUILD)/1_synth.md5: $(RTL) eco/rtl.patch $(SDC) tools/synth.tcl tools/synth_base_choices.tcl tools/synth_eco.tcl FORCE
-	$(call stamp,$(SYNTHESIS_TOOL) LANES=$(LANES))
-
-$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.md5 $(BUILD)/1_synth.v | $(ECO_BUILD)/src/rtl/pct_top.sv
-	rm -rf $@ $(ECO_BUILD)/1_synth_stages
-	$(synthesize_eco)
 
 $(ECO_BUILD)/6_final.md5: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC) $(ECO_SCRIPTS) $(LAYOUT_SETTINGS) FORCE
 	$(call stamp,$(LAYOUT_TOOL) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS))
@@ -311,16 +293,6 @@ $(ECO_LAYOUT) &: $(ECO_BUILD)/6_final.md5
 eco: $(ECO_LAYOUT)
 	$(ECO_MAKE) gds views clock-report
 
-# equivalence of the ECO netlist with the patched RTL
-eco-equivalence: $(ECO_LAYOUT) $(BUILD)/1_synth.v | $(ECO_BUILD)/src/rtl/pct_top.sv
-	$(call equivalence,$(ECO_BUILD)/6_final.v,$(BUILD)/1_synth_stages,$(ECO_BUILD)/equivalence,scan,$(ECO_RTL))
-
-# committed hand-off models and constraints of release 2.2, written from the ECO layout
-update-eco-views: eco
-	mkdir -p eco/views
-	cp $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/views/pct_top_$(corner).lib) eco/views/
-	cp $(ECO_BUILD)/views/pct_top_func.sdc $(ECO_BUILD)/views/pct_top_shift.sdc eco/views/
-
 # worst setup and hold through every net that the ECO touched, on both layouts, at both corners in both modes
 eco_paths = MODE=$(2) PATH_DB=$(1)/6_final.odb PATH_SPEF=$(1)/6_final.spef PATH_NETS=$(BUILD)/reports/eco_nets.txt \
 	PATH_REPORT=$(BUILD)/reports/paths_$(3)_$(2).txt $(call layout,eco/paths.tcl,paths_$(3)_$(2))
@@ -333,12 +305,6 @@ $(ECO_BUILD)/reports/eco_paths.txt: $(ECO_LAYOUT) eco/paths.tcl
 	{ echo "net corner mode setup_before hold_before setup_after hold_after"; \
 		for mode in func shift; do paste -d ' ' $(BUILD)/reports/paths_base_$$mode.txt $(BUILD)/reports/paths_eco_$$mode.txt \
 		| awk -v mode=$$mode '{print $$1, $$2, mode, $$3, $$4, $$7, $$8}'; done; } | column -t > $@
-
-# the models of the ECO layout against sign-off's report of it
-ECO_SIGNOFF_OUT ?= build/signoff/pct_eco
-check-eco-views: eco
-	$(MAKE) BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.def \
-		-o $(ECO_BUILD)/6_final.gds $(addprefix -o ,$(ECO_LAYOUT)) check-views
 
 # The empty change list must leave every net and cell as it was and rebuild the committed views.
 check-empty-eco: $(BUILD)/6_final.odb
@@ -371,10 +337,6 @@ test-compare-gds: $(BUILD)/6_final.gds
 	klayout -b -r tests/compare_gds_moved_cell.py -rd gds=$< -rd work=$(BUILD)/tests/compare_gds -rd case=unchanged
 	klayout -b -r tests/compare_gds_moved_cell.py -rd gds=$< -rd work=$(BUILD)/tests/compare_gds -rd case=moved
 
-# the bench runs of release 2.2 at other lane counts
-eco-bench-lanes: eco-sources
-	$(foreach lanes,$(BENCH_LANES),($(call bench_lanes,$(lanes),$(ECO_BENCH_RUNS),$(ECO_BUILD)/bench_lanes$(lanes),eco/design.json)) &&) true
-
 # layout picture with the spare cells that the ECO took marked
 picture-eco: $(ECO_LAYOUT)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_BUILD)/6_final.def CELL_LIST=$(ECO_BUILD)/reports/eco_spares.txt \
@@ -384,19 +346,12 @@ picture-eco: $(ECO_LAYOUT)
 endif
 
 # the test that every landing runs
-# The flow through placement and the function checks of release 2.2 run beside the function checks of release 2.1,
-# and their logs follow theirs.
+# The flow through placement runs beside the function checks, and its log follows theirs.
 test:
-	mkdir -p $(BUILD) $(ECO_BUILD)
+	mkdir -p $(BUILD)
 	sh scripts/ci_flow.sh > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; status=0; \
-	$(MAKE) eco-sources || status=1; \
-	signoff run signoff/pct_eco.toml --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff_function \
-		> $(ECO_BUILD)/signoff_function.log 2>&1 & eco=$$!; \
 	signoff run signoff/pct.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function || status=1; \
 	$(MAKE) bench-lanes || status=1; \
-	$(MAKE) eco-bench-lanes || status=1; \
-	wait $$eco || status=1; \
-	cat $(ECO_BUILD)/signoff_function.log; \
 	wait $$flow || status=1; \
 	cat $(BUILD)/ci_flow.log; \
 	exit $$status

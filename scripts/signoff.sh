@@ -3,10 +3,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build/pct}
-eco_build=${ECO_BUILD:-build/eco}
 make=${MAKE:-make}
 cores=${SIGNOFF_CORES:-8}
-mkdir -p $build/checks $eco_build/checks
+mkdir -p $build/checks
 passed=0
 failed=0
 failures=""
@@ -42,16 +41,9 @@ clock_skew() {
     ! grep -q '^FAIL ' $report
 }
 
-# release 2.1, then the metal-only ECO of release 2.2 on its database
-# The sign-off of release 2.1 runs beside the synthesis of the patched RTL and the sign-off of release 2.2.
+# layout, then sign-off
 item layout $make gds views clock-report
-item eco_layout $make eco
-run_signoff signoff/pct.toml $build > $build/checks/signoff_run.log 2>&1 &
-base_signoff=$!
-item eco_synthesis $make eco-synth
-item eco_signoff run_signoff signoff/pct_eco.toml $eco_build
-item signoff wait $base_signoff
-cat $build/checks/signoff_run.log
+item signoff run_signoff signoff/pct.toml $build
 
 # The own checks judge the layouts that the first items built, even if sources change during the run.
 own_checks() {
@@ -67,10 +59,6 @@ own_checks() {
 }
 
 own_checks "" $build build/signoff/pct
-own_checks eco_ $eco_build build/signoff/pct_eco
-
-# the masks that the ECO changed
-item eco_masks $make -o $build/6_final.gds -o $eco_build/6_final.gds compare-eco-gds
 
 # An ECO with the empty change list must leave every net as it was and rebuild the committed views.
 item eco_empty $make check-empty-eco

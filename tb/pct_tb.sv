@@ -293,7 +293,10 @@ module pct_tb #(
     core_high_ns = (period_ps / 2) / 1000.0;
     core_low_ns = (period_ps - period_ps / 2) / 1000.0;
     #(5.0);
+
+    // the edge is counted before clk_core rises, so every process that wakes on the edge reads its number
     forever begin
+      core_cycle++;
       clk_core = 1;
       #(core_high_ns);
       clk_core = 0;
@@ -314,7 +317,6 @@ module pct_tb #(
   end
 
   always @(posedge clk_core) begin
-    core_cycle++;
     failure_log::cycle = core_cycle;
     if (core_cycle == core_fall_edge + 3) reg_edge_at_core_cleared = reg_edge;
     if (core_cycle == core_release_edge + 20) reg_edge_at_core_ready = reg_edge;
@@ -445,7 +447,10 @@ module pct_tb #(
   endtask
 
   // core monitor and stimulus
+  // both act one time step (0.1 ps) after the falling edge, so a run that changes the stimulus or reads the monitor
+  // at that edge always comes first. The clk_reg grid is 0.3 ps off and never falls into that step.
   always @(negedge clk_core) begin
+    #(0.0001);
     if (checks_on && !finished) begin
       compare_core();
       core_monitor();
@@ -981,18 +986,21 @@ module pct_tb #(
     end
   endtask
 
-  // the stream pauses around a command so that the command acts on a known set.
+  // the stream pauses around a command so that the command acts on a known set. The stream mode comes back through
+  // plan_stream, and the tag is set with it one cycle ahead, so both reach the set of the twelfth falling edge.
   task automatic command(input int bits, input longint new_home);
     int saved;
     saved = set_mode;
     set_mode = SET_OFF;
     repeat (BEAT_DELAY + 4) @(negedge clk_core);
     reg_write(ADDR_COMMAND, bits);
-    repeat (12) @(negedge clk_core);
+    repeat (11) @(negedge clk_core);
+    #(1.0);
     if ((bits & COMMAND_APPLY) != 0) home = new_home;
     tag_next_set = ((bits & COMMAND_PRESET) != 0 ? FLAG_PRESET : 0) | ((bits & COMMAND_APPLY) != 0 ? FLAG_APPLY : 0);
     if ((bits & COMMAND_APPLY) != 0) aligned = 1;
-    set_mode = saved;
+    plan_stream(core_cycle + 2, saved, set_interval);
+    @(negedge clk_core);
   endtask
 
   task automatic home_axis(input longint new_home);
@@ -1193,7 +1201,7 @@ module pct_tb #(
   // motion starts at an edge that takes a set to keep its phase against the stream independent of the setup time.
   task automatic align_to_sets();
     if (set_mode != SET_EVERY) return;
-    do @(posedge clk_core); while ((core_cycle + 1 - last_presented) % set_interval != 0);
+    do @(posedge clk_core); while ((core_cycle - last_presented) % set_interval != 0);
   endtask
 
   task automatic move_to(input real goal, input real speed);
@@ -1244,10 +1252,18 @@ module pct_tb #(
         coast_across_core_reset();
         start_over();
         scan_reset_at_decision();
+        start_over();
+        late_stream_after_reset();
+        for (int offset = 0; offset <= 1; offset++) begin
+          start_over();
+          gate_against_first_set(offset);
+        end
       end
       "reg_reset": begin
         run_reg_reset();
         coast_across_reg_reset();
+        start_over();
+        gate_across_reg_reset();
       end
       "reload": begin
         run_reload();
@@ -1270,6 +1286,8 @@ module pct_tb #(
         run_count_collisions();
         start_over();
         run_coast_timing();
+        start_over();
+        run_default_limit();
       end
       "homing": run_homing();
       default: fail($sformatf("unknown test %s", test_name));
@@ -1420,7 +1438,13 @@ module pct_tb #(
 
   task automatic watchdog();
     int limit_us;
-    if (!$value$plusargs("watchdog_us=%d", limit_us)) limit_us = (test_name == "failed_heads") ? 900 : 200;
+    if (!$value$plusargs("watchdog_us=%d", limit_us))
+      case (test_name)
+        "failed_heads": limit_us = 900;
+        "early_sets": limit_us = 500;
+        "core_reset", "reg_reset": limit_us = 400;
+        default: limit_us = 200;
+      endcase
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: %s still running after %0d us", test_name, limit_us));
     finish_run();

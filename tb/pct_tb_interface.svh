@@ -27,14 +27,14 @@
   // timed transfers
   // the front end takes a transfer at the clk_reg rise after the fall that raises reg_req, and the core carries it
   // out at the third clk_core edge after that rise, so the edge is known before any set is scheduled
-  task automatic plan_transfer();
+  task automatic plan_transfer(input int falls = TIMED_FALLS);
     realtime reg_period;
     realtime take_time;
     @(negedge clk_reg);
     reg_period = 2.0 * ($realtime - reg_rise_time);
-    take_time = $realtime + (TIMED_FALLS + 1.5) * reg_period;
+    take_time = $realtime + (falls + 1.5) * reg_period;
     planned_edge = core_cycle + int'($floor((take_time - core_edge_time) / (core_high_ns + core_low_ns))) + 3;
-    planned_reg_edge = reg_edge + TIMED_FALLS + 2;
+    planned_reg_edge = reg_edge + falls + 2;
   endtask
 
   task automatic schedule_set(input int edge_number, input longint position);
@@ -45,9 +45,9 @@
   endtask
 
   task automatic planned_transfer(input bit we, input logic [15:0] addr, input logic [31:0] data,
-                                  output logic [31:0] rdata);
+                                  output logic [31:0] rdata, input int falls = TIMED_FALLS);
     int acknowledged;
-    repeat (TIMED_FALLS) @(negedge clk_reg);
+    repeat (falls) @(negedge clk_reg);
     reg_start(we, addr, data);
     reg_finish(rdata, acknowledged);
     if (we && acknowledged != planned_reg_edge)
@@ -882,16 +882,21 @@
   task automatic coast_across_core_reset();
     logic [31:0] data;
     int acknowledged;
+    int first_set;
     logic [15:0] held [2] = '{ADDR_COAST_LIMIT, ADDR_STATUS};
+    logic [31:0] wanted [2] = '{COAST_LIMIT_RESET, 32'h0};
     bring_up(0, 31, 0, 1, 0);
     for (int k = 0; k < 2; k++) begin
-      start_stream();
-      set_heads(0.1);
       reg_write(ADDR_AMP_MIN, 32'd9000);
       reg_write(ADDR_AMP_MAX, 32'd11000);
       reg_write(ADDR_COAST_LIMIT, 32'(COAST_LIMIT));
+      start_stream();
+      set_heads(0.1);
       wait_cycles(60);
-      expect_coast(1, "in an outage longer than the limit");
+
+      // the second outage follows a core reset with no head in its window since, so COAST stays off
+      expect_coast(k == 0, (k == 0) ? "in an outage longer than the limit" :
+                                      "in an outage with no head in its window since a core reset");
 
       // no sets after the reset, so the count runs from 0
       assert_core_reset();
@@ -902,13 +907,24 @@
       release_core_reset();
       reg_finish(data, acknowledged);
       check_first_read(acknowledged, reg_edge_at_core_ready + 3, "a core reset in an outage");
-      if (data !== 32'h0) fail($sformatf("%s reads 0x%08h in the first access after a core reset",
-                                         k == 0 ? "COAST_LIMIT" : "STATUS", data));
+      if (data !== wanted[k])
+        fail($sformatf("%s reads 0x%08h in the first access after a core reset, expected 0x%08h",
+                       k == 0 ? "COAST_LIMIT" : "STATUS", data, wanted[k]));
     end
+
+    // past the default limit with no set, and a limit written then, which waits for the next set as well
+    wait_edge(core_release_edge + 5000);
+    expect_coast(0, "5000 edges after a core reset with no set since");
     reg_write(ADDR_COAST_LIMIT, 32'd150);
-    expect_coast(0, "with a limit of 150 written soon after a core reset");
-    wait_edge(core_release_edge + 200);
-    expect_coast(1, "200 edges after a core reset with no set since");
+    expect_coast(0, "with a limit of 150 written 5000 edges after a core reset with no set since");
+
+    // a single set with a head in its window opens the gate, and the count reaches the limit 150 edges after it
+    set_heads(1.0);
+    first_set = core_cycle + 2;
+    send_set_at(first_set, 10000);
+    expect_coast(0, "just after the first set since a core reset");
+    wait_edge(first_set + WINDOW_STATUS_DELAY + 150 + 1);
+    expect_coast(1, "150 edges after the first set since a core reset, with a limit of 150");
   endtask
 
   // with scan_mode high the pin drives the reset without its synchronizer, so a pulse over one edge reaches the logic
@@ -972,4 +988,155 @@
                        k == 0 ? "STATUS" : "COAST_LIMIT", data, wanted[k]));
     end
     set_heads(1.0);
+  endtask
+
+  // coast limit at its reset value and the gate after a core reset
+  // FILTER, AMP_MIN and AMP_MAX share a clock gate with COAST_LIMIT. Each write is read back, then the limit, and
+  // the three go back to their reset values.
+  task automatic limit_across_config_writes(input string when);
+    logic [15:0] addresses [3] = '{ADDR_FILTER, ADDR_AMP_MIN, ADDR_AMP_MAX};
+    logic [31:0] values [3] = '{32'h00030905, 32'h00000100, 32'h0001FF00};
+    logic [31:0] resets [3] = '{32'h00000804, 32'h00000000, 32'h0001FFFF};
+    string names [3] = '{"FILTER", "AMP_MIN", "AMP_MAX"};
+    check_read(ADDR_COAST_LIMIT, COAST_LIMIT_RESET, $sformatf("COAST_LIMIT %s", when));
+    for (int k = 0; k < 3; k++) begin
+      reg_write(addresses[k], values[k]);
+      check_read(addresses[k], values[k], $sformatf("%s after its write", names[k]));
+      check_read(ADDR_COAST_LIMIT, COAST_LIMIT_RESET, $sformatf("COAST_LIMIT after a write of %s %s", names[k], when));
+    end
+    for (int k = 0; k < 3; k++) reg_write(addresses[k], resets[k]);
+  endtask
+
+  // no set for 6,000 cycles after a core reset, then a stream that fires as usual
+  task automatic late_stream_after_reset();
+    int release_edge;
+    release_edge = core_release_edge;
+    limit_across_config_writes("after a core reset");
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_COAST);
+    wait_edge(release_edge + 6000);
+    expect_coast(0, "6000 edges after a core reset with no set");
+    bring_up(0, 3, 0, 1, 0);
+    track_on = 1;
+    track_tol = 40.0;
+    for (int j = 0; j < 4; j++) write_entry(0, j, entry(0, j, 2000 + 1000 * j, DIR_RISING, j == 3, 2));
+    enable_channel(0, 0, 8);
+    move_to(6000.0, 20.0);
+    hold_axis();
+    wait_cycles(40);
+    expect_fires(0, 4, "RRRR");
+    expect_coast(0, "after a stream that started 6000 edges after a core reset");
+    check_read(ADDR_COAST_LIMIT, COAST_LIMIT_RESET, "COAST_LIMIT after a stream that started late");
+    finish_log(0);
+    check_counts(1);
+  endtask
+
+  // with a limit of 1 written after a core reset, the first set s with a head in its window opens the gate at edge
+  // s + 10 + D, and COAST is set at the next edge, where the count reads 1. A read at that edge still sees 0.
+  task automatic gate_against_first_set(input int offset);
+    logic [31:0] data;
+    reg_write(ADDR_COAST_LIMIT, 32'd1);
+    expect_coast(0, "with a limit of 1 and no set since a core reset");
+    plan_transfer();
+    schedule_set(planned_edge - offset - WINDOW_STATUS_DELAY - 1, 10000);
+    planned_transfer(0, ADDR_STATUS, 32'h0, data);
+    if (data[STATUS_COAST] !== (offset > 0))
+      fail($sformatf("STATUS.COAST is %b in a read at offset %0d from edge s + 11 + D of the first set after a reset",
+                     data[STATUS_COAST], offset));
+  endtask
+
+  // a register port reset alone, with every head out since a core reset, leaves the gate closed and the default or
+  // a written limit as it was. After the heads return, one in mid-stream leaves the gate open.
+  task automatic gate_across_reg_reset();
+    logic [31:0] data;
+    int acknowledged;
+    int last_set;
+    logic [31:0] limits [2] = '{COAST_LIMIT_RESET, 32'd40};
+    reg_write(ADDR_AMP_MIN, 32'd9000);
+    reg_write(ADDR_AMP_MAX, 32'd11000);
+    set_heads(0.1);
+    start_stream();
+    for (int k = 0; k < 2; k++) begin
+      if (k == 1) reg_write(ADDR_COAST_LIMIT, limits[1]);
+      wait_edge(core_release_edge + 2000 + 3500 * k);
+      assert_reg_reset();
+      reg_start(0, ADDR_COAST_LIMIT, 32'h0);
+      repeat (10) @(posedge clk_core);
+      release_reg_reset();
+      reg_finish(data, acknowledged);
+      check_first_read(acknowledged, reg_release_edge + 3, "a register reset with the gate closed");
+      if (data !== limits[k])
+        fail($sformatf("COAST_LIMIT reads 0x%08h in the first access after a register reset, expected 0x%08h", data,
+                       limits[k]));
+      if (k == 0) wait_edge(core_release_edge + 5000);
+      expect_coast(0, $sformatf("with a limit of %0d and every head out since a core reset, after a register reset",
+                                limits[k]));
+    end
+    reg_write(ADDR_COAST_LIMIT, COAST_LIMIT_RESET);
+
+    // heads back, then a register reset in mid-stream whose first access reads STATUS
+    set_heads(1.0);
+    wait_cycles(100);
+    assert_reg_reset();
+    reg_start(0, ADDR_STATUS, 32'h0);
+    repeat (10) @(posedge clk_core);
+    release_reg_reset();
+    reg_finish(data, acknowledged);
+    check_first_read(acknowledged, reg_release_edge + 3, "a register reset with the gate open");
+    if (data !== 32'h00000F02)
+      fail($sformatf("STATUS reads 0x%08h in the first access after a register reset, expected 0x00000f02", data));
+
+    // the stream stops, and the default limit is reached 4,096 edges after the count clears for the last set
+    set_mode = SET_OFF;
+    last_set = last_presented;
+    wait_edge(last_set + WINDOW_STATUS_DELAY + COAST_LIMIT_RESET - 60);
+    expect_coast(0, "60 edges before the stopped stream reaches the default limit");
+    wait_edge(last_set + WINDOW_STATUS_DELAY + COAST_LIMIT_RESET + 1);
+    expect_coast(1, "once a stopped stream has reached the default limit, the gate open across a register reset");
+  endtask
+
+  // default limit
+  // a read of STATUS at the edge at which the count reaches 4,096 after the last set, and one edge later
+  task automatic read_against_default_limit(input int offset);
+    logic [31:0] data;
+    int falls;
+    int last_set;
+    ramp_setup(COAST_STEP);
+    falls = int'((COAST_LIMIT_RESET + 64) * (core_high_ns + core_low_ns) / 20.0);
+    plan_transfer(falls);
+    last_set = planned_edge - offset - WINDOW_STATUS_DELAY - COAST_LIMIT_RESET;
+    rest_until(last_set, kick_base);
+    schedule_set(last_set, kick_base);
+    planned_transfer(0, ADDR_STATUS, 32'h0, data, falls);
+    if (data[STATUS_COAST] !== (offset > 0))
+      fail($sformatf("STATUS.COAST is %b in a read at offset %0d from the edge that meets the default limit",
+                     data[STATUS_COAST], offset));
+    start_stream();
+  endtask
+
+  // two sets with a head in their window spacing edges apart, the stream stopped between them. At 4,097 the count
+  // reaches the default limit at edge s + 10 + D + 4096, where channel 0 is decided and fires, and channel 1, decided
+  // one edge later, fires nothing. At 4,096 it stays one short and both fire.
+  task automatic default_limit_spacing(input int spacing);
+    int last;
+    bit stops;
+    last = last_firing(COAST_LIMIT_RESET);
+    stops = spacing > COAST_LIMIT_RESET;
+    ramp_setup(SLOW_STEP);
+    load_ramp(0, 0, last);
+    load_ramp(1, 0, last + 1);
+    kick_soon(0, spacing);
+    wait_edge(ramp_pulse(last + 1) + 10);
+    expect_fires(0, 1, "R");
+    expect_pulse(0, 0, last);
+    expect_fires(1, stops ? 0 : 1, "R");
+    expect_pulse(1, 0, last + 1);
+    expect_coast(stops, $sformatf("with the default limit and two sets %0d edges apart", spacing));
+    settle_coast('{0, stops ? 1 : 0, 0, 0});
+  endtask
+
+  task automatic run_default_limit();
+    bring_up(31, 0, 0, 1, 0);
+    check_read(ADDR_COAST_LIMIT, COAST_LIMIT_RESET, "COAST_LIMIT after a core reset and a homing");
+    for (int offset = 0; offset <= 1; offset++) read_against_default_limit(offset);
+    for (int spacing = COAST_LIMIT_RESET; spacing <= COAST_LIMIT_RESET + 1; spacing++) default_limit_spacing(spacing);
   endtask

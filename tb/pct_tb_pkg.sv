@@ -45,7 +45,8 @@ package pct_tb_pkg;
   localparam int CH_FIRE_COUNT = 'h1C;
   localparam int CH_MISS_COUNT = 'h20;
 
-  localparam logic [31:0] ID_VALUE = 32'h50435402;
+  localparam logic [31:0] ID_VALUE = 32'h50435403;
+  localparam int COAST_LIMIT_RESET = 'h1000;
 
   localparam int COMMAND_APPLY  = 1;
   localparam int COMMAND_PRESET = 2;

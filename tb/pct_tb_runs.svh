@@ -124,7 +124,7 @@
     sine_period = 1600.0;
     sine_phase = -TWO_PI / 4.0;
     align_to_sets();
-    sine_start = core_cycle + 1;
+    sine_start = core_cycle;
     axis_mode = AXIS_SINE;
     track_on = 1;
 
@@ -132,7 +132,7 @@
     // 28000 (2 pi / 1600)^2 = 0.43 units per cycle squared holds the beats about 0.43 * 2^7 = 55 units behind the axis
     // per cycle of set spacing, and the limit is a little over twice that
     track_tol = 125.0 * SET_SPACING;
-    start_edge = core_cycle;
+    start_edge = core_cycle - 1;
     window_from = start_edge + 1000;
     window_to = start_edge + 3000;
     window_beats = 0;
@@ -202,7 +202,7 @@
     sine_period = 24.0;
     sine_phase = 0.0;
     align_to_sets();
-    sine_start = core_cycle + 1;
+    sine_start = core_cycle;
     axis_mode = AXIS_SINE;
     wait_cycles(240);
     if (fired_n[3] != 1) fail($sformatf("dither of 3 units at a target with hysteresis 8 gave %0d pulses", fired_n[3]));
@@ -366,17 +366,21 @@
   endtask
 
   // coast limit
-  // a set COAST_STEP units ahead of a filter at rest, with SHIFT_P 31 and SHIFT_V 0, goes into the velocity alone.
-  // The look-ahead (LOOKAHEAD 0) then passes kick_base + j COAST_STEP at the look-ahead edge whose pulse leaves at
+  // a set ramp_step units ahead of a filter at rest, with SHIFT_P 31 and SHIFT_V 0, goes into the velocity alone.
+  // The look-ahead (LOOKAHEAD 0) then passes kick_base + j ramp_step at the look-ahead edge whose pulse leaves at
   // kick_edge + PULSE_DELAY + j, and a set on that ramp adds no innovation.
   localparam int COAST_STEP = 8;
   localparam int COAST_LIMIT = 12;
 
+  // a stream stopped for longer than 4,096 cycles must stay within half a signal period, or the heads slip on return
+  localparam int SLOW_STEP = 2;
+
   int     kick_edge;
   longint kick_base;
+  int     ramp_step;
 
   function automatic longint ramp_target(input int j);
-    return kick_base + longint'(j) * COAST_STEP - COAST_STEP / 2;
+    return kick_base + longint'(j) * ramp_step - ramp_step / 2;
   endfunction
 
   function automatic int ramp_pulse(input int j);
@@ -416,13 +420,13 @@
   // at the kick's edge a full-rate stream runs on along the ramp.
   task automatic kick_at(input int edge_number, input bit heads_out, input int back);
     kick_edge = edge_number;
-    schedule_set(edge_number, kick_base + COAST_STEP);
+    schedule_set(edge_number, kick_base + ramp_step);
     fork
       begin
         before_set(edge_number + 1);
-        axis_pos = real'(kick_base - COAST_STEP);
-        axis_vel = COAST_STEP;
-        axis_vel_goal = COAST_STEP;
+        axis_pos = real'(kick_base - ramp_step);
+        axis_vel = ramp_step;
+        axis_vel_goal = ramp_step;
         axis_acc = 0.0;
         axis_mode = AXIS_VELOCITY;
         if (heads_out) begin
@@ -465,15 +469,20 @@
   // from rest at the axis position, with the limit written while sets keep the count low
   task automatic coast_setup(input int limit);
     reg_write(ADDR_COAST_LIMIT, 32'h0);
+    ramp_setup(COAST_STEP);
+    reg_write(ADDR_COAST_LIMIT, 32'(limit));
+  endtask
+
+  task automatic ramp_setup(input int step);
     set_mode = SET_OFF;
     hold_axis();
     set_heads(1.0);
+    ramp_step = step;
     kick_base = longint'($floor(axis_pos));
     preset_to(kick_base);
     start_stream();
     write_filter(31, 0, 0);
     reg_write(ADDR_STATUS, 32'hFFF);
-    reg_write(ADDR_COAST_LIMIT, 32'(limit));
   endtask
 
   task automatic wait_edge(input int edge_number);
@@ -1354,10 +1363,11 @@
     check_read(channel_addr(3, CH_STATUS), 32'h0, "CH_STATUS reset value");
     check_read(channel_addr(0, CH_HYSTERESIS), 32'h1, "HYSTERESIS reset value");
     check_read(channel_addr(0, CH_TBL_ADDR), 32'h0, "TBL_ADDR reset value");
-    check_read(ADDR_COAST_LIMIT, 32'h0, "COAST_LIMIT reset value");
+    check_read(ADDR_COAST_LIMIT, COAST_LIMIT_RESET, "COAST_LIMIT reset value");
     check_read(16'h0030, 32'h0, "unlisted address 0x0030");
     check_read(16'h0400, 32'h0, "unlisted address 0x0400");
     check_read(16'h0001, 32'h0, "address with bit 0 set");
+    limit_across_config_writes("after the power-up reset");
 
     check_masks(ADDR_FILTER, 32'h003F1F1F, "FILTER after writing ones");
     check_masks(ADDR_AMP_MAX, 32'h0001FFFF, "AMP_MAX after writing ones");
@@ -1368,7 +1378,7 @@
     check_masks(channel_addr(2, CH_HYSTERESIS), 32'h0000FFFF, "HYSTERESIS after writing ones");
     check_masks(channel_addr(2, CH_TBL_ADDR), 32'h000001FF, "TBL_ADDR after writing ones");
     check_masks(ADDR_COAST_LIMIT, 32'h0000FFFF, "COAST_LIMIT after writing ones");
-    reg_write(ADDR_COAST_LIMIT, 32'h0);
+    reg_write(ADDR_COAST_LIMIT, COAST_LIMIT_RESET);
     tbl_addr_shadow[2] = 511;
     reg_write(channel_addr(2, CH_CONTROL), 32'hFFFFFFFE);
     check_read(channel_addr(2, CH_CONTROL), 32'h2, "CH_CONTROL after writing ones without ENABLE");

@@ -94,6 +94,7 @@ module pct_model_core
   logic [15:0] early_count;
   logic [15:0] coast_limit;
   logic [15:0] coast_count;
+  logic        coast_open;
   logic        coast_stop;
   logic        window_next;
   logic        window_registered;
@@ -246,8 +247,9 @@ module pct_model_core
 
     status = '0;
     early_count = '0;
-    coast_limit = '0;
+    coast_limit = 16'h1000;
     coast_count = '0;
+    coast_open = 1'b0;
     coast_stop = 1'b0;
     window_next = 1'b0;
     window_registered = 1'b0;
@@ -376,7 +378,7 @@ module pct_model_core
 
     if (address[15:8] == 8'h00) begin
       case (address[7:0])
-        8'h00: return 32'h50435402;
+        8'h00: return 32'h50435403;
         8'h04: return {10'd0, lookahead_count, 3'd0, shift_v, 3'd0, shift_p};
         8'h08: return {15'd0, amp_min};
         8'h0C: return {15'd0, amp_max};
@@ -1010,10 +1012,15 @@ module pct_model_core
     early_next = 1'b0;
     out_next = '0;
 
-    // coast count, judged against the limit held before this edge
-    if (window_registered) coast_count = '0;
-    else if (coast_count != 16'hFFFF) coast_count++;
-    if (coast_limit != 16'd0 && coast_count >= coast_limit) raise_status(COAST);
+    // coast count, judged against the limit held before this edge. After a reset nothing sets COAST until the first
+    // set with a head in its window has cleared the count.
+    if (window_registered) begin
+      coast_count = '0;
+      coast_open = 1'b1;
+    end else if (coast_count != 16'hFFFF) begin
+      coast_count++;
+    end
+    if (coast_open && coast_limit != 16'd0 && coast_count >= coast_limit) raise_status(COAST);
     window_next = 1'b0;
 
     for (int c = 0; c < 4; c++) begin

@@ -1,137 +1,0 @@
-include = "signoff/pct.limits.toml"
-design = "eco/design.json"
-
-[files]
-synth = "build/eco/1_synth.v"
-def = "build/eco/6_final.def"
-gds = "build/eco/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/pct.sdc"]
-vars = { MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pct.sdc"]
-vars = { MODE = "shift" }
-
-# scan ports, in every mode
-[[timing.port]]
-name = "scan_*"
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# functional budgets held in shift mode too
-[[timing.port]]
-name = "s_axis_*"
-modes = ["shift"]
-input_ns = [0.0, 3.3]
-
-[[timing.port]]
-name = "trig_*"
-modes = ["shift"]
-output_ns = [0.0, 3.75]
-
-[[timing.port]]
-name = "m_axis_*"
-modes = ["shift"]
-output_ns = [0.0, 4.5]
-
-[[timing.port]]
-name = "reg_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[power]
-workload = "test=workload"
-from_ns = "activity_from_ns"
-to_ns = "activity_to_ns"
-# SRAM power bound for the IR check, added to each of the five SRAMs: the busiest SRAM's access rate on the workload
-# (the log, 2.831% of cycles) times 91.42 pJ an access (total typical power, 91.42 uW/MHz, in the datasheet of
-# RM_IHPSG13_1P_512x64_c2_bm_bist, section Power Characteristics) at 120 MHz. The SRAM's Liberty gives it almost no
-# power. The workload's own SRAM power uses each SRAM's rate and is in the run record.
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.3106
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_front.front_request", "u_regs.core_acknowledge", "u_regs.core_ready"]
-reason = "request, acknowledge and core-ready levels of the register port handshake, each through two flops"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_front.front_address", "u_front.front_wdata", "u_front.front_write"]
-reason = "transfer held in the front end's buffer from before the request level rises until the acknowledge is seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.core_rdata"]
-reason = "read data held in the core from the edge that raises the acknowledge level until the request level falls"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n"]
-to = ["u_regs.u_reset_sync.stage"]
-modes = ["func"]
-reason = "core reset pin, asserted asynchronously and released through its synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_reg_n"]
-to = ["u_reg_reset.stage"]
-modes = ["func"]
-reason = "register port reset pin, asserted asynchronously and released through its synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in shift mode scan_mode passes both reset pins straight to the flops, which hold still while the chains shift"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan"
-
-# The ECO starts from the routed release 2.1 database and changes spare cells and metal alone. The layers that it
-# leaves untouched are held too: the router works on Metal2 to Metal5 and reaches pins through Via1 and Metal1 only,
-# so TopVia1, TopMetal1, TopVia2 and TopMetal2 keep every shape.
-[frozen]
-start = "build/pct/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The release 2.2 layout keeps the release 2.1 abstract, and its models are written from the ECO layout.
-[[rebuilt]]
-committed = "lef/pct_top.lef"
-built = "build/eco/views/pct_top.lef"
-
-[[rebuilt]]
-committed = "eco/views/pct_top_*.lib"
-built = "build/eco/views/pct_top_*.lib"
-
-[[rebuilt]]
-committed = "eco/views/pct_top_*.sdc"
-built = "build/eco/views/pct_top_*.sdc"
