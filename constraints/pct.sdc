@@ -9,7 +9,7 @@ if {$mode ni {func shift layout}} {
 }
 
 # clk_core
-set core_period 8.333
+set core_period 7.5
 if {$mode eq "shift"} {
     set core_period 40.0
 }
@@ -104,14 +104,14 @@ set_input_delay {*}$core_clock -min 0.0 $test_controls
 set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
 set_input_delay {*}$reg_clock 0.0 [get_ports rst_reg_n]
 set reset_ports [get_ports {rst_core_n rst_reg_n}]
-set_max_delay 8.333 -ignore_clock_latency -from $reset_ports
+set_max_delay 7.5 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # crossings
 # Requests, acknowledges and held data cross between the asynchronous clocks through two-flop synchronizers.
 # Each crossing is bounded by one clk_core period and has no hold check.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 

@@ -1,6 +1,6 @@
 # fast corner for hold
 # The slow libraries read at setup stay the reference for pins and functions. Each scene then takes its own pair.
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty $kit_dir/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib
 define_scene slow_1p08V_125C -liberty [list sg13g2_stdcell_slow_1p08V_125C ${sram_master}_slow_1p08V_125C]
 define_scene fast_1p32V_m40C -liberty [list sg13g2_stdcell_fast_1p32V_m40C ${sram_master}_fast_1p32V_m55C]

@@ -15,7 +15,7 @@ file mkdir $build_dir/reports
 
 set sdc_file [env_or SDC_FILE constraints/pct.sdc]
 
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
 
 proc read_views {} {

@@ -50,9 +50,9 @@ from_ns = "activity_from_ns"
 to_ns = "activity_to_ns"
 # SRAM power bound for the IR check, added to each of the five SRAMs: the busiest SRAM's access rate on the workload
 # (the log, 2.831% of cycles) times 91.42 pJ an access (total typical power, 91.42 uW/MHz, in the datasheet of
-# RM_IHPSG13_1P_512x64_c2_bm_bist, section Power Characteristics) at 120 MHz. The SRAM's Liberty gives it almost no
-# power. The workload's own SRAM power uses each SRAM's rate and is in the run record.
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.3106
+# RM_IHPSG13_1P_512x64_c2_bm_bist, section Power Characteristics) at 133.3 MHz. The SRAM's Liberty gives it almost
+# no power. The workload's own SRAM power uses each SRAM's rate and is in the run record.
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.345
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -112,17 +112,22 @@ built = "build/pct/views/pct_top_*.lib"
 committed = "sdc/pct_top_*.sdc"
 built = "build/pct/views/pct_top_*.sdc"
 
-# release 2.0: at most 37,000 cells after synthesis, and the routed standard cells at least 10% below release 1.1's
-# 837,603 um2 (fillers left out)
+# release 3.0, the 133 MHz grade
+# clk_core at 7.5 ns in func, as the constraints and design.json set it
+[[goal]]
+figure = "period_clk_core_ns"
+max = 7.5
+
+# at most 5% over release 2.2's 37,817 cells and 751,494 um2 of routed standard cells with the spares
 [[goal]]
 figure = "synth_cells"
-max = 37000
+max = 39700
 
 [[goal]]
 figure = "cell_area_um2"
-max = 753842
+max = 789000
 
-# the outline fixed at the release 2.0 RTL freeze, die 2110.56 x 1330.56 um
+# release 2.1's 25.02 mW on the workload, scaled to 133.3 MHz, is 27.80 mW
 [[goal]]
-figure = "die_area_um2"
-max = 2808227
+figure = "power_mw"
+max = 29.0
