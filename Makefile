@@ -230,16 +230,19 @@ test-clock-report: $(BUILD)/6_final.odb
 test-check-final-floorplan: $(BUILD)/6_final.def
 	FLOORPLAN_DEF=$(BUILD)/2_floorplan.def PLACED_DEF=$(BUILD)/6_final.def $(OPENROAD) tests/check_floorplan_turned_sram.tcl
 
-# the view check must fail on models written with nominal wire capacitance at the slow and fast corners
-NOMINAL_VIEWS := $(BUILD)/tests/views_nominal
+# the view check must fail on models written with another corner's wire capacitance
+# The slow and fast models take the nominal parasitics, and the typical model takes the slow corner's.
+WRONG_VIEWS := $(BUILD)/tests/views_wrong_capacitance
 test-check-views: $(VIEW_FILES)
-	mkdir -p $(NOMINAL_VIEWS)
-	cp $(VIEWS)/pct_top.v $(VIEWS)/pct_top.lef $(NOMINAL_VIEWS)/
-	$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,cp $(VIEWS)/pct_top_typ_1p20V_25C.spef $(NOMINAL_VIEWS)/pct_top_$(corner).spef && \
-		VIEWS_DIR=$(NOMINAL_VIEWS) CORNER=$(corner) MODE=func TIMING_SDC=$(VIEWS)/pct_views.sdc $(call layout,$(FLOW)/views_timing.tcl,views_nominal_$(corner)) &&) true
-	! VIEWS_DIR=$(NOMINAL_VIEWS) LAYOUT_DEF=$(BUILD)/6_final.def SIGNOFF_OUT=$(SIGNOFF_OUT) CHECK_DIR=$(CHECKS)/views_nominal \
-		$(OPENROAD) -threads 1 scripts/check_views.tcl > $(BUILD)/tests/check_views_nominal.log
-	grep -q '^FAIL minimum_period slow_1p08V_125C' $(BUILD)/tests/check_views_nominal.log
+	mkdir -p $(WRONG_VIEWS)
+	cp $(VIEWS)/pct_top.v $(VIEWS)/pct_top.lef $(WRONG_VIEWS)/
+	$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,cp $(VIEWS)/pct_top_typ_1p20V_25C.spef $(WRONG_VIEWS)/pct_top_$(corner).spef &&) true
+	cp $(VIEWS)/pct_top_slow_1p08V_125C.spef $(WRONG_VIEWS)/pct_top_typ_1p20V_25C.spef
+	$(foreach corner,$(VIEW_CORNERS),VIEWS_DIR=$(WRONG_VIEWS) CORNER=$(corner) MODE=func TIMING_SDC=$(VIEWS)/pct_views.sdc \
+		$(call layout,$(FLOW)/views_timing.tcl,views_wrong_$(corner)) &&) true
+	! VIEWS_DIR=$(WRONG_VIEWS) LAYOUT_DEF=$(BUILD)/6_final.def SIGNOFF_OUT=$(SIGNOFF_OUT) CHECK_DIR=$(CHECKS)/views_wrong_capacitance \
+		$(OPENROAD) -threads 1 scripts/check_views.tcl > $(BUILD)/tests/check_views_wrong_capacitance.log
+	$(foreach corner,$(VIEW_CORNERS),grep -q '^FAIL minimum_period $(corner)' $(BUILD)/tests/check_views_wrong_capacitance.log &&) true
 
 # sign-off
 # The script runs every item even after one fails, and fails at the end if any did.

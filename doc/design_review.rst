@@ -257,8 +257,8 @@ the testbench run (``+test=NAME``) or flow run that covers it.
        as a view with nominal wire capacitance or no uncertainty would.
      - medium
      - The models are written from the sign-off Liberty and parasitics, and a check holds their minimum period to the
-       period less sign-off's worst register-to-register setup slack within 20 ps at the slow and fast corners, and
-       their port arcs to sign-off's port timing.
+       period less sign-off's worst register-to-register setup slack within 20 ps at the slow, typical and fast
+       corners, and their port arcs to sign-off's port timing.
      - ``make check-views`` against the sign-off report of the release layout, and ``make test-check-views``
    * - G5
      - One macro power figure is added to every SRAM, so the busiest SRAM's rate applied to all five would overstate

@@ -11,7 +11,7 @@ set views_dir [env_or VIEWS_DIR build/pct/views]
 set layout_def [env_or LAYOUT_DEF build/pct/6_final.def]
 set signoff_dir [env_or SIGNOFF_OUT build/signoff/pct]
 set check_dir [env_or CHECK_DIR build/pct/checks/views]
-set corners {slow_1p08V_125C fast_1p32V_m40C}
+set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 set period_bound 0.020
 set port_bound 0.020
 set passed 0
