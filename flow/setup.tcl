@@ -27,7 +27,34 @@ proc read_views {} {
 proc read_constraints {} {
   read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl
+  set_signoff_parasitics
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+}
+
+# wire estimates as sign-off extracts
+# The platform's values are nominal, and sign-off times the slow corner with 1.12 times the capacitance and the fast
+# corner with 0.88 times, and every via with the technology LEF's resistance, ten times the platform's on Via1 to
+# Via4. Repair on nominal wires left the first 7.5 ns layout 0.33 ns short at sign-off.
+set wire_scale {slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88}
+set via_resistance {Via1 20.0e-3 Via2 20.0e-3 Via3 20.0e-3 Via4 20.0e-3 TopVia1 4.0e-3 TopVia2 2.2e-3}
+
+proc set_signoff_parasitics {} {
+  set corners [expr {[info exists ::timing_scenes] ? $::timing_scenes : {}}]
+  set rc_file [open $::platform_dir/setRC.tcl]
+  set rc_lines [split [read $rc_file] \n]
+  close $rc_file
+  foreach corner [expr {[llength $corners] ? $corners : {slow_1p08V_125C}}] {
+    set scale [dict get $::wire_scale $corner]
+    set corner_option [expr {[llength $corners] ? [list -corner $corner] : {}}]
+    foreach line $rc_lines {
+      if {[regexp {^(set_layer_rc -layer \S+|set_wire_rc -\S+) -resistance (\S+) -capacitance (\S+)$} [string trim $line] -> command resistance capacitance]} {
+        {*}$command -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$corner_option
+      }
+    }
+    dict for {via resistance} $::via_resistance {
+      set_layer_rc -via $via -resistance $resistance {*}$corner_option
+    }
+  }
 }
 
 proc set_signal_layers {} {
