@@ -16,7 +16,7 @@ include tools/bench.mk
 
 .DELETE_ON_ERROR:
 .PHONY: test synth floorplan global-place place ci-flow check-placed check-floorplan test-check-floorplan picture picture-final equivalence equivalence-synth FORCE
-.PHONY: cts global-route route final gds clock-report picture-spares
+.PHONY: cts global-route route repair final gds clock-report picture-spares
 .PHONY: bench-lanes views update-views check-views test-check-views scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan test-clock-report signoff
 
 synth: $(BUILD)/1_synth.v $(BUILD)/synth_cells.txt
@@ -26,6 +26,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
+repair: $(BUILD)/5_repair.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 clock-report: $(BUILD)/reports/clock_report.txt
@@ -53,7 +54,7 @@ $(BUILD)/synth_cells.txt: $(BUILD)/1_synth.v tools/cell_counts.tcl
 # layout
 # Scripts in the flow folder other than the stage scripts are settings that every stage reads.
 STAGE_SCRIPTS := $(FLOW)/floorplan.tcl $(FLOW)/global_place.tcl $(FLOW)/place.tcl
-STAGE_SCRIPTS += $(FLOW)/cts.tcl $(FLOW)/global_route.tcl $(FLOW)/route.tcl $(FLOW)/finish.tcl
+STAGE_SCRIPTS += $(FLOW)/cts.tcl $(FLOW)/global_route.tcl $(FLOW)/route.tcl $(FLOW)/repair.tcl $(FLOW)/finish.tcl
 STAGE_SCRIPTS += $(FLOW)/views.tcl $(FLOW)/views_parasitics.tcl $(FLOW)/views_timing.tcl $(FLOW)/views_sdc.tcl
 LAYOUT_SETTINGS := $(filter-out $(STAGE_SCRIPTS),$(sort $(shell find $(FLOW) -type f 2>/dev/null)))
 
@@ -93,7 +94,14 @@ $(BUILD)/5_route.md5: $(BUILD)/5_1_grt.odb $(SDC) $(FLOW)/route.tcl $(LAYOUT_SET
 $(BUILD)/5_route.odb: $(BUILD)/5_route.md5
 	$(call layout,$(FLOW)/route.tcl,route,$(ROUTE_THREADS))
 
-$(BUILD)/6_final.md5: $(BUILD)/5_route.odb $(SDC) $(FLOW)/finish.tcl $(LAYOUT_SETTINGS) FORCE
+$(BUILD)/5_repair.md5: $(BUILD)/5_route.odb $(SDC) $(FLOW)/repair.tcl $(LAYOUT_SETTINGS) FORCE
+	$(call stamp,$(LAYOUT_TOOL) THREADS=$(ROUTE_THREADS))
+
+# The last timing repair works on the extracted routes and routes again what it changed.
+$(BUILD)/5_repair.odb: $(BUILD)/5_repair.md5
+	$(call layout,$(FLOW)/repair.tcl,repair,$(ROUTE_THREADS))
+
+$(BUILD)/6_final.md5: $(BUILD)/5_repair.odb $(SDC) $(FLOW)/finish.tcl $(LAYOUT_SETTINGS) FORCE
 	$(call stamp,$(LAYOUT_TOOL) THREADS=$(THREADS))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/6_final.md5

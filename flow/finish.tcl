@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/corners.tcl
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_repair.odb
 set ::clock_tree_built 1
 read_constraints
 
@@ -14,6 +14,6 @@ write_verilog -remove_cells $filler_cells $build_dir/6_final.v
 # extracted timing
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+read_corner_parasitics $build_dir/6_final.spef
 report_corners $build_dir/reports/final_timing.rpt
 check_antennas -report_file $build_dir/reports/final_antennas.rpt

@@ -73,6 +73,10 @@ set clock_spread_limit 0.30
 # The SRAM address and data inputs need up to 1.2 ns of hold, so a small error in the wire estimate fails them.
 set setup_margin 0.0
 set hold_margin 0.1
+# The last repair, on the extracted routes, keeps a little of both in hand for the difference between the layout
+# tool's extraction and sign-off's.
+set route_setup_margin 0.05
+set route_hold_margin 0.05
 
 # routing
 set signal_layer_bottom Metal2

@@ -57,6 +57,26 @@ proc set_signoff_parasitics {} {
   }
 }
 
+# extracted wires at sign-off's corners
+# The kit's extraction rules are nominal. Each corner reads a copy of the nominal SPEF whose capacitance unit is
+# scaled by the corner's factor, as sign-off scales its extraction.
+proc read_corner_parasitics {nominal_spef} {
+  set spef_file [open $nominal_spef]
+  set nominal [read $spef_file]
+  close $spef_file
+  foreach corner $::timing_scenes {
+    set scale [dict get $::wire_scale $corner]
+    if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled]} {
+      error "$nominal_spef has no capacitance unit of 1 PF"
+    }
+    set corner_spef [file rootname $nominal_spef]_$corner.spef
+    set spef_file [open $corner_spef w]
+    puts -nonewline $spef_file $scaled
+    close $spef_file
+    read_spef -corner $corner $corner_spef
+  }
+}
+
 proc set_signal_layers {} {
   set_routing_layers -signal $::signal_layer_bottom-$::signal_layer_top -clock $::signal_layer_bottom-$::signal_layer_top
 }
