@@ -15,7 +15,7 @@ include tools/tools.mk
 include tools/bench.mk
 
 .DELETE_ON_ERROR:
-.PHONY: test synth floorplan global-place place ci-flow check-placed check-floorplan test-check-floorplan picture picture-final equivalence equivalence-synth FORCE
+.PHONY: test synth floorplan global-place place ci-flow check-placed check-floorplan test-check-floorplan mouth-crossings test-mouth-crossings picture picture-final equivalence equivalence-synth FORCE
 .PHONY: cts global-route route repair final gds clock-report picture-spares
 .PHONY: bench-lanes views update-views check-views test-check-views scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan test-clock-report signoff
 
@@ -136,6 +136,18 @@ check-floorplan: $(BUILD)/3_place.odb
 test-check-floorplan: $(BUILD)/3_place.odb
 	FLOORPLAN_DEF=$(BUILD)/2_floorplan.def PLACED_DEF=$(BUILD)/3_place.def $(OPENROAD) tests/check_floorplan_turned_sram.tcl
 	FLOORPLAN_DEF=$(BUILD)/2_floorplan.def PLACED_DEF=$(BUILD)/3_place.def $(OPENROAD) tests/check_floorplan_utilization.tcl
+
+# nets across the band's west mouth against its horizontal tracks after the router's reserve
+mouth-crossings: $(BUILD)/3_place.def
+	mkdir -p $(BUILD)/reports
+	PLACED_DEF=$< MOUTH_REPORT=$(BUILD)/reports/mouth_crossings.txt $(OPENROAD) scripts/mouth_crossings.tcl
+
+# the count must fail when a reserve of 95% on both horizontal layers leaves only a few dozen tracks
+test-mouth-crossings: $(BUILD)/3_place.def
+	mkdir -p $(BUILD)/tests
+	! PLACED_DEF=$< MOUTH_REPORT=$(BUILD)/tests/mouth_crossings_reserve.txt \
+		MOUTH_ADJUSTMENT="Metal2 0.5 Metal3 0.95 Metal4 0.15 Metal5 0.95" $(OPENROAD) scripts/mouth_crossings.tcl > /dev/null
+	grep -q '^FAIL mouth' $(BUILD)/tests/mouth_crossings_reserve.txt
 
 # the committed pictures in doc/images are these, reduced to a few colours
 picture: $(BUILD)/3_place.odb

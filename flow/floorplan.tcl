@@ -79,8 +79,8 @@ set_signal_layers
 set srams [sram_instances]
 
 # east stack heights
-# Tables 1 and 2 face the band, so their registers share it with the channel logic and pins. Tables 0 and 3 face a
-# channel of their own against the back of the next SRAM. Only the nets of tables 0 and 3 must go round an SRAM.
+# Tables 1 and 2 face the band, so their registers share it with the east pins. Tables 0 and 3 face a channel of
+# their own against the back of the next SRAM.
 set sram_master_db [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {double([$sram_master_db getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master_db getHeight]) / $dbu}]
@@ -137,9 +137,23 @@ foreach {y0 y1} [list $core_y0 $band_bottom $band_top $core_y1] {
     [expr {round($core_x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 
+# channel logic west of the tables
+# A channel is narrowest at its SRAM registers and its trigger pins. Between them the queue, head, comparators and
+# divider pass 49 to 135 bits and share the look-ahead bus, so any of that logic placed east of the tables' west ends
+# crossed the band's mouth a second time. The east stack therefore takes no cells beyond the strips and a margin
+# beside each for its ties, hold buffers and repeaters.
+set strip_keep [expr {$sram_pin_halo + $sram_register_strip + $sram_strip_margin}]
+set south_table_top [expr {$table_y(3) + $sram_height}]
+foreach {y0 y1} [list [expr {$band_bottom + $strip_keep}] [expr {$band_top - $strip_keep}] \
+    [expr {$back_north + $sram_back_halo}] [expr {$table_y(0) - $strip_keep}] \
+    [expr {$south_table_top + $strip_keep}] [expr {$back_south - $sram_back_halo}]] {
+  odb::dbBlockage_create $block [expr {round($east_x * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($core_x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
 # SRAM register strips
 # A_DOUT has under 1 ns of slack at the slow corner, so the flops that capture it, and those that drive the SRAM's inputs, are fenced into a strip along its pin edge.
-# The fence is exclusive, and ties and hold buffers are left to the rest of the channel or band.
+# The fence is exclusive, and ties and hold buffers are left to the margin beside it.
 dict for {role inst} $srams {
   lassign [box_microns $inst] x0 y0 x1 y1
   if {[$inst getOrient] eq "R0"} {

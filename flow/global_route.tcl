@@ -10,6 +10,8 @@ foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The router writes no congestion report when it ends clean, so an earlier one must not stand for this run.
+file delete $build_dir/reports/global_route_congestion.rpt
 global_route -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners $build_dir/reports/global_route_before_repair.rpt

@@ -12,8 +12,8 @@ set floorplan_core_margin 10.0
 
 # macros
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
-# Each channel holds the registers of one SRAM. The band between tables 1 and 2 holds their registers, the logic of
-# the four trigger channels and the east pins, and takes the height that the channels leave.
+# Each channel holds the registers of one SRAM. The band between tables 1 and 2 holds their registers and the east
+# pins, and takes the height that the channels leave.
 set sram_channel_min 100.0
 set sram_channel_height 110.0
 set sram_band_min 150.0
@@ -27,6 +27,8 @@ set sram_pin_halo 2.0
 # at the edge the only way round their east ends was the die margin, which overflowed.
 set sram_east_corridor 20.0
 set sram_register_strip 25.0
+# The rest of the band and channels takes no cells, except in this margin beside each strip.
+set sram_strip_margin 20.0
 
 # pins
 set pin_layer_vertical Metal2

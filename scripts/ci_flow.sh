@@ -18,5 +18,7 @@ step make place
 step make check-placed
 step make check-floorplan
 step make test-check-floorplan
+step make mouth-crossings
+step make test-mouth-crossings
 step signoff run signoff/pct.toml --early $build/3_place.def --out $build/signoff_early
 step make equivalence
