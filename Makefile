@@ -18,6 +18,7 @@ include tools/bench.mk
 .PHONY: test synth floorplan global-place place ci-flow check-placed check-floorplan test-check-floorplan mouth-crossings test-mouth-crossings picture picture-final equivalence equivalence-synth FORCE
 .PHONY: cts global-route route repair final gds clock-report picture-spares
 .PHONY: bench-lanes views update-views check-views test-check-views scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan test-clock-report signoff
+.PHONY: check-spares test-check-spares
 
 synth: $(BUILD)/1_synth.v $(BUILD)/synth_cells.txt
 floorplan: $(BUILD)/2_floorplan.odb
@@ -234,6 +235,10 @@ reset-known: $(GATE_NETLIST)
 check-final-floorplan: $(BUILD)/6_final.def
 	FLOORPLAN_DEF=$(BUILD)/2_floorplan.def PLACED_DEF=$(BUILD)/6_final.def $(OPENROAD) scripts/check_floorplan.tcl
 
+# every spare pin keeps a landing that no other net's wire or via covers
+check-spares: $(BUILD)/6_final.def
+	LAYOUT_DEF=$< $(OPENROAD) scripts/check_spares.tcl
+
 # each own check must fail on a netlist or layout with a planted fault
 test-scan-shift: $(GATE_NETLIST)
 	tclsh tests/scan_shift_faults.tcl $(GATE_NETLIST) $(BUILD)/reports/scan_chains.txt $(BUILD)/tests
@@ -246,6 +251,10 @@ test-clock-report: $(BUILD)/6_final.odb
 	mkdir -p $(BUILD)/tests
 	CLOCK_REPORT=$(BUILD)/tests/clock_report_tight.txt CLOCK_SPREAD_LIMIT=0.005 $(call layout,scripts/clock_report.tcl,clock_report_tight)
 	grep -q '^FAIL spread clk_core' $(BUILD)/tests/clock_report_tight.txt
+
+# the spare check must fail on the final layout with a spare output under a tie net's wire and another under its via
+test-check-spares: $(BUILD)/6_final.def
+	LAYOUT_DEF=$< $(OPENROAD) tests/check_spares_covered.tcl
 
 test-check-final-floorplan: $(BUILD)/6_final.def
 	FLOORPLAN_DEF=$(BUILD)/2_floorplan.def PLACED_DEF=$(BUILD)/6_final.def $(OPENROAD) tests/check_floorplan_turned_sram.tcl

@@ -731,25 +731,39 @@ netlist). The floorplan script places the SRAMs from these settings and stops if
 Spare cells
 ~~~~~~~~~~~
 
-Spare gates allow a metal-only change after tape-out. The layout places 24 groups, each of one ``sg13g2_inv_1``,
-``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``mux2_1``, ``buf_1`` and ``sdfrbpq_1`` with two
-``sg13g2_tielo`` and one ``sg13g2_tiehi``, 163.30 um2 a group and 3,919 um2 in all. Their area is bounded by the
-routed-area goal of release 2.0, which counts them and left about 4,000 um2 for them. The units get groups in
-proportion to their cells (five for the lane, three each for unwrap and the register bank, two for each trigger
-channel and the filter, one each for the log, fusion and look-ahead), and each group stands on free sites near the
-median of a west-to-east slice of its unit's cells. No group stands within 200 um of the west ends of tables 1 and
-2, where the band's traffic meets the west half. Every gate input is tied, the inverter's, buffer's and flop reset's
+Spare gates allow a metal-only change after tape-out. A group is one ``sg13g2_inv_1``, ``nand2_1``, ``nor2_1``,
+``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``mux2_1``, ``buf_1`` and ``sdfrbpq_1`` with two ``sg13g2_tielo`` and one
+``sg13g2_tiehi``, 163.30 um2. The units share 4,000 um2 in proportion to their cells, which gives 24 groups (five for
+the lane, three each for unwrap and the register bank, two for each trigger channel and the filter, one each for the
+log, fusion and look-ahead). Six groups are added to these: one for the top level's decision logic, which synthesis
+leaves outside the units, one for the ``clk_reg`` domain, and a third for each trigger channel, whose logic lies in
+clusters on both sides of the band's mouth. The 30 groups take 4,899 um2, which the routed-area goal counts. A
+unit's groups start at the medians of west-to-east slices of its cells, a few rounds of k-medians move them onto
+clusters of those cells, and each group stands on the free sites nearest its centre, the band's mouth included. The
+``clk_reg`` group aims at the domain's flops. Every gate input is tied, the inverter's, buffer's and flop reset's
 high and the others low, with at most eight loads a tie, and the gates, ties and tie nets are held against repair.
-The spare flops take ``clk_core`` from the tree and join the scan chains like every other flop, with D tied low, so
-that a change can take a clocked flop. The cells are named ``spare_NN_KIND`` and are listed with their places in the
-layout's ``reports/spare_cells.txt``.
+The spare flops take their clock from the tree and join the scan chains like every other flop, with D tied low, so
+that a change can take a clocked flop. The ``clk_reg`` group's flop is clocked by ``clk_reg`` and joins chain 7, the
+others by ``clk_core``. The cells are named ``spare_NN_KIND`` and are listed with their places in the layout's
+``reports/spare_cells.txt``.
+
+Every spare pin must stay reachable on the final layout. A pin can be reached when one of the kit's single-cut vias
+``Via1_XX_s``, ``Via1_XY_s``, ``Via1_YX_s``, ``Via1_YY_s`` and ``Via1_s``, whose Metal2 alone meets the layer's
+minimum area, fits on it: its Metal1 inside one rectangle of the pin, and its Metal1, cut and Metal2 clear of every
+other net by the layers' spacing, where the Metal2 may slide along its length as far as the cut keeps its end
+enclosure. No other net's Metal1 or Via1 may touch a spare pin. The pins that a spare's own net reaches count its
+shapes as free, since a change that takes the pin removes them. The detailed route holds one such landing on every
+open spare output under a Metal2 obstruction, placed as far from the cell's other pins as the output allows and
+removed before the database is written, and the route of a metal-only change does the same for the outputs that it
+leaves open. ``make check-spares`` checks the final layout, and ``make test-check-spares`` draws a wire of a tie net
+along one spare output and a via of it on another, and requires the check to fail on both.
 
 A metal-only change takes spares by name and reconnects their pins and the nets that it breaks into. It adds,
 removes, moves and resizes no cell, leaves every filler, routes again only the nets whose pins it moved, and cures an
 antenna fault only by moving wire to another layer. Release 2.2 takes seven spares (``spare_10_mux2``,
-``spare_11_flop``, ``_inv``, ``_aoi21``, ``_mux2`` and ``_nand2``, and ``spare_23_mux2``). The output pins of
-``spare_12_mux2`` and ``spare_12_inv`` lie under the wires of routed neighbours and cannot be reached without moving
-them.
+``spare_11_flop``, ``_inv``, ``_aoi21``, ``_mux2`` and ``_nand2``, and ``spare_23_mux2``). On the release 2.1 layout the
+outputs of 21 spare gates, ``spare_12_mux2`` and ``spare_12_inv`` among them, lie under the wires of routed
+neighbours and cannot be reached without moving them.
 
 Power grid and routing
 ----------------------

@@ -79,10 +79,12 @@ foreach net [$block getNets] {
   }
 }
 if {[dict size $eco_changed_nets]} {
+  set covers [cover_spare_outputs]
   set_thread_count $route_threads
   detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -bridge_antennas \
     -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
   set_thread_count $threads
+  uncover_spare_outputs $covers
 }
 foreach held $held_nets {
   lassign $held net type

@@ -85,7 +85,9 @@ global_route -end_incremental
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
+set covers [cover_spare_outputs]
 detailed_route -output_drc $build_dir/reports/repair_drc.rpt \
   -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
+uncover_spare_outputs $covers
 
 write_db $build_dir/5_repair.odb

@@ -1,61 +1,13 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc driver_of {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return [list port [$bterm getName]]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [list cell $iterm]
-    }
-  }
-  return [list none {}]
-}
-
-# clock port behind a clock pin, through buffers, inverters and clock gates
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    lassign [driver_of $net] kind driver
-    if {$kind eq "port"} {
-      return $driver
-    }
-    if {$kind eq "none"} {
-      break
-    }
-    set inst [$driver getInst]
-    set clock_input [$inst findITerm CLK]
-    if {$clock_input eq "NULL"} {
-      set inputs {}
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal]} {
-          lappend inputs $input
-        }
-      }
-      if {[llength $inputs] != 1} {
-        error "cannot follow the clock of [$iterm getName] through [$inst getName]"
-      }
-      set clock_input [lindex $inputs 0]
-    }
-    set net [$clock_input getNet]
-  }
-  error "the clock pin [$iterm getName] has no clock port behind it"
-}
-
-proc is_scan_flop {inst} {
-  return [expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"}]
-}
-
 # first stages of synchronizers, and flops loaded from a port or a tie
 proc takes_outside_data {inst domain} {
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} {
     return 1
   }
-  lassign [driver_of $net] kind driver
+  lassign [net_driver $net] kind driver
   if {$kind ne "cell"} {
     return 1
   }

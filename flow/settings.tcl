@@ -43,8 +43,8 @@ set place_density 0.62
 
 # spare cells
 # Groups of spare gates for metal-only changes are spread over the units in proportion to their cells. A group is
-# the nine cells below (141.52 um2) and three ties (21.77 um2), 163.30 um2 in all. The groups may take 4,000 um2,
-# which the routed area goal includes, so 24 groups (3,919 um2) are placed.
+# the nine cells below (141.52 um2) and three ties (21.77 um2), 163.30 um2 in all. The units share 4,000 um2, which
+# gives 24 groups (3,919 um2).
 # The inverter and buffer inputs are tied high with the flop's reset, so that the 19 tied inputs of a group need
 # only three ties at the library's fanout limit of 8.
 set spare_area 4000.0
@@ -59,10 +59,14 @@ set spare_kinds {
   buf sg13g2_buf_1 {A 1}
   flop sg13g2_sdfrbpq_1 {D 0 RESET_B 1}
 }
-# The release 2.0 global route overflowed only at the west ends of tables 1 and 2, up to 187 um west of them, where
-# the band's traffic and the nets of tables 0 and 3 turn. No spare is placed within 200 um of those ends, between
-# the outer edges of the two tables.
-set spare_keep_out 200.0
+# Six groups more: one for the top level's decision logic, which synthesis leaves outside the units (pct_top), one
+# for the flops on clk_reg, whose group's flop takes that clock, and a third for each trigger channel, whose logic
+# lies in clusters on both sides of the band's mouth. The 30 groups take 4,899 um2, which the routed area goal
+# includes. No keep-out holds them off the mouth, where much of that logic stands.
+set spare_extra_groups {pct_top 1 clk_reg 1 u_trigger[0] 1 u_trigger[1] 1 u_trigger[2] 1 u_trigger[3] 1}
+# A spare pin can be reached when one of these vias fits on it clear of other nets. They are the kit's single-cut
+# Via1 vias whose Metal2 alone meets the layer's minimum area of 0.144 um2, so that the landing needs no more wire.
+set spare_landing_vias {Via1_XX_s Via1_XY_s Via1_YX_s Via1_YY_s Via1_s}
 
 # clock tree
 # The registers at the ports must stay near the mean arrival, so the skew is bounded under 2% of the period.

@@ -118,3 +118,148 @@ proc port_names {args} {
   }
   return $names
 }
+
+proc net_driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list cell $iterm]
+    }
+  }
+  return [list none {}]
+}
+
+# clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    lassign [net_driver $net] kind driver
+    if {$kind eq "port"} {
+      return $driver
+    }
+    if {$kind eq "none"} {
+      break
+    }
+    set inst [$driver getInst]
+    set clock_input [$inst findITerm CLK]
+    if {$clock_input eq "NULL"} {
+      set inputs {}
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend inputs $input
+        }
+      }
+      if {[llength $inputs] != 1} {
+        error "cannot follow the clock of [$iterm getName] through [$inst getName]"
+      }
+      set clock_input [lindex $inputs 0]
+    }
+    set net [$clock_input getNet]
+  }
+  error "the clock pin [$iterm getName] has no clock port behind it"
+}
+
+proc is_scan_flop {inst} {
+  return [expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"}]
+}
+
+# spare outputs
+# Each open output of a spare gate keeps one landing for a Via1 free while a route runs, so that no other net's
+# wire shuts it in and a metal-only change can still reach it. The landing is the Metal2 of one of the landing
+# vias, placed on the pin as far as it can stand from the cell's other pins and edges, whose own vias need the
+# room. It is covered by an obstruction, which must go before the database is written.
+proc landing_vias {} {
+  set vias {}
+  foreach name $::spare_landing_vias {
+    set via [[[ord::get_db] getTech] findVia $name]
+    if {$via eq "NULL"} {
+      error "no via $name in the technology"
+    }
+    set boxes [dict create]
+    foreach box [$via getBoxes] {
+      dict set boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lappend vias [list [dict get $boxes Metal1] [dict get $boxes Metal2]]
+  }
+  return $vias
+}
+
+proc box_distance {a b} {
+  lassign $a a0 b0 a1 b1
+  lassign $b c0 d0 c1 d1
+  return [expr {hypot(max(0, max($c0 - $a1, $a0 - $c1)), max(0, max($d0 - $b1, $b0 - $d1)))}]
+}
+
+proc cover_spare_outputs {} {
+  set block [ord::get_db_block]
+  set metal2 [[[ord::get_db] getTech] findLayer Metal2]
+  set vias [landing_vias]
+  set covers {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    set others [list [list [$cell xMin] [$cell yMin] [$cell xMin] [$cell yMax]] \
+      [list [$cell xMax] [$cell yMin] [$cell xMax] [$cell yMax]]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && ([$iterm getNet] ne "NULL" || ![$iterm isOutputSignal])} {
+        foreach geometry [$iterm getGeometries] {
+          set box [lindex $geometry 1]
+          lappend others [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set best {}
+      set best_room -1
+      foreach geometry [$iterm getGeometries] {
+        set box [lindex $geometry 1]
+        foreach via $vias {
+          lassign $via bottom top
+          lassign $bottom m0 n0 m1 n1
+          set x0 [expr {[$box xMin] - $m0}]
+          set x1 [expr {[$box xMax] - $m1}]
+          set y0 [expr {[$box yMin] - $n0}]
+          set y1 [expr {[$box yMax] - $n1}]
+          if {$x1 < $x0 || $y1 < $y0} {
+            continue
+          }
+          foreach x [list $x0 [expr {($x0 + $x1) / 10 * 5}] $x1] {
+            foreach y [list $y0 [expr {($y0 + $y1) / 10 * 5}] $y1] {
+              lassign $top t0 u0 t1 u1
+              set landing [list [expr {$x + $t0}] [expr {$y + $u0}] [expr {$x + $t1}] [expr {$y + $u1}]]
+              set room inf
+              foreach other $others {
+                set room [expr {min($room, [box_distance $landing $other])}]
+              }
+              if {$room > $best_room} {
+                set best_room $room
+                set best $landing
+              }
+            }
+          }
+        }
+      }
+      if {$best eq {}} {
+        error "no Via1 lands on [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend covers [odb::dbObstruction_create $block $metal2 {*}$best]
+    }
+  }
+  puts "[llength $covers] spare outputs keep a landing on Metal2"
+  return $covers
+}
+
+proc uncover_spare_outputs {covers} {
+  foreach cover $covers {
+    odb::dbObstruction_destroy $cover
+  }
+}

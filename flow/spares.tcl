@@ -41,15 +41,24 @@ puts [format "spares: a group is %d cells of %.2f um2 and %d ties of %.2f um2, s
   [expr {[llength $spare_kinds] / 3}] $gate_area [llength $ties] $tie_area $groups [expr {$groups * $group_area}] $spare_area]
 
 # cells by unit
-# The cells of pct_top itself, named by number alone, belong to no unit.
+# The cells of pct_top itself, named by number alone, belong to no unit and share no groups with the units.
 set unit_cells [dict create]
+set top_cells {}
+set reg_flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
     continue
   }
+  set box [$inst getBBox]
+  set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   if {[regexp {^(u_[a-z_]+(\[[0-9]+\])?)[./]} [string map {\\ {}} [$inst getName]] -> unit]} {
-    set box [$inst getBBox]
-    dict lappend unit_cells $unit [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict lappend unit_cells $unit $point
+  } elseif {![string match sg13g2_tie* [$master getName]]} {
+    lappend top_cells $point
+  }
+  if {[is_scan_flop $inst] && [clock_port [$inst findITerm CLK]] eq "clk_reg"} {
+    lappend reg_flops $point
   }
 }
 set total 0
@@ -71,16 +80,64 @@ foreach item [lrange [lsort -real -decreasing -index 1 $remainders] 0 [expr {$gr
   dict incr unit_groups [lindex $item 0]
 }
 
+# groups beyond the shares
+# The top level's own cells and the flops on clk_reg count as units here.
+dict set unit_cells pct_top $top_cells
+dict set unit_cells clk_reg $reg_flops
+dict for {unit count} $spare_extra_groups {
+  if {![dict exists $unit_cells $unit] || [llength [dict get $unit_cells $unit]] == 0} {
+    error "spares: no cells of $unit for its groups"
+  }
+  dict incr unit_groups $unit $count
+  incr groups $count
+}
+
 # targets
-# The unit's cells are cut west to east into one slice a group, and the group aims at the median of its slice.
+# The unit's cells are cut west to east into one slice a group, and each slice's median starts up to 20 rounds of
+# k-medians, which pull each group into a cluster of its unit's cells even where the unit is split in two.
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
 set targets {}
-foreach unit [lsort -dictionary [dict keys $unit_groups]] {
+foreach unit [concat [lsort -dictionary [dict keys [dict remove $unit_groups pct_top clk_reg]]] pct_top clk_reg] {
   set count [dict get $unit_groups $unit]
   set points [lsort -integer -index 0 [dict get $unit_cells $unit]]
+  set centres {}
   for {set slice 0} {$slice < $count} {incr slice} {
     set part [lrange $points [expr {$slice * [llength $points] / $count}] [expr {($slice + 1) * [llength $points] / $count - 1}]]
-    set middle [expr {[llength $part] / 2}]
-    lappend targets [list $unit [lindex [lsort -integer -index 0 $part] $middle 0] [lindex [lsort -integer -index 1 $part] $middle 1]]
+    lappend centres [list [median [lmap point $part {lindex $point 0}]] [median [lmap point $part {lindex $point 1}]]]
+  }
+  for {set round 0} {$round < 20 && $count > 1} {incr round} {
+    set members [lrepeat $count {}]
+    foreach point $points {
+      lassign $point x y
+      set nearest 0
+      set nearest_distance inf
+      set index 0
+      foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$distance < $nearest_distance} {
+          set nearest $index
+          set nearest_distance $distance
+        }
+        incr index
+      }
+      lset members $nearest end+1 $point
+    }
+    set moved {}
+    foreach cluster $members centre $centres {
+      lappend moved [expr {[llength $cluster] ? [list [median [lmap point $cluster {lindex $point 0}]] \
+        [median [lmap point $cluster {lindex $point 1}]]] : $centre}]
+    }
+    if {$moved eq $centres} {
+      break
+    }
+    set centres $moved
+  }
+  foreach centre $centres {
+    lappend targets [list $unit {*}$centre]
   }
 }
 
@@ -101,15 +158,6 @@ foreach inst [$block getInsts] {
     lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-
-# keep-out at the band's mouth
-set srams [sram_instances]
-lassign [box_microns [dict get $srams 1]] north_x0 - - north_y1
-lassign [box_microns [dict get $srams 2]] south_x0 south_y0
-set mouth_x [expr {min($north_x0, $south_x0)}]
-set keep_out [list [expr {$mouth_x - $spare_keep_out}] $south_y0 [expr {$mouth_x + $spare_keep_out}] $north_y1]
-lappend taken [lmap value $keep_out {expr {round($value * $dbu)}}]
-puts [format "spares: keep-out %.2f %.2f %.2f %.2f um" {*}$keep_out]
 
 # rows
 set rows {}
@@ -195,10 +243,14 @@ proc free_spot {target_x target_y} {
 }
 
 # groups
-set clock_net [[[$block findBTerm clk_core] getNet] getName]
+set clock_nets [dict create]
+foreach clock {clk_core clk_reg} {
+  dict set clock_nets $clock [[[$block findBTerm $clock] getNet] getName]
+}
 set scan_enable_net [[[$block findBTerm scan_en] getNet] getName]
 set kept_cells {}
 set kept_nets {}
+set unit_places [dict create]
 set report [open $build_dir/reports/spare_cells.txt w]
 puts $report "spare cells, written by flow/spares.tcl after the first global placement"
 puts $report [format "%d groups of %.2f um2, %.2f um2 in all" $groups $group_area [expr {$groups * $group_area}]]
@@ -226,7 +278,7 @@ foreach target $targets {
       dict incr loads $level
     }
     if {$kind eq "flop"} {
-      connect_pin $clock_net ${prefix}_$kind/CLK
+      connect_pin [dict get $clock_nets [expr {$unit eq "clk_reg" ? "clk_reg" : "clk_core"}]] ${prefix}_$kind/CLK
       connect_pin $scan_enable_net ${prefix}_$kind/SCE
     } else {
       lappend kept_cells ${prefix}_$kind
@@ -243,6 +295,7 @@ foreach target $targets {
     incr x [[master_of $master_name] getWidth]
   }
   lappend taken [list [expr {$x - $group_width}] $y $x $top]
+  dict lappend unit_places $unit [list [expr {$x - $group_width / 2}] [expr {($y + $top) / 2}]]
   incr group
 }
 close $report
@@ -254,9 +307,25 @@ global_connect
 set_dont_touch $kept_cells
 set_dont_touch $kept_nets
 
-# groups by unit
-puts [format "%-14s %8s %7s" unit cells groups]
+# groups by unit, with the distance from each cell to its unit's nearest group
+puts [format "%-14s %8s %7s %12s %12s" unit cells groups median_um 90th_um]
 foreach unit [lsort -dictionary [dict keys $unit_groups]] {
-  puts [format "%-14s %8d %7d" $unit [llength [dict get $unit_cells $unit]] [dict get $unit_groups $unit]]
+  if {![dict exists $unit_places $unit]} {
+    puts [format "%-14s %8d %7d" $unit [llength [dict get $unit_cells $unit]] 0]
+    continue
+  }
+  set distances {}
+  foreach point [dict get $unit_cells $unit] {
+    lassign $point x y
+    set nearest inf
+    foreach place [dict get $unit_places $unit] {
+      set nearest [expr {min($nearest, abs($x - [lindex $place 0]) + abs($y - [lindex $place 1]))}]
+    }
+    lappend distances $nearest
+  }
+  set distances [lsort -real $distances]
+  set count [llength $distances]
+  puts [format "%-14s %8d %7d %12.0f %12.0f" $unit $count [dict get $unit_groups $unit] \
+    [expr {[lindex $distances [expr {$count / 2}]] / $dbu}] [expr {[lindex $distances [expr {$count * 9 / 10}]] / $dbu}]]
 }
-puts "spares: $groups groups placed, flops on clk_core"
+puts "spares: $groups groups placed, the clk_reg group's flop on clk_reg and the others on clk_core"

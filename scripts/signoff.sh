@@ -53,6 +53,7 @@ own_checks() {
     item ${prefix}scan_shift $make BUILD=$folder -o $folder/views/pct_top.v scan-shift
     item ${prefix}reset_known $make BUILD=$folder -o $folder/views/pct_top.v reset-known
     item ${prefix}floorplan $make BUILD=$folder -o $folder/6_final.def -o $folder/2_floorplan.def check-final-floorplan
+    item ${prefix}spares $make BUILD=$folder -o $folder/6_final.def check-spares
     item ${prefix}clock_skew clock_skew $folder
     item ${prefix}views $make BUILD=$folder SIGNOFF_OUT=$signoff_out -o $folder/6_final.odb -o $folder/6_final.def \
         -o $folder/6_final.gds check-views
