@@ -17,7 +17,7 @@ include tools/bench.mk
 .DELETE_ON_ERROR:
 .PHONY: test synth floorplan global-place place ci-flow check-placed check-floorplan test-check-floorplan mouth-crossings test-mouth-crossings picture picture-final equivalence equivalence-synth FORCE
 .PHONY: cts global-route route repair final gds clock-report picture-spares
-.PHONY: bench-lanes views update-views check-views test-check-views scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan test-clock-report signoff
+.PHONY: bench-lanes views update-views check-views test-check-views timing-table test-timing-table scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan test-clock-report signoff
 .PHONY: check-spares test-check-spares
 
 synth: $(BUILD)/1_synth.v $(BUILD)/synth_cells.txt
@@ -224,6 +224,19 @@ SIGNOFF_OUT ?= build/signoff/pct
 check-views: $(VIEW_FILES)
 	VIEWS_DIR=$(VIEWS) LAYOUT_DEF=$(BUILD)/6_final.def SIGNOFF_OUT=$(SIGNOFF_OUT) CHECK_DIR=$(CHECKS)/views \
 		$(OPENROAD) -threads 1 scripts/check_views.tcl
+
+# worst slack by path group, SRAM and register read crossing for the run record, from sign-off's parasitics of
+# the same layout, in one session a mode and corner
+timing-table:
+	BUILD_DIR=$(BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT) TIMING_SDC=$(SDC) $(OPENROAD) -threads 2 scripts/timing_table.tcl
+
+# the table must refuse sign-off figures of another layout
+test-timing-table:
+	mkdir -p $(BUILD)/tests/timing_table_other/pct
+	head -c 1000 $(BUILD)/6_final.def > $(BUILD)/tests/timing_table_other/pct/6_final.def
+	! BUILD_DIR=$(BUILD)/tests/timing_table_other/pct SIGNOFF_OUT=$(SIGNOFF_OUT) TIMING_SDC=$(SDC) $(OPENROAD) -threads 2 \
+		scripts/timing_table.tcl > $(BUILD)/tests/timing_table_other.log 2>&1
+	grep -q '^FAIL record' $(BUILD)/tests/timing_table_other.log
 
 scan-shift: $(GATE_NETLIST)
 	tclsh scripts/scan_shift.tcl $(GATE_NETLIST) $(BUILD)/reports/scan_chains.txt $(CHECKS)/scan_shift
