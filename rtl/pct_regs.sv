@@ -53,6 +53,9 @@ module pct_regs (
   logic              request_seen;
   logic              active;
   logic              aligned;
+  logic              request_clk;
+  logic [7:0]        request_address;
+  logic              request_write;
   logic              global_hit;
   logic              head_hit;
   logic              channel_hit;
@@ -137,20 +140,36 @@ module pct_regs (
   // acknowledged with its SRAM enable already cleared.
   assign active = request_seen && !core_acknowledge && core_ready && !core_srst_sram;
 
-  // decode
+  // decoded transfer
+  // The copy loads while request_seen is low and may catch the buffer changing, but it is read only while
+  // request_seen is high. Its last load, at the edge that raises request_seen, comes a clk_core cycle after the
+  // buffer settled. It equals the buffer during an access only while a clk_reg cycle spans two clk_core edges.
   assign aligned = front_address[1:0] == 2'b00;
-  assign global_hit = aligned && front_address[15:8] == 8'h00;
-  assign head_hit = aligned && front_address[15:7] == 9'h002 && front_address[4:0] <= 5'h14;
-  assign channel_hit = aligned && front_address[15:8] == 8'h02 && front_address[5:0] <= 6'h20;
-  assign log_hit = aligned && front_address[15:4] == 12'h030;
-  assign channel = front_address[7:6];
-  assign head = front_address[6:5];
-  assign global_offset = front_address[7:0];
-  assign head_offset = front_address[4:0];
+
+  pct_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (!request_seen),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_address <= front_address[7:0];
+    request_write <= front_write;
+    global_hit <= aligned && front_address[15:8] == 8'h00;
+    head_hit <= aligned && front_address[15:7] == 9'h002 && front_address[4:0] <= 5'h14;
+    channel_hit <= aligned && front_address[15:8] == 8'h02 && front_address[5:0] <= 6'h20;
+    log_hit <= aligned && front_address[15:4] == 12'h030;
+  end
+
+  assign channel = request_address[7:6];
+  assign head = request_address[6:5];
+  assign global_offset = request_address;
+  assign head_offset = request_address[4:0];
 
   // core register bus
-  assign bus_write = front_write;
-  assign bus_offset = front_address[5:0];
+  assign bus_write = request_write;
+  assign bus_offset = request_address[5:0];
   assign bus_wdata = front_wdata;
 
   for (genvar c = 0; c < 4; c++) begin : channel_select
@@ -170,7 +189,7 @@ module pct_regs (
   end
 
   assign complete = active && ready;
-  assign read_complete = complete && !front_write;
+  assign read_complete = complete && !request_write;
 
   // acknowledge level
   always_ff @(posedge clk) begin
@@ -186,13 +205,13 @@ module pct_regs (
   // global writes
   // Global and head-bank accesses are always ready, so they are decoded without the ready mux, which
   // would otherwise put the trigger channels' decision logic ahead of these enables.
-  assign global_write = active && front_write && global_hit;
+  assign global_write = active && request_write && global_hit;
   assign config_write = global_write && (global_offset == 8'h04 || global_offset == 8'h08 || global_offset == 8'h0C
                                          || global_offset == 8'h2C);
   assign command_write = global_write && global_offset == 8'h10;
   assign status_write = global_write && global_offset == 8'h14;
   assign early_clear = global_write && global_offset == 8'h18;
-  assign snapshot_load = active && !front_write && global_hit && global_offset == 8'h20;
+  assign snapshot_load = active && !request_write && global_hit && global_offset == 8'h20;
 
   // filter and amplitude window
   pct_clock_gate u_config_gate (
@@ -320,7 +339,7 @@ module pct_regs (
     logic [15:0] head_phase;
     logic [39:0] position_offset;
 
-    assign bank_write = active && front_write && head_hit && head == h;
+    assign bank_write = active && request_write && head_hit && head == h;
 
     pct_clock_gate u_gate (
       .clk         (clk),
