@@ -1,8 +1,8 @@
 # floorplan
-# The core is fixed at the outline that the release 2.0 netlist gave at 52% starting utilization and 1.6:1, in whole
-# rows (346 of 3.78 um) and sites (4355 of 0.48 um). The die adds the margin on each side: 2110.56 x 1330.56 um.
+# The core is fixed at the outline that the release 3.0 netlist gave at 52% starting utilization and 1.6:1, in whole
+# rows (347 of 3.78 um) and sites (4376 of 0.48 um). The die adds the margin on each side: 2120.64 x 1334.34 um.
 # With no core size the outline is derived from the netlist's area, and FLOORPLAN_CORE_SIZE overrides it for a trial.
-set floorplan_core_size {}
+set floorplan_core_size {2100.48 1311.66}
 if {[info exists ::env(FLOORPLAN_CORE_SIZE)]} {
   set floorplan_core_size $::env(FLOORPLAN_CORE_SIZE)
 }

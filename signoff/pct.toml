@@ -131,3 +131,8 @@ max = 789000
 [[goal]]
 figure = "power_mw"
 max = 29.0
+
+# the outline fixed at the release 3.0 RTL freeze, die 2120.64 x 1334.34 um
+[[goal]]
+figure = "die_area_um2"
+max = 2829655
