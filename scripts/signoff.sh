@@ -61,6 +61,12 @@ own_checks() {
 
 own_checks "" $build build/signoff/pct
 
+# nets across the band's mouth on the placed layout
+item mouth_crossings $make -o $build/3_place.def mouth-crossings
+
+# the run record's timing table from the sign-off parasitics
+item timing_table $make timing-table
+
 # An ECO with the empty change list must leave every net as it was and rebuild the committed views.
 item eco_empty $make check-empty-eco
 
