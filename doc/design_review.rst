@@ -6,9 +6,10 @@ who worked concrete cases through it. A second reading of the plan added the cas
 full layout added R20, a reading of the interface description as a testbench author added R21, and the coast limit of
 release 1.1 added R22. The plan of release 2.0 (area recovery in a smaller outline) was reviewed before it was
 issued (F1 to F5), and its change list by one reviewer before it was built (R23 to R27). The plan of release 2.1
-(hand-off readiness) was reviewed before it was issued (G1 to G5), and so was that of release 2.2 (a metal-only
-change, H1 and H2). Each finding is fixed in the specification, the RTL or the ECO's change list, and the table names
-the testbench run (``+test=NAME``) or flow run that covers it.
+(hand-off readiness) was reviewed before it was issued (G1 to G5), and so were those of release 2.2 (a metal-only
+change, H1 and H2) and release 3.0 (a 133.3 MHz grade laid out afresh, I1 to I5). Each finding is fixed in the
+specification, the RTL, the layout flow or the ECO's change list, and the table names the testbench run
+(``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -288,3 +289,60 @@ the testbench run (``+test=NAME``) or flow run that covers it.
        ``COAST_LIMIT`` after every core reset.
      - ``run_default_limit`` in ``+test=early_sets``: ``COAST`` stays clear at a spacing of 4,096 cycles and is set at
        4,097, at the edge that the specification gives
+   * - I1
+     - Closing the last violations with the metal-only ECO stage repairs a database that the release does not sign
+       off, because that stage writes its own database while the sign-off judges the layout flow's final one. The
+       stage adds, moves and resizes no cell, so it can repair only with spares near the failing logic, and it uses
+       up the spares kept for changes after tape-out.
+     - high
+     - The last timing repair is a stage of the layout flow on the routed database, with incremental routing, and
+       the final database written after it is the one signed off. The metal-only stage runs on that database only
+       with the empty change list.
+     - the release sign-off of the final database, and the ECO run with the empty change list
+       (``make check-empty-eco``), which must reroute no net
+   * - I2
+     - Moving a product such as velocity times ``LOOKAHEAD``, or the filter's shift, a register earlier samples the
+       configuration register one cycle before the specification uses it, so the position is wrong for one cycle
+       after each write. The locked testbench writes ``LOOKAHEAD`` and the shifts only at the start of a run with the
+       axis at rest, and the sign-off's equivalence and RTL checks compare the netlist with the new RTL, not with
+       release 2.2's.
+     - high
+     - Every RTL change of release 3.0 is proved sequentially equivalent at the ports to the release 2.2 RTL from
+       reset. A change that is equivalent only while a register holds still is not taken, or comes with a new
+       testbench case that writes that register in mid-traffic and is seen to fail on the unequal RTL.
+     - the sequential equivalence proofs against the release 2.2 RTL (make target FIGURE), listed in the run record
+       "Release 3.0"
+   * - I3
+     - The SRAM's clock to ``A_DOUT`` is about 6.45 ns at the slow corner, 6.77 ns with the 5% derate. At 7.5 ns
+       less 250 ps of uncertainty and the capture flop's setup, the read capture keeps about 0.1 to 0.3 ns before
+       wire and clock skew, where release 1.0 measured 0.92 ns at 8.333 ns. The plan also named hold at the fast
+       corner alone, while the SRAM's hold times on ``A_DIN`` and ``A_ADDR`` (1.05 and 0.85 ns) are largest at the
+       slow corner.
+     - high
+     - Hold is met at the slow and fast corners. The read capture flops stand at the SRAM data pins, the read
+       capture paths are in the closure order from the first placement, and any shift of an SRAM clock is budgeted
+       against the SRAM's input setup and hold at both corners.
+     - the sign-off's slack at every corner, and the read capture slack of each SRAM in the run record "Release
+       3.0"
+   * - I4
+     - Placing each channel's queue beside its own table moves the 135-bit queue heads of tables 0 and 3 into the
+       outer channels while the comparators stay in the band, so about 142 more nets turn into the band than the 128
+       that tables 1 and 2 save. Queues 1 and 2 do not fit between the band's register strips (about 200,800 um2 at
+       62% density against about 258,000 um2 of channel logic). A goal of no edge over the router's reserve can also
+       be met by lowering the layer adjustments.
+     - medium
+     - No remedy is fixed in advance. Each channel's queue, head and compare path stay together, the nets that cross
+       the band's west mouth are counted on the netlist for the chosen placement before layout, and the overflow
+       goal holds the layer adjustments of release 2.1.
+     - the mouth crossing count and the global-routing report in the run record "Release 3.0"
+   * - I5
+     - The crossing bound from the front end's held address to the core's read data (``u_front.front_address`` to
+       ``u_regs.core_rdata``) is the worst path of the shift mode, with +0.947 ns against 8.333 ns in release 2.1,
+       about +0.11 ns against 7.5 ns, and -0.08 to -0.24 ns on earlier layouts. The interface fixes the access edge,
+       and the path runs from the front end in the north-west into the read multiplexer of registers spread over the
+       block.
+     - medium
+     - The register read crossing is in the closure order and is shortened at the RTL without moving the access
+       edge, for example by a select decoded and registered when the transfer is taken, with the equivalence proof
+       of I2.
+     - the crossing bound in both modes in the sign-off's slack check

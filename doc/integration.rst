@@ -10,7 +10,9 @@ place, supply, clock, reset, test and time the two instances. The figures descri
 the release 2.1 layout (build of commit 4077704, which the release run rebuilt unchanged), from the hand-off views
 written from that layout, or from the sign-off run of the same layout (run record "Release 2.1"). The outline and
 the pins are those of release 2.0. Release 2.2 keeps that layout but for a metal-only change, and the section
-Release 2.2 gives what it changes.
+Release 2.2 gives what it changes. Release 3.0 runs the function of release 2.2 at 133.3 MHz on a new layout. The
+section Release 3.0 gives its period, latency, outline, pins and power, which take the place of the release 2.1
+figures, and the rest of these notes holds for it unless that section says otherwise.
 
 Outline and pins
 ----------------
@@ -96,9 +98,10 @@ bumps may drop at most 35.48 mV (2.956%) at the block's ``VDD`` pins and 35.66 m
 Clocks
 ------
 
-``clk_core`` runs at 120 MHz and ``clk_reg`` at 50 MHz. The two clocks are asynchronous, and the chip must never
-time one against the other. Every crossing inside the block goes through a two-flop synchronizer and is bounded to
-one ``clk_core`` period in the constraints. In shift mode both clocks run at 25 MHz.
+``clk_core`` runs at 133.3 MHz (7.5 ns) in release 3.0 and at 120 MHz in releases 1.0 to 2.2, and ``clk_reg``
+runs at 50 MHz. The two clocks are asynchronous, and the chip must never time one against the other. Every crossing
+inside the block goes through a two-flop synchronizer and is bounded to one ``clk_core`` period in the constraints.
+In shift mode both clocks run at 25 MHz.
 
 Each clock pin drives one tree inside the block, and each drives only a buffer (``sg13g2_buf_4``) that the clock
 tree script places next to the pin and that drives the rest of the tree. The pin capacitance in the Liberty models is
@@ -278,9 +281,11 @@ within 20 ps, which ``make check-views`` also holds. The reset pins, which are b
 The models and the SPEF views are written from the same parasitics as the sign-off timing. These come from one
 extraction with the kit's pattern rules and the technology LEF's via resistances, with every capacitance scaled by
 1.12 at the slow corner and 0.88 at the fast one. The cells are timed with the platform's Liberty that the sign-off
-reads (revision 0.1.3). The kit's later revision 0.1.4, which the layout steps read, is about 2% slower. On the
-release 2.0 layout it gave a slow ``clk_core`` minimum period of 8.351 ns against 8.200 ns, so a chip that times the
-block with that revision will see its slow-corner paths about 2% longer than the block's sign-off.
+reads (revision 0.1.3). The kit's later revision 0.1.4, which the layout steps of releases 2.0 to 2.2 read, is about
+2% slower. On the release 2.0 layout it gave a slow ``clk_core`` minimum period of 8.351 ns against 8.200 ns, so a
+chip that times the block with that revision will see its slow-corner paths about 2% longer than the block's
+sign-off. From release 3.0 synthesis and every layout step read the platform's Liberty, the same files as the
+sign-off and the views.
 
 Resets
 ------
@@ -358,10 +363,10 @@ Triggers and the delay line
 
 Each channel c drives ``trig_pulse[c]`` high for ``WIDTH`` cycles of ``clk_core`` (1 to 15) and a 5-bit fine-time
 code on ``trig_fine[5c+4:5c]``. A channel fires at most once per four cycles, and the four channels fire
-independently. The code is the position of the crossing within its cycle in 32nds of the ``clk_core`` period (260 ps
-steps at 120 MHz), where 0 is the start of the cycle and 31 its end. The block applies no fine delay itself. A delay
-line that delays the pulse by the code's share of the period places the pulse edge at the crossing, a fixed number
-of cycles later.
+independently. The code is the position of the crossing within its cycle in 32nds of the ``clk_core`` period (234 ps
+steps at 133.3 MHz and 260 ps at 120 MHz), where 0 is the start of the cycle and 31 its end. The block applies no
+fine delay itself. A delay line that delays the pulse by the code's share of the period places the pulse edge at the
+crossing, a fixed number of cycles later.
 
 ``trig_fine`` and ``trig_pulse`` are registered at the same ``clk_core`` edge, and the code then holds until the
 channel's next fire, at least four cycles later. The I/O block should therefore take the code with ``clk_core`` at
@@ -468,6 +473,109 @@ release 2.1's, and the Liberty models and the view constraints of release 2.2 ar
 2.1's within 0.001 ns, 0.001 mW and 0.001%, so the figures of these notes hold for both releases (run record "Release
 2.2").
 
+Release 3.0
+-----------
+
+Release 3.0 is the function of release 2.2, cycle for cycle, with ``clk_core`` at 133.3 MHz (7.5 ns), laid out
+afresh. The ports, the register map and the reset values are those of release 2.2, and ``ID`` reads 0x50435403
+(revision 0x03). Every change to the RTL is proved sequentially equivalent at the ports to the release 2.2 RTL
+(specification, section RTL freeze), so software sees the same behaviour in cycles. The release 3.0 figures below are
+taken from its layout and sign-off run (run record "Release 3.0").
+
+.. list-table:: Release 3.0 against release 2.2 (one lane)
+   :header-rows: 1
+
+   * - Item
+     - Release 2.2
+     - Release 3.0
+   * - ``clk_core`` in ``func``
+     - 120 MHz, 8.333 ns
+     - 133.3 MHz, 7.5 ns
+   * - ``clk_reg`` in ``func``
+     - 50 MHz
+     - 50 MHz
+   * - Strobe to trigger
+     - 24 cycles, 200 ns
+     - 24 cycles, 180 ns
+   * - Fine-time step
+     - 260 ps
+     - 234 ps
+   * - ``COAST_LIMIT`` after a core reset
+     - 4,096 cycles, 34.1 us
+     - 4,096 cycles, 30.72 us
+   * - Die
+     - 2110.56 x 1330.56 um (2.808 mm2)
+     - FIGURE x FIGURE um (FIGURE mm2)
+   * - Core
+     - 2090.40 x 1307.88 um
+     - FIGURE x FIGURE um
+   * - Workload power (estimate, typical corner)
+     - 24.05 mW
+     - FIGURE mW
+   * - SRAM bound in the IR check
+     - 0.3106 mW a macro
+     - 0.345 mW a macro
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 0.044% and 0.028%
+     - FIGURE% and FIGURE%
+
+The outline is derived from the release 3.0 netlist at 52% starting utilization, 1.6:1 east-west, in whole rows and
+sites. The pins are on the same edges and in the same order as in release 2.1 (section Outline and pins), and their
+positions follow the new outline.
+
+.. list-table:: Pins by edge, centres from the south-west corner (release 3.0 layout)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - West
+     - Metal3
+     - 113
+     - y FIGURE to FIGURE
+   * - East
+     - Metal3 (48), Metal5 (49)
+     - 97
+     - y FIGURE to FIGURE
+   * - North
+     - Metal2
+     - 87
+     - x FIGURE to FIGURE
+   * - South
+     - Metal2
+     - 18
+     - x FIGURE to FIGURE
+
+Because the block is laid out afresh, the chip takes the outline, the pins and the supply straps from the release
+3.0 LEF view, and every mask of the block is new. The count, pitch and first positions of the supply straps are
+FIGURE. The chip's grid and bumps may drop at most FIGURE mV at the block's ``VDD`` pins and FIGURE mV at its ``VSS``
+pins. Two instances draw FIGURE mW on the workload.
+
+The port budgets in ns are those of release 2.2 (specification, section Timing targets), so the chip's paths to and
+from the block keep their time and the shorter period is taken inside the block. The chip times both instances with
+``clk_core`` at 7.5 ns. The minimum period of ``clk_core`` in the Liberty models is FIGURE ns at the slow corner,
+and the mean clock arrivals from which the port budgets count are FIGURE. ``make check-views`` compares the models
+with the sign-off timing at the typical corner too.
+
+With one lane the converter interface can present a sample set every fourth cycle, every 30 ns. The delay lines
+must take the fine-time code in steps of a 32nd of the 7.5 ns period, 234 ps, so a delay line set up for 260 ps
+steps places the pulse edge off the crossing. Software that derives ``COAST_LIMIT`` from a time counts 133.3 cycles
+a microsecond. The default limit stops the channels 30.72 us after the last set with a head in its window, so a
+stream whose sets are between 30.72 us and 34.1 us apart, which release 2.2 serves with the default, sets
+``COAST`` on release 3.0 unless software writes the limit. A chip that clocks the block at 120 MHz gets the times
+of release 2.2, and ``make bench-lanes`` runs the testbench at one lane with ``clk_core`` at 8.333 ns for that clock
+ratio.
+
+The spare groups are those of release 2.1, with a group in the ``clk_reg`` domain, whose flop is clocked from the
+``clk_reg`` tree and sits on chain 7, and a group for the top-level decision logic. The final layout is checked for
+spare pins under the routed wires of other nets. The layout's ``reports/spare_cells.txt`` lists the FIGURE spare
+cells with their places. The block has FIGURE scan flops on its eight chains.
+
+The last timing repair is a stage of the layout flow on the routed database, and the final database that it leads
+to is the one signed off and the one from which the views are written. The metal-only ECO stage runs on it only with
+the empty change list.
+
 Not checked
 -----------
 
@@ -476,7 +584,7 @@ Not checked
 - The activity comes from a run without cell delays, so glitch power is left out.
 - The model writer leaves out exceptions given with ``-through`` or ``-to``, which include the crossing bounds
   between the two clocks, so the models may be tighter than the block.
-- The typical models and the shift mode are not compared with the sign-off timing.
+- The shift mode is not compared with the sign-off timing. The typical models are compared from release 3.0 on.
 - The clock report gives no arrivals at the typical corner.
 - Capture with ``scan_mode`` high and ``scan_en`` low is not timed as a mode of its own. Only the modes ``func``
   and ``shift`` are timed.
@@ -485,4 +593,5 @@ Not checked
   macro's edge.
 - The drop of the chip's grid, and the current density in the TopMetal1 pins and the chip's TopVia2, were not
   checked at the block level.
-- The spare groups are spread by unit, and none serves the ``clk_reg`` domain or the top-level decision logic.
+- On the layouts of releases 2.1 and 2.2 the spare groups are spread by unit, and none serves the ``clk_reg`` domain
+  or the top-level decision logic. Release 3.0 adds a group for each.

@@ -21,7 +21,7 @@ Ports
      - 1
      -
      - north
-     - core clock, 120 MHz
+     - core clock, 133.3 MHz (7.5 ns), 120 MHz up to release 2.2
    * - ``rst_core_n``
      - in
      - 1

@@ -6,7 +6,8 @@ controller. Four read heads on one scale deliver sine and cosine samples. Each h
 phase by CORDIC, unwrapped to a 40-bit position and aligned by its own offset. The fusion unit combines the four
 heads, and a tracking filter holds position and velocity. Four trigger channels compare the filter's look-ahead
 position with target tables held in SRAM and drive timed pulses to the delay lines of the I/O block. A fifth SRAM
-logs every firing. The block is one flat macro on IHP SG13G2, clocked at 120 MHz, and is placed once per axis.
+logs every firing. The block is one flat macro on IHP SG13G2, clocked at 133.3 MHz, and is placed once per axis.
+Releases 1.0 to 2.2 are the 120 MHz grade of the same function (section Timing targets).
 
 The ports, the register port protocol and the register map are given in the Cambrai-PCT interface
 description. This document gives the function, the arithmetic and the timing to the clock edge, so that a
@@ -440,8 +441,8 @@ When no head is in its amplitude window, or when the sample stream stops, the fi
 channels compare a position that no head has measured. The coast limit bounds the time for which they fire on it. A
 16-bit count measures the ``clk_core`` cycles since the last set with a head in its window. When the count reaches
 ``COAST_LIMIT``, ``STATUS.COAST`` is set and the four channels fire nothing until software clears that bit. The limit
-resets to 0x1000 (4,096 cycles, 34.1 us), so the coast limit is on after a core reset. Software can write any value,
-and a limit of 0 turns the coast limit off.
+resets to 0x1000 (4,096 cycles, 30.72 us at 133.3 MHz and 34.1 us at 120 MHz), so the coast limit is on after a core
+reset. Software can write any value, and a limit of 0 turns the coast limit off.
 
 A set has a head in its window when at least one of its four heads is inside the amplitude window at the unwrap
 stage, that is when the unwrap stage registers a valid set that is not marked ``all_out`` at edge 13 (``9 + D``).
@@ -507,7 +508,8 @@ reset.
 Release 1.0 (commit b6bfb82) has no coast limit, reads 0x01 in the revision field of ``ID`` and reads ``STATUS`` bit
 3 as 0. Release 1.1 adds the coast limit as an ECO on the release 1.0 layout. Releases 1.1 to 2.1 reset
 ``COAST_LIMIT`` to 0, have no flag and read revision 0x02. Release 2.2 resets the limit to 0x1000, adds the flag and
-reads revision 0x03, as a metal-only ECO on the release 2.1 layout.
+reads revision 0x03, as a metal-only ECO on the release 2.1 layout. Release 3.0 keeps the function of release 2.2,
+cycle for cycle, revision 0x03 included.
 
 Resets
 ------
@@ -543,8 +545,8 @@ are present in the RTL with their outputs tied low and are connected by the scan
 Timing targets
 --------------
 
-Timing is signed off at the slow corner (1.08 V, 125 C) and, for hold, also at the fast corner, with 5% on-chip
-variation on cells and nets, in the modes ``func`` and ``shift``.
+Timing is signed off with 5% on-chip variation on cells and nets, in the modes ``func`` and ``shift``. Setup is met
+at the slow corner (1.08 V, 125 C), and hold at the slow and the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -552,7 +554,7 @@ variation on cells and nets, in the modes ``func`` and ``shift``.
    * - Item
      - Target
    * - ``clk_core``
-     - 8.333 ns in ``func``, 40 ns in ``shift``, setup uncertainty 250 ps, hold 50 ps
+     - 7.5 ns in ``func``, 40 ns in ``shift``, setup uncertainty 250 ps, hold 50 ps
    * - ``clk_reg``
      - 20 ns in ``func``, 40 ns in ``shift``, setup uncertainty 600 ps, hold 50 ps
    * - ``s_axis_*``
@@ -564,19 +566,49 @@ variation on cells and nets, in the modes ``func`` and ``shift``.
    * - ``reg_*``
      - 10 ns each way
    * - crossings and reset pins
-     - bounded to 8.333 ns
+     - bounded to 7.5 ns, one ``clk_core`` period, in both modes
    * - ``filter_update``
      - its own path group (into the filter's position and velocity registers) at both corners, one cycle, no
        exception
    * - clock tree
      - spread of the register clock arrivals of each clock at most 0.3 ns at every corner
 
-A stage of ``clk_core`` has about 7.0 ns for logic at the slow corner: 8.333 ns less the uncertainty, a scan flop's
-setup and clock-to-output, with the derate. One CORDIC iteration takes 1.9 to 2.4 ns there, so three fit in a stage.
-The SRAM read path is the tightest register-to-register path: the slow Liberty gives 6.42 to 6.59 ns from clock to
-``A_DOUT``, 6.92 ns with the derate, so each ``A_DOUT`` bit goes straight into a capture flop near its pin with no
-logic. Address and data need up to about 1.2 ns of hold at the slow corner and 0.4 ns at the fast one, which the
-hold repair covers.
+Release 3.0 is the 133.3 MHz grade of the function of release 2.2, which ran at 120 MHz. The latency in cycles is
+the same, so the times scale with the period. The fine-time step is a 32nd of the period.
+
+.. list-table:: Speed grades (one lane)
+   :header-rows: 1
+
+   * - Releases
+     - ``clk_core``
+     - Strobe to trigger
+     - Fine-time step
+   * - 1.0 to 2.2
+     - 120 MHz, 8.333 ns
+     - 24 cycles, 200 ns
+     - 260 ps
+   * - 3.0
+     - 133.3 MHz, 7.5 ns
+     - 24 cycles, 180 ns
+     - 234 ps
+
+The sign-off configuration holds the ``clk_core`` period in ``func`` to at most 7.5 ns as a goal, and the
+testbench runs at that period.
+
+A stage of ``clk_core`` has about 6.2 ns for logic at the slow corner. The period of 7.5 ns less the uncertainty of
+0.25 ns and a scan flop's setup of 0.34 ns leaves 6.91 ns, which is 6.58 ns with the 5% derate, and the flop's
+clock-to-output of 0.37 ns leaves 6.21 ns. The same count gave 7.0 ns at 8.333 ns. One CORDIC iteration takes 1.9 to
+2.4 ns there, so three fit in a stage. The SRAM read path is the tightest register-to-register path: the slow Liberty
+gives 6.42 to 6.59 ns from clock to ``A_DOUT``, 6.92 ns with the derate, so each ``A_DOUT`` bit goes straight into a
+capture flop at its pin with no logic. Address and data need up to about 1.2 ns of hold at the slow corner and 0.4 ns
+at the fast one, which the hold repair covers. Any shift of an SRAM clock against the capture flops is budgeted
+against the SRAM's input setup and hold at both corners, and the read capture slack is reported for each SRAM.
+
+The register read crossing, from the front end's held address (``u_front.front_address``) to the core's read data
+(``u_regs.core_rdata``), crosses the block from the north-west front end into a read multiplexer of registers spread
+over the block, under the crossing bound of one ``clk_core`` period. For 7.5 ns it is shortened at the RTL without
+moving the edge at which the core performs the access (interface description, section Register port). Its slack on
+the release 3.0 layout is FIGURE ns in ``func`` and FIGURE ns in ``shift``.
 
 Size
 ----
@@ -693,6 +725,10 @@ synthesis, and the sign-off's count, 37,762 cells without the SRAMs, misses it b
 whose 49-bit operands the specification sets, take about 1,100 cells each behind their two chained adders, and the
 correction and CORDIC of the lane take 6,400. Scan replacement then makes every register a scan flop.
 
+Release 3.0 has a size goal of at most 39,700 cells after synthesis, 5% over the 37,817 cells of release 2.2, and of
+at most 789,000 um2 of routed standard cells with the spares, 5% over the 751,494 um2 of release 2.2. Synthesis and
+every layout step read the flow platform's standard-cell Liberty, the same files as the sign-off and the views.
+
 Floorplan
 ---------
 
@@ -713,9 +749,11 @@ corridor that takes no cells. From north to south, table 0 stands at the north e
 a channel of its own, whose south side is a 10 um halo on the back of table 1. Table 1 faces south into the east
 band, table 2 faces north into it, and table 3 stands at the south edge, facing north into its own channel under the
 back of table 2. Each table's address, write and capture registers lie in a 25 um strip along its pin edge, so two
-strips lie in the band and one in each channel. The band holds the look-ahead, the four channels' queues,
-comparators, dividers and pulse logic, and the output registers, next to the trigger and position stream pins. The
-log SRAM stands at the north edge in the north-west corner, with the log controller and the register front end below
+strips lie in the band and one in each channel. Up to release 2.2 the band held the look-ahead, the four channels'
+queues, comparators, dividers and pulse logic, and the output registers. From release 3.0 the band and the two table
+channels take no cells beyond the register strips and a 20 um margin beside each, and that logic lies west of the
+tables, where each channel's queue, head, comparators and divider stay together. A channel is narrowest at its SRAM
+registers and at its trigger pins, so only those nets enter the band. The log SRAM stands at the north edge in the north-west corner, with the log controller and the register front end below
 it. The register port, clock and reset pins are on the north edge between the log SRAM and table 0, and the scan
 pins on the south edge west of the stack.
 
@@ -728,6 +766,13 @@ them, so the rows are cut 25 um short of each SRAM's west end. Release 1.0's two
 pair in one channel, left more tracks over the router's reserve at this outline (19 to 24 against 1 with the 1.1
 netlist). The floorplan script places the SRAMs from these settings and stops if the heights do not fit.
 
+Release 3.0 derives the outline from each run's netlist again, at 52% starting utilization and 1.6:1 east-west in
+whole rows and sites, until its RTL freeze, and then holds the die area at that outline as a goal: a core of
+2100.48 x 1311.66 um (4376 sites by 347 rows) and a die of 2120.64 x 1334.34 um (2,829,655 um2). With that core
+height the band takes 313.74 um, of which 259.74 um lie between its register strips. The nets that cross the band's
+west mouth are counted on the placed netlist before layout (``make mouth-crossings``), and global routing must end
+with no edge over the router's reserve at the layer adjustments of release 2.1.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -737,7 +782,7 @@ Spare gates allow a metal-only change after tape-out. A group is one ``sg13g2_in
 the lane, three each for unwrap and the register bank, two for each trigger channel and the filter, one each for the
 log, fusion and look-ahead). Six groups are added to these: one for the top level's decision logic, which synthesis
 leaves outside the units, one for the ``clk_reg`` domain, and a third for each trigger channel, whose logic lies in
-clusters on both sides of the band's mouth. The 30 groups take 4,899 um2, which the routed-area goal counts. A
+several clusters west of the tables. The 30 groups take 4,899 um2, which the routed-area goal counts. A
 unit's groups start at the medians of west-to-east slices of its cells, a few rounds of k-medians move them onto
 clusters of those cells, and each group stands on the free sites nearest its centre, the band's mouth included. The
 ``clk_reg`` group aims at the domain's flops. Every gate input is tied, the inverter's, buffer's and flop reset's
@@ -774,11 +819,13 @@ Metal4 supply pins (VDD, VDDARRAY, VSS), and VDDARRAY joins VDD. The static IR d
 rail. The block is one flat level, so the whole drop budget is its own, and there is no hierarchy to time flat.
 
 The SRAM's Liberty model gives it almost no power. The IR check therefore adds a bound to each of the five SRAMs: the
-busiest SRAM's access rate on the workload, the log's 2.831% of cycles, times 91.42 pJ an access at 120 MHz, which
-is 0.3106 mW. The energy is the total typical power of 91.42 uW/MHz in the datasheet of
-``RM_IHPSG13_1P_512x64_c2_bm_bist``, section Power Characteristics (71.40 at the slow corner and 108.3 at the fast
-one). The workload's power is the sign-off cell power plus each SRAM's own rate times the same energy at 120 MHz.
-Both figures are estimates, since the datasheet gives typical power only.
+busiest SRAM's access rate on the workload, the log's 2.831% of cycles, times 91.42 pJ an access at 133.3 MHz,
+which is 0.345 mW (0.3106 mW at 120 MHz up to release 2.2). The energy is the total typical power of 91.42 uW/MHz in
+the datasheet of ``RM_IHPSG13_1P_512x64_c2_bm_bist``, section Power Characteristics (71.40 at the slow corner and
+108.3 at the fast one). The workload's power is the sign-off cell power plus each SRAM's own rate times the same
+energy at the ``clk_core`` frequency. Both figures are estimates, since the datasheet gives typical power only. The
+sign-off's power on the workload, which counts the bound at every SRAM, has a goal of at most 29.0 mW in release
+3.0. Release 2.1's 25.02 mW on the same figure, scaled to 133.3 MHz, is 27.80 mW.
 
 Verification
 ------------
@@ -791,8 +838,9 @@ the full rate with all four channels firing, prints ``FIGURE sets_per_kcycle`` a
 Every run that fires prints ``FIGURE trigger_latency_cycles`` and fails if any pulse differs from the specified
 latency. The workload run also prints each SRAM's access rate over the activity window, the cycles in which the
 model's copy of that SRAM is enabled over all cycles, since the testbench does not reach inside the design. The
-testbench takes the lane count as a parameter. Sign-off runs it at one lane, and ``make test`` also runs every run
-at two and four lanes, where the latency is 22 and 21 cycles.
+testbench takes the lane count as a parameter and the ``clk_core`` period. Sign-off runs it at one lane and 7.5 ns.
+``make test`` also runs every run at two and four lanes at 7.5 ns, where the latency is 22 and 21 cycles, and at one
+lane at 8.333 ns, the clock ratio of the 120 MHz grade.
 
 RTL freeze
 ~~~~~~~~~~
@@ -804,3 +852,10 @@ Release 2.0 folds that patch into the RTL and recovers area, and its RTL is froz
 outline, the pins and the die goal were fixed. Release 2.1 keeps that RTL, and release 2.2 changes it only by the
 patch ``eco/rtl.patch``, which its metal-only ECO implements. A later change to the RTL needs a reason from a report,
 a review or a failing test, given in its commit message.
+
+Release 3.0 starts from the release 2.2 RTL with that patch folded in. A change that it makes for timing needs a
+reason from a timing report and keeps the behaviour of every port, cycle for cycle. Each such change is proved
+sequentially equivalent at the ports to the release 2.2 RTL from reset. A change that is equivalent only while a
+configuration register holds still, such as a product with ``LOOKAHEAD`` or a filter shift moved a register earlier,
+is not taken, unless a testbench case that writes that register in mid-traffic is added and is seen to fail on the
+unequal RTL. The RTL of release 3.0 is frozen at commit 2530b1f, after which the outline and the die goal are fixed.

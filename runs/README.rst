@@ -6,9 +6,11 @@ Releases
 
 A release is named by its commit, since tags do not travel with the repository. Each release builds from a clean
 checkout of its commit with the tools named in ``tools/README.rst`` of that commit: ``make signoff`` rebuilds its
-layout, views and sign-off, and ``SIGNOFF_ARGS=--release`` applies the release bars. At commit 94f3d8c that one
-command rebuilds release 1.0 and then the ECO of release 1.1 on it (``make eco`` builds the ECO alone). From
-release 2.2 on it rebuilds release 2.1 and then the metal-only ECO of release 2.2 on it, and signs off both.
+layout, views and sign-off, and ``SIGNOFF_ARGS=--release`` applies the release bars. Releases 1.0 to 2.2 build from
+their own commits as listed below. At commit 94f3d8c that one command rebuilds release 1.0 and then the ECO of
+release 1.1 on it (``make eco`` builds the ECO alone). At commit 51ea11a it rebuilds release 2.1 and then the
+metal-only ECO of release 2.2 on it, and signs off both. Release 3.0 and later build with ``make signoff`` from
+their own commit as one layout with no ECO, and the ECO stage runs on it only with the empty change list.
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +45,11 @@ release 2.2 on it rebuilds release 2.1 and then the metal-only ECO of release 2.
      - the coast limit on after a core reset and revision 0x03, as a metal-only ECO on the release 2.1 layout
      - ``make signoff`` (release 2.1, then the ECO)
      - ``release_2_2.rst``
+   * - 3.0
+     - FIGURE
+     - release 2.2's function at 133.3 MHz (``clk_core`` 7.5 ns), laid out afresh
+     - ``make signoff``
+     - ``release_3_0.rst``
 
 Runs
 ----
