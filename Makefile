@@ -19,6 +19,7 @@ include tools/bench.mk
 .PHONY: cts global-route route repair final gds clock-report picture-spares
 .PHONY: bench-lanes views update-views check-views test-check-views timing-table test-timing-table scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan test-clock-report signoff
 .PHONY: check-spares test-check-spares
+.PHONY: proof-reference prove-release test-prove-release
 
 synth: $(BUILD)/1_synth.v $(BUILD)/synth_cells.txt
 floorplan: $(BUILD)/2_floorplan.odb
@@ -127,6 +128,37 @@ equivalence-synth: $(BUILD)/1_synth.v
 
 equivalence: $(BUILD)/3_place.v $(BUILD)/1_synth.v
 	$(call equivalence,$(BUILD)/3_place.v,$(BUILD)/1_synth_stages,$(BUILD)/equivalence/place,scan)
+
+# equivalence with release 2.2
+# The reference RTL comes from its commit, so the proofs rebuild from committed files alone.
+PROOF_REFERENCE := c4019e6
+PROOFS := build/proofs
+
+proof-reference:
+	rm -rf $(PROOFS)/reference
+	mkdir -p $(PROOFS)/reference
+	for file in $$(git ls-tree --name-only $(PROOF_REFERENCE) rtl/); do \
+		git show $(PROOF_REFERENCE):$$file > $(PROOFS)/reference/$$(basename $$file) || exit 1; done
+
+prove-release: proof-reference
+	tclsh proofs/prove.tcl $(PROOFS)/reference rtl $(PROOFS)/release
+
+# copy of the RTL with one test patch
+define patched_rtl
+	rm -rf $(PROOFS)/$(1)
+	mkdir -p $(PROOFS)/$(1)/rtl
+	cp rtl/*.sv $(PROOFS)/$(1)/rtl/
+	patch -s -d $(PROOFS)/$(1) -p0 < tests/cases/$(1).patch
+endef
+
+# The proof must end in a counterexample on read data loaded an edge late, on a request copy taken an edge late, and
+# on clocks that may put fewer than two clk_core edges in a clk_reg cycle.
+test-prove-release: proof-reference
+	$(call patched_rtl,late_read_data)
+	$(call patched_rtl,late_request_copy)
+	tclsh proofs/prove.tcl $(PROOFS)/reference $(PROOFS)/late_read_data/rtl $(PROOFS)/late_read_data/proof; test $$? -eq 1
+	tclsh proofs/prove.tcl $(PROOFS)/reference $(PROOFS)/late_request_copy/rtl $(PROOFS)/late_request_copy/proof; test $$? -eq 1
+	tclsh proofs/prove.tcl $(PROOFS)/reference rtl $(PROOFS)/interleaved -set proof_environment.RATIO=0; test $$? -eq 1
 
 # floorplan and scan targets of the placed design
 OPENROAD := openroad -exit -no_init -no_splash

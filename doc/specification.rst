@@ -532,6 +532,13 @@ short wire and one buffer input. The two clocks are asynchronous. Every crossing
 synchronizer, or data held stable and qualified by such a level, and each crossing path is bounded to one
 ``clk_core`` period in the constraints.
 
+The core decodes a register transfer from its own copy of the front end's address and write flag, taken through a
+clock gate that is open while the synchronized request level is low. The copy's last load is at the edge at which
+the core first sees the request, one ``clk_core`` cycle after the buffer settled, and it then holds until the
+request level is seen low. Only the copy's inputs cross, and the decode and read multiplexer are timed within
+``clk_core``. The copy equals the buffer during every access as long as a ``clk_reg`` cycle holds at least two
+``clk_core`` edges (20 ns against 7.5 ns and 8.333 ns).
+
 Clock gates (the kit's ``sg13g2_slgcp_1`` behind ``pct_clock_gate``) gate each lane, the CORDIC stages, the fusion
 unit, each channel's queue and pulse counter, the log FIFO, every configuration register bank and each SRAM clock.
 Their test enable is ``scan_en``. A gated group with a synchronous reset has its gate enabled during reset.
@@ -841,6 +848,41 @@ model's copy of that SRAM is enabled over all cycles, since the testbench does n
 testbench takes the lane count as a parameter and the ``clk_core`` period. Sign-off runs it at one lane and 7.5 ns.
 ``make test`` also runs every run at two and four lanes at 7.5 ns, where the latency is 22 and 21 cycles, and at one
 lane at 8.333 ns, the clock ratio of the 120 MHz grade.
+
+Equivalence with release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An RTL change after release 2.2 is proved sequentially equivalent to the RTL of release 2.2 (commit c4019e6) by
+``make prove-release``, which takes that RTL from its commit and runs Yosys and ABC. ``proofs/units.tcl`` lists the
+proof units. A unit names its top and the modules that it takes out at their ports: both designs share those
+modules' outputs as free inputs and must drive the same values into them at every step. Equivalence of the unit
+then gives equivalence at the ports of ``pct_top``, provided that the modules taken out are unchanged, which the
+script checks file by file. A unit may add a lemma about the new RTL, which is proved on its own and then assumed in
+the equivalence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Proof model
+   * - Clocks
+     - ``clk_core`` and ``clk_reg`` of any phase and duty cycle, each ``clk_reg`` cycle holding at least two
+       ``clk_core`` rising edges; every flop and latch samples on the solver's step
+   * - Start and resets
+     - every flop at 0 and both reset pins asserted in the first step, then every pin free, resets included
+   * - Test controls
+     - ``scan_en`` and ``scan_mode`` held at 0, as in functional operation
+   * - Lanes
+     - ``LANES`` = 1; the lanes, unwrap, fusion, filter and look-ahead units, the fine-time dividers and the SRAM
+       wrappers are taken out
+
+The unit ``register_port`` covers the decoded copy of the register transfer (section Clocks, clock gating and scan).
+Its lemma states that in every cycle in which the core acts on a transfer, the copy equals the decode of the
+front end's buffer. If ``clk_reg`` may run faster than that, the lemma fails. In its counterexample a register port
+reset during a read is followed by a new read that the front end takes before the core has seen the request fall,
+and the core then acts on the abandoned read's address, where release 2.2 uses the new one. ``make test-prove-release``
+expects a counterexample in that case, on RTL that loads the read data one edge late, and on RTL whose copy is
+taken one edge after the request is seen.
 
 RTL freeze
 ~~~~~~~~~~

@@ -66,7 +66,7 @@ reason = "request, acknowledge and core-ready levels of the register port handsh
 [[crossing]]
 scheme = "qualified"
 from = ["u_front.front_address", "u_front.front_wdata", "u_front.front_write"]
-reason = "transfer held in the front end's buffer from before the request level rises until the acknowledge is seen"
+reason = "transfer held in the front end's buffer from the edge that raises the request level until the acknowledge is seen. The core copies the address and write flag through a clock gate that is open while its synchronized request is low, and takes the write data only in accesses that the synchronized request enables"
 
 [[crossing]]
 scheme = "qualified"

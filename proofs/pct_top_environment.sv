@@ -1,0 +1,1 @@
+bind pct_top proof_environment u_environment (.*);
