@@ -61,6 +61,9 @@ own_checks() {
 
 own_checks "" $build build/signoff/pct
 
+# the register port change against the release 2.2 RTL
+item prove_release $make prove-release
+
 # nets across the band's mouth on the placed layout
 item mouth_crossings $make -o $build/3_place.def mouth-crossings
 

@@ -109,7 +109,7 @@ if {![info exists ::env(TABLE_CORNER)]} {
           lappend expected ${side}_$group
         }
       }
-      lappend expected register_read_crossing {*}[sram_figures $corner]
+      lappend expected register_read_crossing register_read_data {*}[sram_figures $corner]
       foreach name $expected {
         if {![dict exists $found $name]} {
           dict set found $name {none - -}
@@ -241,8 +241,12 @@ foreach group [sta::path_group_names] {
 }
 
 # register read crossing
+# The core captures the front end's held address in copy and decode registers, and the read multiplexer runs from
+# them into the read data, so the crossing ends in the register bank and the read data is a clk_core path.
 emit register_read_crossing [worst_path -path_delay max -from [get_cells u_front.front_address*] \
-  -to [get_cells u_regs.core_rdata*]]
+  -to [get_cells u_regs.*]]
+emit register_read_data [worst_path -path_delay max \
+  -from [get_cells {u_regs.request_address* u_regs.request_write* u_regs.*_hit*}] -to [get_cells u_regs.core_rdata*]]
 
 # SRAMs
 set macros [dict create]
