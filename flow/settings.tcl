@@ -72,7 +72,7 @@ set spare_landing_vias {Via1_XX_s Via1_XY_s Via1_YX_s Via1_YY_s Via1_s}
 # The registers at the ports must stay near the mean arrival, so the skew is bounded under 2% of the period.
 set cts_cluster_size 8
 set cts_max_skew 0.15
-# The routed spread of register clock arrivals is held to 0.3 ns at every corner, 3.6% of the clk_core period.
+# The routed spread of register clock arrivals is held to 0.3 ns at every corner, 4% of the clk_core period.
 set clock_spread_limit 0.30
 
 # timing repair
