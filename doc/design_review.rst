@@ -310,8 +310,8 @@ specification, the RTL, the layout flow or the ECO's change list, and the table 
      - Every RTL change of release 3.0 is proved sequentially equivalent at the ports to the release 2.2 RTL from
        reset. A change that is equivalent only while a register holds still is not taken, or comes with a new
        testbench case that writes that register in mid-traffic and is seen to fail on the unequal RTL.
-     - the sequential equivalence proofs against the release 2.2 RTL (make target FIGURE), listed in the run record
-       "Release 3.0"
+     - the sequential equivalence proofs against the release 2.2 RTL (``make prove-release``, and
+       ``make test-prove-release`` for its failing cases), listed in the run record "Release 3.0"
    * - I3
      - The SRAM's clock to ``A_DOUT`` is about 6.45 ns at the slow corner, 6.77 ns with the 5% derate. At 7.5 ns
        less 250 ps of uncertainty and the capture flop's setup, the read capture keeps about 0.1 to 0.3 ns before

@@ -505,19 +505,19 @@ taken from its layout and sign-off run (run record "Release 3.0").
      - 4,096 cycles, 30.72 us
    * - Die
      - 2110.56 x 1330.56 um (2.808 mm2)
-     - FIGURE x FIGURE um (FIGURE mm2)
+     - 2120.64 x 1334.34 um (2.830 mm2)
    * - Core
      - 2090.40 x 1307.88 um
-     - FIGURE x FIGURE um
+     - 2100.48 x 1311.66 um
    * - Workload power (estimate, typical corner)
      - 24.05 mW
-     - FIGURE mW
+     - 27.52 mW
    * - SRAM bound in the IR check
      - 0.3106 mW a macro
      - 0.345 mW a macro
    * - Static IR drop, ``VDD`` and ``VSS``
      - 0.044% and 0.028%
-     - FIGURE% and FIGURE%
+     - 0.054% and 0.066%
 
 The outline is derived from the release 3.0 netlist at 52% starting utilization, 1.6:1 east-west, in whole rows and
 sites. The pins are on the same edges and in the same order as in release 2.1 (section Outline and pins), and their
@@ -533,29 +533,32 @@ positions follow the new outline.
    * - West
      - Metal3
      - 113
-     - y FIGURE to FIGURE
+     - y 601.44 to 883.68
    * - East
      - Metal3 (48), Metal5 (49)
      - 97
-     - y FIGURE to FIGURE
+     - y 538.44 to 795.48
    * - North
      - Metal2
      - 87
-     - x FIGURE to FIGURE
+     - x 819.84 to 1280.64
    * - South
      - Metal2
      - 18
-     - x FIGURE to FIGURE
+     - x 235.20 to 1280.64
 
 Because the block is laid out afresh, the chip takes the outline, the pins and the supply straps from the release
-3.0 LEF view, and every mask of the block is new. The count, pitch and first positions of the supply straps are
-FIGURE. The chip's grid and bumps may drop at most FIGURE mV at the block's ``VDD`` pins and FIGURE mV at its ``VSS``
-pins. Two instances draw FIGURE mW on the workload.
+3.0 LEF view, and every mask of the block is new. The supply straps are 2.2 um wide on TopMetal1 at a 37.8 um
+pitch from y 11.12 to 1323.22 um, 55 for ``VDD`` centred from x 42.58 to 2083.78 um and 56 for ``VSS`` from x 23.68
+to 2102.68 um. The block's own static drop is 0.643 mV on ``VDD`` and 0.795 mV on ``VSS`` with the SRAM bound, so
+the chip's grid and bumps may drop at most 35.36 mV at the block's ``VDD`` pins and 35.21 mV at its ``VSS`` pins.
+Two instances draw 55.0 mW on the workload.
 
 The port budgets in ns are those of release 2.2 (specification, section Timing targets), so the chip's paths to and
 from the block keep their time and the shorter period is taken inside the block. The chip times both instances with
-``clk_core`` at 7.5 ns. The minimum period of ``clk_core`` in the Liberty models is FIGURE ns at the slow corner,
-and the mean clock arrivals from which the port budgets count are FIGURE. ``make check-views`` compares the models
+``clk_core`` at 7.5 ns. The minimum period of ``clk_core`` in the Liberty models is 7.346 ns at the slow corner,
+and the mean clock arrivals from which the port budgets count are 1.665, 1.050 and 0.705 ns for ``clk_core`` and
+1.013, 0.648 and 0.440 ns for ``clk_reg`` at the slow, typical and fast corners. ``make check-views`` compares the models
 with the sign-off timing at the typical corner too.
 
 With one lane the converter interface can present a sample set every fourth cycle, every 30 ns. The delay lines
@@ -568,9 +571,10 @@ of release 2.2, and ``make bench-lanes`` runs the testbench at one lane with ``c
 ratio.
 
 The spare groups are those of release 2.1, with a group in the ``clk_reg`` domain, whose flop is clocked from the
-``clk_reg`` tree and sits on chain 7, and a group for the top-level decision logic. The final layout is checked for
-spare pins under the routed wires of other nets. The layout's ``reports/spare_cells.txt`` lists the FIGURE spare
-cells with their places. The block has FIGURE scan flops on its eight chains.
+``clk_reg`` tree and sits on chain 7, a group for the top-level decision logic and a third group for each trigger
+channel, 30 groups in all. The final layout is checked for spare pins under the routed wires of other nets, and all
+1,020 spare pins are free. The layout's ``reports/spare_cells.txt`` lists the 360 spare cells with their places. The
+block has 5,842 scan flops on its eight chains, 30 of them spares.
 
 The last timing repair is a stage of the layout flow on the routed database, and the final database that it leads
 to is the one signed off and the one from which the views are written. The metal-only ECO stage runs on it only with

@@ -614,8 +614,9 @@ against the SRAM's input setup and hold at both corners, and the read capture sl
 The register read crossing, from the front end's held address (``u_front.front_address``) to the core's read data
 (``u_regs.core_rdata``), crosses the block from the north-west front end into a read multiplexer of registers spread
 over the block, under the crossing bound of one ``clk_core`` period. For 7.5 ns it is shortened at the RTL without
-moving the edge at which the core performs the access (interface description, section Register port). Its slack on
-the release 3.0 layout is FIGURE ns in ``func`` and FIGURE ns in ``shift``.
+moving the edge at which the core performs the access (interface description, section Register port). On the
+release 3.0 layout the crossing into the copy keeps 5.177 ns at the slow corner in both modes, and the read
+multiplexer from the copy into the read data keeps 1.029 ns of setup in ``func``.
 
 Size
 ----

@@ -46,7 +46,7 @@ their own commit as one layout with no ECO, and the ECO stage runs on it only wi
      - ``make signoff`` (release 2.1, then the ECO)
      - ``release_2_2.rst``
    * - 3.0
-     - FIGURE
+     - e1a936c
      - release 2.2's function at 133.3 MHz (``clk_core`` 7.5 ns), laid out afresh
      - ``make signoff``
      - ``release_3_0.rst``
@@ -499,3 +499,83 @@ Runs
      - 0 (590 rules)
      - 37,817 (patched RTL)
      - ``release_2_2.rst``
+   * - 3.0, first pass at 7.5 ns
+     - f449016
+     - final layout; sign-off slack only: setup FAIL, 33 of 12,095 endpoints
+     - -0.338 (setup, func, slow)
+     - -2.745
+     - +0.076 (layout tool, fast)
+     - 85 tracks on 82 edges over the reserve
+     - 0 router violations
+     - 38,233
+     - ``release_3_0.rst``
+   * - 3.0, wires estimated as sign-off extracts
+     - 3c507e0
+     - final layout; sign-off slack, 39 of 39
+     - +0.005 (setup, func, slow)
+     - 0.000
+     - met
+     - 145 tracks on 132 edges
+     - 0 router violations
+     - 38,233
+     - ``release_3_0.rst``
+   * - 3.0, last repair on the routed database
+     - a0f5fb6
+     - final layout; sign-off slack, 39 of 39
+     - +0.175 (SRAM read capture, table 0)
+     - 0.000
+     - +0.075 (fast)
+     - 145 tracks on 132 edges
+     - 0 router violations
+     - 38,233
+     - ``release_3_0.rst``
+   * - 3.0, channel logic kept west of the tables
+     - 403cbd7
+     - final layout; sign-off slack, 39 of 39
+     - +0.123
+     - 0.000
+     - +0.078 (fast)
+     - 0; 461 nets enter the band by its mouth (943 before)
+     - 0 router violations
+     - 38,233
+     - ``release_3_0.rst``
+   * - 3.0, spare groups of release 3.0
+     - fcbfb6b
+     - final layout; layout tool's timing
+     - +0.090 (layout tool)
+     - 0.000
+     - +0.089 (layout tool)
+     - 0
+     - 0 router violations, 0 of 1,020 spare pins blocked
+     - 38,233
+     - ``release_3_0.rst``
+   * - 3.0, register port change (RTL freeze at 2530b1f)
+     - d9da23d
+     - final layout; sign-off slack, 39 of 39
+     - +0.155
+     - 0.000
+     - +0.085 (fast)
+     - 0; 422 nets enter the band
+     - 0 router violations
+     - 39,172
+     - ``release_3_0.rst``
+   * - 3.0 record run
+     - c73b0a1, clean clone
+     - sign-off, ``--record``, SIGNOFF PASS (30 passed); own items 10 of 11, the timing table failing on the crossing that the copy had moved (mended at be3dcb1)
+     - +0.155 (setup, func, slow)
+     - 0.000
+     - +0.085 (func, fast)
+     - 0
+     - 0 (862 rules)
+     - 39,172
+     - ``release_3_0.rst``
+   * - 3.0, DRC with the kit's extra rules
+     - 2530b1f, the frozen layout
+     - sign-off DRC alone
+     - 
+     - 
+     - 
+     - 
+     - 0 (862 rules)
+     - 39,172
+     - ``release_3_0.rst``
