@@ -579,3 +579,13 @@ Runs
      - 0 (862 rules)
      - 39,172
      - ``release_3_0.rst``
+   * - 3.0, ``.ci/run`` with an empty home folder
+     - e1a936c, clean clone
+     - make test: function checks, bench lanes, flow through placement, mouth count, early sign-off, equivalence of the placed netlist; passed in 13 min 28 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 39,172
+     - ``release_3_0.rst``

@@ -6,6 +6,10 @@ Release 3.0 is a 133.3 MHz grade of release 2.2. ``clk_core`` runs at 7.5 ns in 
 period is the specification's as before, and the project's goals bound the size, the routed area, the power and the
 die. Release 3.0 is commit {{RELEASE}}.
 
+.. image:: ../doc/images/pct_3_0.png
+   :alt: routed layout of release 3.0, SRAMs in green, the band and table channels east of the mouth holding only the
+         register strips, and the 30 spare groups marked
+
 Release run
 -----------
 
@@ -103,6 +107,101 @@ corner, equal to sign-off's worst figures within 1 ps).
    * - RTL compare points on random cycles
      - 82 of 18,949
      - 90 of 18,991
+
+By path group, from the same tables (``none`` where the group has no path, such as hold under the crossing
+bounds, and in shift mode the clears, which come straight from the reset pins):
+
+.. list-table:: Worst setup / hold slack by path group in ns, release 2.1 at 8.333 ns
+   :header-rows: 1
+
+   * - Mode, corner
+     - ``clk_core``
+     - ``clk_reg``
+     - ``filter_update``
+     - ``asynchronous``
+     - ``path_delay``
+   * - func, slow
+     - +0.348 / +0.231
+     - +7.119 / +0.321
+     - +0.933 / +0.491
+     - +6.360 / +0.890
+     - +0.947 / none
+   * - func, typical
+     - +2.175 / +0.142
+     - +7.989 / +0.170
+     - +3.622 / +0.285
+     - +7.030 / +0.512
+     - +4.079 / none
+   * - func, fast
+     - +2.755 / +0.093
+     - +8.473 / +0.086
+     - +5.180 / +0.163
+     - +7.403 / +0.311
+     - +5.717 / none
+   * - shift, slow
+     - +32.015 / +0.231
+     - +27.119 / +0.321
+     - +32.600 / +0.491
+     - none
+     - +0.947 / none
+   * - shift, typical
+     - +33.843 / +0.142
+     - +27.989 / +0.170
+     - +35.289 / +0.285
+     - none
+     - +4.079 / none
+   * - shift, fast
+     - +34.422 / +0.093
+     - +28.473 / +0.086
+     - +36.847 / +0.163
+     - none
+     - +5.717 / none
+
+.. list-table:: Worst setup / hold slack by path group in ns, release 3.0 at 7.5 ns
+   :header-rows: 1
+
+   * - Mode, corner
+     - ``clk_core``
+     - ``clk_reg``
+     - ``filter_update``
+     - ``asynchronous``
+     - ``path_delay``
+   * - func, slow
+     - +0.154 / +0.269
+     - +7.130 / +0.334
+     - +0.922 / +0.525
+     - +5.537 / +1.006
+     - +2.469 / none
+   * - func, typical
+     - +1.523 / +0.156
+     - +8.019 / +0.173
+     - +3.341 / +0.311
+     - +6.194 / +0.589
+     - +4.536 / none
+   * - func, fast
+     - +2.016 / +0.090
+     - +8.511 / +0.085
+     - +4.711 / +0.181
+     - +6.554 / +0.371
+     - +5.665 / none
+   * - shift, slow
+     - +32.654 / +0.269
+     - +27.131 / +0.334
+     - +33.422 / +0.525
+     - none
+     - +2.469 / none
+   * - shift, typical
+     - +34.023 / +0.156
+     - +28.019 / +0.173
+     - +35.841 / +0.311
+     - none
+     - +4.536 / none
+   * - shift, fast
+     - +34.516 / +0.090
+     - +28.511 / +0.085
+     - +37.211 / +0.181
+     - none
+     - +5.665 / none
 
 Cells after synthesis by unit (``build/pct/synth_cells.txt``, the five SRAMs left out of the totals):
 
@@ -217,9 +316,12 @@ The crossing into the copy keeps +5.177 ns at the slow corner, where release 2.1
 8.333 ns, and the multiplexer from the copy into ``core_rdata`` keeps +1.029 ns of ``clk_core`` setup. The register
 bank gains 13 flops and a clock gate.
 
-``make timing-table`` on the release 2.1 layout shows that the path that the review names as the tightest under the
-bound (+0.947 ns in shift mode) ends at ``u_trigger[1].u_unit.sram_read``, not at ``u_regs.core_rdata``, whose own
-crossing had +1.137 ns. Both start at ``u_front.front_address``, and both now end at the copy.
+The change was made ahead of need. The closure order put this path first from the review's figure of about +0.11 ns
+at 7.5 ns, scaled from release 2.1's +0.947 ns in shift mode. ``make timing-table`` on the release 2.1 layout shows
+that this +0.947 ns path ends at ``u_trigger[1].u_unit.sram_read`` and that the crossing into ``u_regs.core_rdata``
+had +1.137 ns. On the first 7.5 ns layouts the worst path under the crossing bounds, ``front_address[0]`` into
+``core_rdata[5]``, kept +1.437 ns at sign-off (commit a0f5fb6). Both paths start at ``u_front.front_address``, and
+both now end at the copy.
 
 Equivalence with release 2.2
 ----------------------------
