@@ -589,3 +589,13 @@ Runs
      - 
      - 39,172
      - ``release_3_0.rst``
+   * - Release 3.0
+     - e1a936c, clean clone
+     - sign-off with the release bars, SIGNOFF PASS (31 passed); own items 12 of 12
+     - +0.155 (setup, func, slow)
+     - 0.000
+     - +0.085 (func, fast)
+     - 0
+     - 0 (590 rules)
+     - 39,172
+     - ``release_3_0.rst``

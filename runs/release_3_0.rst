@@ -4,7 +4,7 @@ Release 3.0
 Release 3.0 is a 133.3 MHz grade of release 2.2. ``clk_core`` runs at 7.5 ns in ``func``, the function is release
 2.2's cycle for cycle, and the block is synthesized, laid out and signed off afresh. Every target other than the
 period is the specification's as before, and the project's goals bound the size, the routed area, the power and the
-die. Release 3.0 is commit {{RELEASE}}.
+die. Release 3.0 is commit e1a936c.
 
 .. image:: ../doc/images/pct_3_0.png
    :alt: routed layout of release 3.0, SRAMs in green, the band and table channels east of the mouth holding only the
@@ -13,7 +13,35 @@ die. Release 3.0 is commit {{RELEASE}}.
 Release run
 -----------
 
-{{RELEASE_RUN}}
+``SIGNOFF_ARGS=--release make signoff`` ran from a clean clone of commit e1a936c in an empty build folder, with the
+locked limits beside the clone, from 04:01 to 05:12 UTC (71 minutes). It ended::
+
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS pct: 31 passed; not applicable: frozen, levels, faults
+
+Every check passed: lock, rebuilt (the committed views), design, bench (16 of 16), coverage (99.74% of lines,
+99.05% of branches), mutants (30 of 30, and 20 of 20 in control logic), gatesim (24 of 24), size, equiv, rtl (90 of
+18,991 compare points on random cycles), structure, crossings, placement, macros, grid, routing, antenna, power, ir,
+drc (590 rules at the release bars), lvs, corners, parasitics, slack (39 of 39), clocks, electrical, sdc,
+constrained, exceptions, the nine goals (period, size, routed area, power, die, throughput, latency and its spread,
+and the locked die bound) and record (25 of 25). The project's 12 items then passed: the layout, the sign-off, the
+scan shift through all eight chains (821 or 822 flops on each ``clk_core`` chain and 91 on ``clk_reg``, 25 of 25),
+the four-state run after reset (3 of 3), the floorplan targets on the final layout (19 of 19), the spare pins (0 of
+1,020 blocked), the clock spread (0.202 and 0.075 ns for ``clk_core``, limit 0.3 ns), the Liberty models against the
+sign-off timing (24 of 24), the proof against release 2.2 (PROVED, the equivalence step in 811 s), the mouth count
+(422 nets), the timing table and the ECO with the empty change list (0 nets rerouted, the committed views rebuilt).
+
+The ``--record`` run had to come first, because the release bars compare every figure with ``runs/signoff.csv``. It
+ran on a clean clone of commit c73b0a1 from 02:32 to 03:57 UTC and ended ``SIGNOFF PASS pct: 30 passed`` with the
+kit's extra rules in its DRC (862 rules, 0 markers). Its own timing table failed, because the register port change
+had moved the end of the crossing that the script looked for. The script was mended at commit be3dcb1 and passed on
+that run's sign-off output and in the release run. The DEF of the release run equals the record run's and the frozen
+layout's byte for byte. The kit's DRC deck with its extra rules also ran on that layout in a run of its own: 862
+rules, 0 markers, 49 minutes. ``.ci/run`` passed with an empty home folder on a clean clone of commit e1a936c in 13
+minutes 28 seconds. ``make test-prove-release`` on a clean clone of commit be3dcb1 ended in the three expected
+counterexamples in 16 minutes 22 seconds.
 
 Figures
 -------
