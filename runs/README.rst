@@ -599,3 +599,13 @@ Runs
      - 0 (590 rules)
      - 39,172
      - ``release_3_0.rst``
+   * - 3.0 documents, ``.ci/run`` with an empty home folder
+     - 6479786, clean clone
+     - make test passed in 12 min 2 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 39,172
+     - ``release_3_0.rst``
