@@ -18,8 +18,9 @@ include tools/bench.mk
 .PHONY: test synth floorplan global-place place ci-flow check-placed check-floorplan test-check-floorplan mouth-crossings test-mouth-crossings picture picture-final equivalence equivalence-synth FORCE
 .PHONY: cts global-route route repair final gds clock-report picture-spares
 .PHONY: bench-lanes views update-views check-views test-check-views timing-table test-timing-table scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan test-clock-report signoff
-.PHONY: check-spares test-check-spares
+.PHONY: check-spares test-check-spares sram-clock sram-clock-final test-sram-clock
 .PHONY: proof-reference prove-release test-prove-release
+.PHONY: dropin-reference check-dropin dropin-arrivals test-check-dropin power-report test-power-report
 
 synth: $(BUILD)/1_synth.v $(BUILD)/synth_cells.txt
 floorplan: $(BUILD)/2_floorplan.odb
@@ -262,6 +263,28 @@ check-views: $(VIEW_FILES)
 timing-table:
 	BUILD_DIR=$(BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT) TIMING_SDC=$(SDC) $(OPENROAD) -threads 2 scripts/timing_table.tcl
 
+# each SRAM's clock against its capture and launch registers, with its read capture, input setup and input hold
+# The table is shown whether the check passes or fails.
+sram_clock = rm -f $(2); ($(3) SRAM_CLOCK_REPORT=$(2) $(call layout,scripts/sram_clock.tcl,$(1))); \
+	status=$$?; cat $(2); exit $$status
+
+sram-clock: $(BUILD)/4_cts.odb
+	$(call sram_clock,sram_clock_cts,$(BUILD)/reports/sram_clock_cts.txt)
+
+sram-clock-final: $(BUILD)/6_final.odb
+	$(call sram_clock,sram_clock_final,$(BUILD)/reports/sram_clock_final.txt,SRAM_CLOCK_DB=$< \
+		SRAM_CLOCK_PARASITICS=$(SIGNOFF_OUT)/parasitics)
+
+# the check must fail on a copy of the clock-tree database with two delay cells ahead of table 2's clock pin
+SRAM_CLOCK_DELAYED := $(BUILD)/tests/sram_clock_delayed
+test-sram-clock: $(BUILD)/4_cts.odb
+	mkdir -p $(BUILD)/tests
+	DELAYED_DB=$(SRAM_CLOCK_DELAYED).odb $(call layout,tests/sram_clock_delayed.tcl,tests/sram_clock_delayed_edit)
+	! ($(call sram_clock,tests/sram_clock_delayed,$(SRAM_CLOCK_DELAYED).txt,SRAM_CLOCK_DB=$(SRAM_CLOCK_DELAYED).odb))
+	grep -q '^FAIL read_setup table_2 slow_1p08V_125C' $(SRAM_CLOCK_DELAYED).txt
+	grep -q '^FAIL input_hold table_2 fast_1p32V_m40C' $(SRAM_CLOCK_DELAYED).txt
+	test $$(grep -c '^FAIL' $(SRAM_CLOCK_DELAYED).txt) -eq 2
+
 # the table must refuse sign-off figures of another layout
 test-timing-table:
 	mkdir -p $(BUILD)/tests/timing_table_other/pct
@@ -269,6 +292,19 @@ test-timing-table:
 	! BUILD_DIR=$(BUILD)/tests/timing_table_other/pct SIGNOFF_OUT=$(SIGNOFF_OUT) TIMING_SDC=$(SDC) $(OPENROAD) -threads 2 \
 		scripts/timing_table.tcl > $(BUILD)/tests/timing_table_other.log 2>&1
 	grep -q '^FAIL record' $(BUILD)/tests/timing_table_other.log
+
+# power by group, unit, net, clock gate and clock tree from a sign-off's power check
+OUT ?= $(BUILD)/reports/power
+power-report:
+	python3 scripts/power_report.py $(SIGNOFF_OUT) $(OUT) signoff/pct.toml
+
+# the report must refuse a sign-off folder without the workload's activity
+NO_ACTIVITY := $(BUILD)/tests/power_no_activity
+test-power-report:
+	rm -rf $(NO_ACTIVITY) && mkdir -p $(NO_ACTIVITY)
+	$(foreach part,power layout report.json,ln -s $(abspath $(SIGNOFF_OUT))/$(part) $(NO_ACTIVITY)/$(part) &&) true
+	! python3 scripts/power_report.py $(NO_ACTIVITY) $(NO_ACTIVITY)/out signoff/pct.toml > $(NO_ACTIVITY).log 2>&1
+	grep -q '^FAIL missing input .*activity.tcl' $(NO_ACTIVITY).log
 
 scan-shift: $(GATE_NETLIST)
 	tclsh scripts/scan_shift.tcl $(GATE_NETLIST) $(BUILD)/reports/scan_chains.txt $(CHECKS)/scan_shift
@@ -317,6 +353,36 @@ test-check-views: $(VIEW_FILES)
 	! VIEWS_DIR=$(WRONG_VIEWS) LAYOUT_DEF=$(BUILD)/6_final.def SIGNOFF_OUT=$(SIGNOFF_OUT) CHECK_DIR=$(CHECKS)/views_wrong_capacitance \
 		$(OPENROAD) -threads 1 scripts/check_views.tcl > $(BUILD)/tests/check_views_wrong_capacitance.log
 	$(foreach corner,$(VIEW_CORNERS),grep -q '^FAIL minimum_period $(corner)' $(BUILD)/tests/check_views_wrong_capacitance.log &&) true
+
+# drop-in comparison with release 3.0
+# The reference views come from release 3.0's commit, since a build of a later release overwrites lef/ and lib/.
+DROPIN_RELEASE := e1a936c
+DROPIN_ARRIVALS := runs/release_3_0_clock_arrivals.csv
+DROPIN := build/dropin
+
+dropin-reference:
+	rm -rf $(DROPIN)/reference
+	mkdir -p $(DROPIN)/reference
+	git show $(DROPIN_RELEASE):lef/pct_top.lef > $(DROPIN)/reference/pct_top.lef
+	$(foreach corner,$(VIEW_CORNERS),git show $(DROPIN_RELEASE):lib/pct_top_$(corner).lib \
+		> $(DROPIN)/reference/pct_top_$(corner).lib &&) true
+
+# the pin, clock arrival and port timing of the views against release 3.0's
+check-dropin: dropin-reference
+	python3 scripts/check_dropin.py $(DROPIN)/reference $(DROPIN_ARRIVALS) $(VIEWS) $(SIGNOFF_OUT)/report.json
+
+# release 3.0's clock arrivals, written once from the sign-off report of its release run
+DROPIN_ARRIVALS_RUN := mean arrivals in func from the sign-off report of the release run of release 3.0 (commit\
+	$(DROPIN_RELEASE), SIGNOFF PASS), by make dropin-arrivals SIGNOFF_OUT=<its sign-off folder>
+dropin-arrivals: dropin-reference
+	grep -q $$(sha256sum $(DROPIN)/reference/pct_top_slow_1p08V_125C.lib | cut -c1-64) $(SIGNOFF_OUT)/report.json
+	{ echo '# $(DROPIN_ARRIVALS_RUN)'; \
+		python3 scripts/check_dropin.py --arrivals $(SIGNOFF_OUT)/report.json; } > $(DROPIN_ARRIVALS).next
+	mv $(DROPIN_ARRIVALS).next $(DROPIN_ARRIVALS)
+
+# the comparison must pass on release 3.0's own views, and fail on a moved pin, a later output and a later clock
+test-check-dropin: dropin-reference
+	python3 tests/check_dropin_faults.py $(DROPIN)/reference $(DROPIN_ARRIVALS) $(DROPIN)/tests
 
 # sign-off
 # The script runs every item even after one fails, and fails at the end if any did.

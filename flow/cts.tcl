@@ -12,8 +12,10 @@ estimate_parasitics -placement
 # clock trees
 # The library's fanout limit of 8 holds on clock nets too, so no leaf cluster may be larger. The layout tool's
 # own options, such as its skew limit, come from its hook file.
-# The SRAM clock pins stay where the tree puts them, a little ahead of the registers' mean. The A_DOUT capture
-# paths keep most of a nanosecond of setup slack behind this tree, so they need no earlier clock.
+# The SRAM clock pins stay where the tree puts them, ahead of their capture registers. At 7.5 ns the A_DOUT
+# capture paths keep only 0.1 to 0.25 ns of setup slack, most of it that lead, so a buffer level more or less on
+# an SRAM's clock breaks its read capture or, at the fast corner, its input hold. make sram-clock reports both
+# on this stage's database.
 set tree_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)

@@ -57,6 +57,7 @@ own_checks() {
     item ${prefix}clock_skew clock_skew $folder
     item ${prefix}views $make BUILD=$folder SIGNOFF_OUT=$signoff_out -o $folder/6_final.odb -o $folder/6_final.def \
         -o $folder/6_final.gds check-views
+    item ${prefix}dropin $make BUILD=$folder SIGNOFF_OUT=$signoff_out check-dropin
 }
 
 own_checks "" $build build/signoff/pct
@@ -69,6 +70,13 @@ item mouth_crossings $make -o $build/3_place.def mouth-crossings
 
 # the run record's timing table from the sign-off parasitics
 item timing_table $make timing-table
+
+# power by group, unit, net, clock gate and clock tree for the run record
+item power_report $make power-report SIGNOFF_OUT=build/signoff/pct
+
+# each SRAM's clock and read capture, before routing and with the sign-off parasitics
+item sram_clock $make -o $build/4_cts.odb sram-clock
+item sram_clock_final $make -o $build/6_final.odb sram-clock-final
 
 # An ECO with the empty change list must leave every net as it was and rebuild the committed views.
 item eco_empty $make check-empty-eco
