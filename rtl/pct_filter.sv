@@ -29,6 +29,14 @@ module pct_filter (
   logic               update_valid;
   logic               update_jump;
   logic        [47:0] predicted;
+  logic        [19:0] broadcast_low;
+  logic        [27:0] broadcast_high;
+  logic        [11:0] prediction_low;
+  logic        [27:0] prediction_high;
+  logic               velocity_clk;
+  logic               broadcast_high_clk;
+  logic               broadcast_velocity_clk;
+  logic               prediction_high_clk;
 
   // fused set
   assign fused_scaled = {fused, 8'd0};
@@ -41,16 +49,25 @@ module pct_filter (
 
   // update
   always_ff @(posedge clk)
-    if (core_srst) begin
+    if (core_srst)
       position <= '0;
-      velocity <= '0;
-    end else if (preset) begin
+    else if (preset)
       position <= fused_scaled;
-      velocity <= '0;
-    end else begin
+    else
       position <= position_next;
+
+  pct_clock_gate u_velocity_gate (
+    .clk         (clk),
+    .enable      (core_srst || preset || innovation_valid),
+    .test_enable (scan_en),
+    .gated_clk   (velocity_clk)
+  );
+
+  always_ff @(posedge velocity_clk)
+    if (core_srst || preset)
+      velocity <= '0;
+    else
       velocity <= velocity + velocity_step;
-    end
 
   // innovation against the position after this edge
   always_ff @(posedge clk)
@@ -91,14 +108,47 @@ module pct_filter (
     end
 
   // broadcast copy and prediction
-  always_ff @(posedge clk) begin
-    broadcast_position <= position;
+  // Bits 47:20 of a position change in about one cycle in sixty at the workload's speed, so they and the
+  // velocity copy load only when they would change.
+  always_ff @(posedge clk)
+    broadcast_low <= position[19:0];
+
+  pct_clock_gate u_broadcast_high_gate (
+    .clk         (clk),
+    .enable      (core_srst || broadcast_high != position[47:20]),
+    .test_enable (scan_en),
+    .gated_clk   (broadcast_high_clk)
+  );
+
+  always_ff @(posedge broadcast_high_clk)
+    broadcast_high <= position[47:20];
+
+  pct_clock_gate u_broadcast_velocity_gate (
+    .clk         (clk),
+    .enable      (core_srst || broadcast_velocity != velocity),
+    .test_enable (scan_en),
+    .gated_clk   (broadcast_velocity_clk)
+  );
+
+  always_ff @(posedge broadcast_velocity_clk)
     broadcast_velocity <= velocity;
-  end
 
   assign predicted = broadcast_position + 48'($signed(broadcast_velocity)) * 48'd5;
 
   always_ff @(posedge clk)
-    prediction <= predicted[47:8];
+    prediction_low <= predicted[19:8];
+
+  pct_clock_gate u_prediction_high_gate (
+    .clk         (clk),
+    .enable      (core_srst || prediction_high != predicted[47:20]),
+    .test_enable (scan_en),
+    .gated_clk   (prediction_high_clk)
+  );
+
+  always_ff @(posedge prediction_high_clk)
+    prediction_high <= predicted[47:20];
+
+  assign broadcast_position = {broadcast_high, broadcast_low};
+  assign prediction = {prediction_high, prediction_low};
 
 endmodule

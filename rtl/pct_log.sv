@@ -35,6 +35,8 @@ module pct_log (
   logic             in_flight;
   logic             read_issue;
   logic             drain;
+  logic             pointer_clk;
+  logic             dropped_clk;
   logic             access_clk;
   logic             sram_clk;
   logic             sram_write;
@@ -106,7 +108,14 @@ module pct_log (
   assign read_issue = record_read && log_count != 10'd0 && !in_flight;
   assign drain = fifo_count != 4'd0 && log_count != 10'd512 && !read_issue;
 
-  always_ff @(posedge clk) begin
+  pct_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (core_srst || record_valid != 4'd0 || drain || read_issue),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (core_srst) begin
       fifo_write_pointer <= '0;
       fifo_read_pointer <= '0;
@@ -128,7 +137,14 @@ module pct_log (
   assign dropped_clear = log_request && bus_write && bus_offset == 4'hC;
   assign dropped_sum = {1'b0, dropped_total} + {14'd0, drop_count};
 
-  always_ff @(posedge clk) begin
+  pct_clock_gate u_dropped_gate (
+    .clk         (clk),
+    .enable      (core_srst || dropped_clear || dropped != 4'd0),
+    .test_enable (scan_en),
+    .gated_clk   (dropped_clk)
+  );
+
+  always_ff @(posedge dropped_clk) begin
     if (core_srst || dropped_clear) begin
       dropped_total <= '0;
     end else if (dropped_sum[16]) begin

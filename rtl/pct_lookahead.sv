@@ -21,12 +21,44 @@ module pct_lookahead (
   logic        band_jump;
   logic        stream_clk;
   logic signed [47:0] travel;
+  logic        [47:0] lookahead_next;
+  logic        [19:0] band_low;
+  logic        [27:0] band_high;
+  logic        [19:0] position_low;
+  logic        [27:0] position_high;
+  logic        [19:0] previous_low;
+  logic        [27:0] previous_high;
+  logic               band_high_clk;
+  logic               band_velocity_clk;
+  logic               position_high_clk;
+  logic               previous_high_clk;
 
   // band copy
-  always_ff @(posedge clk) begin
-    band_position <= broadcast_position;
+  // Bits 47:20 of the positions and the velocity load only when they would change.
+  always_ff @(posedge clk)
+    band_low <= broadcast_position[19:0];
+
+  pct_clock_gate u_band_high_gate (
+    .clk         (clk),
+    .enable      (core_srst || band_high != broadcast_position[47:20]),
+    .test_enable (scan_en),
+    .gated_clk   (band_high_clk)
+  );
+
+  always_ff @(posedge band_high_clk)
+    band_high <= broadcast_position[47:20];
+
+  assign band_position = {band_high, band_low};
+
+  pct_clock_gate u_band_velocity_gate (
+    .clk         (clk),
+    .enable      (core_srst || band_velocity != broadcast_velocity),
+    .test_enable (scan_en),
+    .gated_clk   (band_velocity_clk)
+  );
+
+  always_ff @(posedge band_velocity_clk)
     band_velocity <= broadcast_velocity;
-  end
 
   always_ff @(posedge clk)
     if (core_srst) begin
@@ -40,11 +72,37 @@ module pct_lookahead (
   // look-ahead position
   assign travel = $signed(band_velocity) * $signed({1'b0, lookahead});
 
-  always_ff @(posedge clk)
-    lookahead_position <= band_position + travel;
+  assign lookahead_next = band_position + travel;
 
   always_ff @(posedge clk)
-    lookahead_previous <= lookahead_position;
+    position_low <= lookahead_next[19:0];
+
+  pct_clock_gate u_position_high_gate (
+    .clk         (clk),
+    .enable      (core_srst || position_high != lookahead_next[47:20]),
+    .test_enable (scan_en),
+    .gated_clk   (position_high_clk)
+  );
+
+  always_ff @(posedge position_high_clk)
+    position_high <= lookahead_next[47:20];
+
+  assign lookahead_position = {position_high, position_low};
+
+  always_ff @(posedge clk)
+    previous_low <= position_low;
+
+  pct_clock_gate u_previous_high_gate (
+    .clk         (clk),
+    .enable      (core_srst || previous_high != position_high),
+    .test_enable (scan_en),
+    .gated_clk   (previous_high_clk)
+  );
+
+  always_ff @(posedge previous_high_clk)
+    previous_high <= position_high;
+
+  assign lookahead_previous = {previous_high, previous_low};
 
   always_ff @(posedge clk)
     if (core_srst)

@@ -74,6 +74,11 @@ module pct_regs (
   logic              command_write;
   logic              snapshot_load;
   logic [11:0]       status;
+  logic              status_clk;
+  logic              early_clk;
+  logic              timestamp_clk;
+  logic [7:0]        timestamp_low;
+  logic [23:0]       timestamp_high;
   logic [11:0]       status_set;
   logic [11:0]       status_clear;
   logic [15:0]       early_count;
@@ -121,11 +126,28 @@ module pct_regs (
   // timestamp
   always_ff @(posedge clk) begin
     if (core_srst) begin
-      timestamp <= '0;
+      timestamp_low <= '0;
     end else begin
-      timestamp <= timestamp + 32'd1;
+      timestamp_low <= timestamp_low + 8'd1;
     end
   end
+
+  pct_clock_gate u_timestamp_gate (
+    .clk         (clk),
+    .enable      (core_srst || timestamp_low == 8'hFF),
+    .test_enable (scan_en),
+    .gated_clk   (timestamp_clk)
+  );
+
+  always_ff @(posedge timestamp_clk) begin
+    if (core_srst) begin
+      timestamp_high <= '0;
+    end else begin
+      timestamp_high <= timestamp_high + 24'd1;
+    end
+  end
+
+  assign timestamp = {timestamp_high, timestamp_low};
 
   // request from the front end
   pct_sync #(
@@ -295,7 +317,14 @@ module pct_regs (
   assign status_set = {head_out, underrun, coast_reached, log_lost, all_out, early_set};
   assign status_clear = status_write ? front_wdata[11:0] : 12'd0;
 
-  always_ff @(posedge clk) begin
+  pct_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (core_srst || status_set != 12'd0 || status_write),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (core_srst) begin
       status <= '0;
     end else begin
@@ -303,7 +332,14 @@ module pct_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  pct_clock_gate u_early_gate (
+    .clk         (clk),
+    .enable      (core_srst || early_clear || early_set),
+    .test_enable (scan_en),
+    .gated_clk   (early_clk)
+  );
+
+  always_ff @(posedge early_clk) begin
     if (core_srst || early_clear) begin
       early_count <= '0;
     end else if (early_set && early_count != 16'hFFFF) begin

@@ -94,6 +94,7 @@ module pct_trigger #(
   logic [7:0]        fetch_entry;
   logic              fetch_hold;
   logic              fetch_crossing;
+  logic              entry_clk;
   logic              sram_access;
   logic              sram_clk;
   logic              address_clk;
@@ -215,6 +216,10 @@ module pct_trigger #(
   logic              divided_missed;
   logic              divided_falling;
   logic              coded_fire;
+  logic              index_clk;
+  logic              width_clk;
+  logic              decided_clk;
+  logic              divided_clk;
   logic              record_clk;
   logic [8:0]        record_index;
   logic [4:0]        record_code;
@@ -404,10 +409,17 @@ module pct_trigger #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  pct_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (fetch_issue | enable_start),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (enable_start) begin
       fetch_entry <= 8'd0;
-    end else if (fetch_issue) begin
+    end else begin
       fetch_entry <= fetch_address[7:0] + 8'd1;
     end
   end
@@ -585,15 +597,20 @@ module pct_trigger #(
   end
 
   // the index is counted here, not queued, because entries arrive in table order
-  always_ff @(posedge clk) begin
+  pct_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (head_load | enable_start),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
     if (enable_start) begin
       head_index <= {bus_wdata[1], 8'hFF};
-    end else if (head_load) begin
-      if (candidate.opens_half) begin
-        head_index <= {!head_index[8], 8'd0};
-      end else begin
-        head_index[7:0] <= head_index[7:0] + 8'd1;
-      end
+    end else if (candidate.opens_half) begin
+      head_index <= {!head_index[8], 8'd0};
+    end else begin
+      head_index[7:0] <= head_index[7:0] + 8'd1;
     end
   end
 
@@ -803,19 +820,46 @@ module pct_trigger #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      decided_width <= head_width;
-    end
+  pct_clock_gate u_width_gate (
+    .clk         (clk),
+    .enable      (fire),
+    .test_enable (scan_en),
+    .gated_clk   (width_clk)
+  );
+
+  always_ff @(posedge width_clk) begin
+    decided_width <= head_width;
   end
 
   always_ff @(posedge clk) begin
-    decided_index <= head_index;
     decided_missed <= !fire;
     decided_falling <= retire_falling;
-    divided_index <= decided_index;
     divided_missed <= decided_missed;
     divided_falling <= decided_falling;
+  end
+
+  // The index copies load only when they would change. The start and the record valid also open them, so that a
+  // four-state simulation that starts from unknown values sees them known once a channel is enabled.
+  pct_clock_gate u_decided_gate (
+    .clk         (clk),
+    .enable      ((decided_index != head_index) | starting),
+    .test_enable (scan_en),
+    .gated_clk   (decided_clk)
+  );
+
+  always_ff @(posedge decided_clk) begin
+    decided_index <= head_index;
+  end
+
+  pct_clock_gate u_divided_gate (
+    .clk         (clk),
+    .enable      ((divided_index != decided_index) | decided_record),
+    .test_enable (scan_en),
+    .gated_clk   (divided_clk)
+  );
+
+  always_ff @(posedge divided_clk) begin
+    divided_index <= decided_index;
   end
 
   pct_clock_gate u_record_gate (
