@@ -20,7 +20,7 @@ set tree_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$tree_options
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buffer_cells {*}$tree_options
 
 # roots at the clock pins
 # The builder places each tree's root amid its registers, 180 um from the clk_core pin and 250 um from clk_reg, and
@@ -51,6 +51,53 @@ proc buffer_clock_pin {port_name} {
 buffer_clock_pin clk_core
 buffer_clock_pin clk_reg
 global_connect
+
+# SRAM clocks ahead of their registers
+# The tree balances each SRAM's clock pin with the registers, but at 7.5 ns the A_DOUT capture needs the SRAM to
+# clock ahead of its capture registers. Each SRAM's clock gate therefore takes its clock from a net above its
+# leaf, the first with the same polarity and room under the fanout limit, which moves the SRAM one or two stages
+# earlier. An earlier SRAM clock only adds to its input hold.
+proc clock_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+proc advance_sram_clock {sram} {
+  set gate [clock_driver [[$sram findITerm A_CLK] getNet]]
+  while {$gate ne "NULL" && [[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    set gate [clock_driver [[$gate findITerm A] getNet]]
+  }
+  if {$gate eq "NULL"} {
+    error "no clock gate ahead of [$sram getName]"
+  }
+  set gate_clock [$gate findITerm CLK]
+  set net [$gate_clock getNet]
+  set inverted 0
+  while {1} {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || [string match *_root [$driver getName]] ||
+        ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+      puts "[$sram getName]: clock gate [$gate getName] left on its net"
+      return
+    }
+    if {$kind eq "inv"} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$driver findITerm A] getNet]
+    if {!$inverted && [llength [$net getITerms]] - 1 < $::cts_cluster_size} {
+      break
+    }
+  }
+  puts "[$sram getName]: clock gate [$gate getName] moved from [[$gate_clock getNet] getName] to [$net getName]"
+  $gate_clock disconnect
+  $gate_clock connect $net
+}
+dict for {role inst} [sram_instances] {
+  advance_sram_clock $inst
+}
 
 # port nets held
 # Each port net is kept as it is from here on, because repair once hung a reset flop on the rst_reg_n pin beside

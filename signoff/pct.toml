@@ -112,7 +112,7 @@ built = "build/pct/views/pct_top_*.lib"
 committed = "sdc/pct_top_*.sdc"
 built = "build/pct/views/pct_top_*.sdc"
 
-# release 3.0, the 133 MHz grade
+# release 3.0, the 133 MHz grade, and release 3.1, its power recovery
 # clk_core at 7.5 ns in func, as the constraints and design.json set it
 [[goal]]
 figure = "period_clk_core_ns"
@@ -127,10 +127,10 @@ max = 39700
 figure = "cell_area_um2"
 max = 789000
 
-# release 2.1's 25.02 mW on the workload, scaled to 133.3 MHz, is 27.80 mW
+# release 3.1: a tenth under release 3.0's 28.60 mW on the workload, with the same SRAM bound
 [[goal]]
 figure = "power_mw"
-max = 29.0
+max = 25.7
 
 # the outline fixed at the release 3.0 RTL freeze, die 2120.64 x 1334.34 um
 [[goal]]
