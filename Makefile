@@ -19,8 +19,9 @@ include tools/bench.mk
 .PHONY: cts global-route route repair final gds clock-report picture-spares
 .PHONY: bench-lanes views update-views check-views test-check-views timing-table test-timing-table scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan test-clock-report signoff
 .PHONY: check-spares test-check-spares sram-clock sram-clock-final test-sram-clock
-.PHONY: proof-reference prove-release test-prove-release
+.PHONY: proof-reference prove-release test-prove-release proof-reference-3-0 prove-release-3-0
 .PHONY: dropin-reference check-dropin dropin-arrivals test-check-dropin power-report test-power-report
+.PHONY: pin-places port-cells port-timing
 
 synth: $(BUILD)/1_synth.v $(BUILD)/synth_cells.txt
 floorplan: $(BUILD)/2_floorplan.odb
@@ -130,19 +131,34 @@ equivalence-synth: $(BUILD)/1_synth.v
 equivalence: $(BUILD)/3_place.v $(BUILD)/1_synth.v
 	$(call equivalence,$(BUILD)/3_place.v,$(BUILD)/1_synth_stages,$(BUILD)/equivalence/place,scan)
 
-# equivalence with release 2.2
-# The reference RTL comes from its commit, so the proofs rebuild from committed files alone.
+# equivalence with releases 2.2 and 3.0
+# The reference RTL comes from its commit, so the proofs rebuild from committed files alone. Each release has its
+# own reference and output folders, so that both proofs can run at once.
 PROOF_REFERENCE := c4019e6
+PROOF_REFERENCE_3_0 := e1a936c
 PROOFS := build/proofs
+PROOF_UNCUT := pct_filter,pct_lookahead
+# The unequal copies take a bounded search of up to 30 minutes ahead of PDR.
+PROOF_SEARCH := 1800
+
+define proof_reference
+	rm -rf $(2)
+	mkdir -p $(2)
+	for file in $$(git ls-tree --name-only $(1) rtl/); do \
+		git show $(1):$$file > $(2)/$$(basename $$file) || exit 1; done
+endef
 
 proof-reference:
-	rm -rf $(PROOFS)/reference
-	mkdir -p $(PROOFS)/reference
-	for file in $$(git ls-tree --name-only $(PROOF_REFERENCE) rtl/); do \
-		git show $(PROOF_REFERENCE):$$file > $(PROOFS)/reference/$$(basename $$file) || exit 1; done
+	$(call proof_reference,$(PROOF_REFERENCE),$(PROOFS)/reference)
+
+proof-reference-3-0:
+	$(call proof_reference,$(PROOF_REFERENCE_3_0),$(PROOFS)/reference_3_0)
 
 prove-release: proof-reference
-	tclsh proofs/prove.tcl $(PROOFS)/reference rtl $(PROOFS)/release
+	tclsh proofs/prove.tcl $(PROOFS)/reference rtl $(PROOFS)/release -uncut $(PROOF_UNCUT)
+
+prove-release-3-0: proof-reference-3-0
+	tclsh proofs/prove.tcl $(PROOFS)/reference_3_0 rtl $(PROOFS)/release_3_0 -uncut $(PROOF_UNCUT)
 
 # copy of the RTL with one test patch
 define patched_rtl
@@ -152,14 +168,24 @@ define patched_rtl
 	patch -s -d $(PROOFS)/$(1) -p0 < tests/cases/$(1).patch
 endef
 
-# The proof must end in a counterexample on read data loaded an edge late, on a request copy taken an edge late, and
-# on clocks that may put fewer than two clk_core edges in a clk_reg cycle.
+# The proof must end in a counterexample on read data loaded an edge late, on a request copy taken an edge late, on a
+# velocity that a preset does not clear, on a previous look-ahead copy that misses a change, and on clocks that may put
+# fewer than two clk_core edges in a clk_reg cycle.
 test-prove-release: proof-reference
 	$(call patched_rtl,late_read_data)
 	$(call patched_rtl,late_request_copy)
-	tclsh proofs/prove.tcl $(PROOFS)/reference $(PROOFS)/late_read_data/rtl $(PROOFS)/late_read_data/proof; test $$? -eq 1
-	tclsh proofs/prove.tcl $(PROOFS)/reference $(PROOFS)/late_request_copy/rtl $(PROOFS)/late_request_copy/proof; test $$? -eq 1
-	tclsh proofs/prove.tcl $(PROOFS)/reference rtl $(PROOFS)/interleaved -set proof_environment.RATIO=0; test $$? -eq 1
+	$(call patched_rtl,velocity_gate_without_preset)
+	$(call patched_rtl,previous_copy_against_position)
+	tclsh proofs/prove.tcl $(PROOFS)/reference $(PROOFS)/late_read_data/rtl $(PROOFS)/late_read_data/proof \
+		-uncut $(PROOF_UNCUT) -search $(PROOF_SEARCH); test $$? -eq 1
+	tclsh proofs/prove.tcl $(PROOFS)/reference $(PROOFS)/late_request_copy/rtl $(PROOFS)/late_request_copy/proof \
+		-uncut $(PROOF_UNCUT) -search $(PROOF_SEARCH); test $$? -eq 1
+	tclsh proofs/prove.tcl $(PROOFS)/reference $(PROOFS)/velocity_gate_without_preset/rtl \
+		$(PROOFS)/velocity_gate_without_preset/proof -uncut $(PROOF_UNCUT) -search $(PROOF_SEARCH); test $$? -eq 1
+	tclsh proofs/prove.tcl $(PROOFS)/reference $(PROOFS)/previous_copy_against_position/rtl \
+		$(PROOFS)/previous_copy_against_position/proof -uncut $(PROOF_UNCUT) -search $(PROOF_SEARCH); test $$? -eq 1
+	tclsh proofs/prove.tcl $(PROOFS)/reference rtl $(PROOFS)/interleaved -set proof_environment.RATIO=0 \
+		-uncut $(PROOF_UNCUT) -search $(PROOF_SEARCH); test $$? -eq 1
 
 # floorplan and scan targets of the placed design
 OPENROAD := openroad -exit -no_init -no_splash
@@ -370,6 +396,22 @@ dropin-reference:
 # the pin, clock arrival and port timing of the views against release 3.0's
 check-dropin: dropin-reference
 	python3 scripts/check_dropin.py $(DROPIN)/reference $(DROPIN_ARRIVALS) $(VIEWS) $(SIGNOFF_OUT)/report.json
+
+# release 3.0's pins, port buffer cells and port slacks, written once for the layout flow
+# RELEASE_3_0_BUILD is a build folder of commit e1a936c with its final layout, and SIGNOFF_OUT its sign-off folder.
+pin-places: dropin-reference
+	python3 scripts/pin_places.py $(DROPIN)/reference/pct_top.lef > $(FLOW)/pin_places.tcl
+
+port-cells:
+	python3 scripts/port_cells.py $(RELEASE_3_0_BUILD)/6_final.def > $(FLOW)/port_cells.tcl
+
+port-timing:
+	mkdir -p $(BUILD)/port_timing
+	$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,SIGNOFF_OUT=$(SIGNOFF_OUT) CORNER=$(corner) SDC_FILE=$(SDC) \
+		SLACKS=$(BUILD)/port_timing/$(corner).tsv $(OPENROAD) scripts/port_slacks.tcl \
+		> $(BUILD)/port_timing/$(corner).log 2>&1 &&) true
+	python3 scripts/port_timing.py $(BUILD)/port_timing/slow_1p08V_125C.tsv $(BUILD)/port_timing/fast_1p32V_m40C.tsv \
+		> $(FLOW)/port_timing.tcl
 
 # release 3.0's clock arrivals, written once from the sign-off report of its release run
 DROPIN_ARRIVALS_RUN := mean arrivals in func from the sign-off report of the release run of release 3.0 (commit\

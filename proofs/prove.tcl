@@ -1,20 +1,30 @@
 #!/usr/bin/env tclsh
 # usage: tclsh proofs/prove.tcl REFERENCE_DIR RTL_DIR OUT_DIR ?UNIT ...? ?-set MODULE.PARAMETER=VALUE ...?
+#   ?-uncut MODULE,...? ?-search SECONDS?
 # Exit status 0 when every unit is proved, 1 on a counterexample, 2 when a step gives no verdict.
 
 set positional {}
 set overrides {}
+set uncut {}
+set search_seconds 0
 for {set index 0} {$index < [llength $argv]} {incr index} {
   set word [lindex $argv $index]
   if {$word eq "-set"} {
     incr index
     lappend overrides [lindex $argv $index]
+  } elseif {$word eq "-search"} {
+    incr index
+    set search_seconds [lindex $argv $index]
+  } elseif {$word eq "-uncut"} {
+    incr index
+    lappend uncut {*}[split [lindex $argv $index] ,]
   } else {
     lappend positional $word
   }
 }
 if {[llength $positional] < 3} {
-  puts stderr "usage: tclsh proofs/prove.tcl REFERENCE_DIR RTL_DIR OUT_DIR ?UNIT ...? ?-set MODULE.PARAMETER=VALUE ...?"
+  puts stderr "usage: tclsh proofs/prove.tcl REFERENCE_DIR RTL_DIR OUT_DIR ?UNIT ...? ?-set MODULE.PARAMETER=VALUE ...?\
+    ?-uncut MODULE,...? ?-search SECONDS?"
   exit 2
 }
 lassign $positional reference_dir rtl_dir out_dir
@@ -106,8 +116,18 @@ proc aig_size {text} {
 
 # Constraints are folded into the property and the outputs ORed, then PDR decides the rest unless the
 # simplification left a constant.
-proc decide {base reduce_commands} {
+proc decide {base reduce_commands {search_seconds 0}} {
   global limit_seconds
+
+  # a bounded search from reset first, where asked, since PDR finds deep counterexamples slowly on this model
+  # A counterexample that the search finds is one of the whole model, and a pass still needs what follows.
+  if {$search_seconds > 0} {
+    set text [run_abc $base.search [list "read_aiger $base.aig" "fold" "orpos" "strash" "bmc3 -T $search_seconds"]]
+    if {[regexp {was asserted in frame (\d+)} $text -> frame]} {
+      return [list counterexample "counterexample at step $frame in the bounded search" [aig_size $text]]
+    }
+  }
+
   set text [run_abc $base.abc [concat [list "read_aiger $base.aig" "print_stats"] $reduce_commands \
     [list "fold" "orpos" "strash" "write_aiger $base.reduced.aig"]]]
   set size [aig_size $text]
@@ -169,11 +189,35 @@ foreach unit_name $unit_names {
       lappend changed $module
     }
   }
-  if {[llength $changed]} {
-    puts "FAIL $unit_name: cut modules differ from the reference or are missing: $changed"
+  set blocking {}
+  foreach module $changed {
+    if {$module ni $uncut} {
+      lappend blocking $module
+    }
+  }
+  if {[llength $blocking]} {
+    puts "FAIL $unit_name: cut modules differ from the reference or are missing: $blocking"
     set worst 2
     continue
   }
+
+  # modules named on the command line leave the cut of the equivalence
+  # The lemma keeps them cut, because a lemma proved with their outputs free holds whatever they drive.
+  set lemma_cut [concat $cut $lemma_cut]
+  set left {}
+  set kept {}
+  foreach module $cut {
+    if {$module in $uncut} {
+      lappend left $module
+    } else {
+      lappend kept $module
+    }
+  }
+  set cut $kept
+  if {![llength $left]} {
+    set left none
+  }
+  lappend results "left the cut: $left"
 
   set formal [lsearch -all -inline -glob $environment *.v]
   set binds [lsearch -all -inline -glob $environment *.sv]
@@ -187,7 +231,7 @@ foreach unit_name $unit_names {
     set base [file join $directory lemma]
     if {[catch {
       run_yosys $base.ys [concat \
-        [read_design $rtl_dir [concat $formal $lemma_formal] [concat $binds $lemma_binds] $top [concat $cut $lemma_cut]] \
+        [read_design $rtl_dir [concat $formal $lemma_formal] [concat $binds $lemma_binds] $top $lemma_cut] \
         $prepare [list "write_aiger -I -B -zinit $base.aig"]]
       lassign [decide $base {}] status detail size
     } message]} {
@@ -209,7 +253,7 @@ foreach unit_name $unit_names {
     lappend lines "miter -equiv -flatten -make_assert gold gate miter" "hierarchy -top miter"
     if {[catch {
       run_yosys $base.ys [concat $lines $prepare [list "write_aiger -I -B -zinit $base.aig"]]
-      lassign [decide $base {"scorr -c"}] status detail size
+      lassign [decide $base {"scorr -c"} $search_seconds] status detail size
     } message]} {
       lassign [list nothing $message "size unknown"] status detail size
     }

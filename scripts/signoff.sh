@@ -62,8 +62,8 @@ own_checks() {
 
 own_checks "" $build build/signoff/pct
 
-# the register port change against the release 2.2 RTL
-item prove_release $make prove-release
+# the RTL against releases 2.2 and 3.0, both proofs at once
+item prove_release $make -j 2 prove-release prove-release-3-0
 
 # nets across the band's mouth on the placed layout
 item mouth_crossings $make -o $build/3_place.def mouth-crossings
