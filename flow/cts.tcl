@@ -6,6 +6,24 @@ set_signal_layers
 
 # port buffers
 buffer_ports
+
+# port buffers as release 3.0's
+# The models' tables follow the cell at each port, so each port buffer takes the cell that release 3.0 ended with
+# and is kept from repair, which meets the port timing behind it.
+source $flow_dir/port_cells.tcl
+foreach {name cell} $port_cells {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    lappend buffers [$iterm getInst]
+  }
+  if {[llength $buffers] != 1} {
+    error "port $name reaches [llength $buffers] cells, not one buffer"
+  }
+  set buffer [lindex $buffers 0]
+  replace_cell [get_cells [$buffer getName]] $cell
+  set_dont_touch [get_cells [$buffer getName]]
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -359,7 +359,8 @@ def compare_liberty(corner, old_path, new_path):
                     earliest = min(earliest, change)
 
             # The clock pins' period and pulse width need only fit the chip's clocks. A larger setup or hold
-            # constraint costs the chip, and a delay costs it either way.
+            # constraint costs the chip, and so does a later output at any corner or an earlier one at the fast
+            # corner, whose model the chip's hold check reads.
             timing_type = key.split("timing_type=")[-1].split()[0]
             if timing_type in LIMITS:
                 pin = key.split()[0]
@@ -373,7 +374,7 @@ def compare_liberty(corner, old_path, new_path):
             else:
                 if latest > BOUND:
                     problems.append("arc %s %s: later by %.3f ns" % (key, table, latest))
-                if earliest < -BOUND:
+                if earliest < -BOUND and corner.startswith("fast"):
                     problems.append("arc %s %s: earlier by %.3f ns" % (key, table, -earliest))
     summary = "%d arcs, %d entries, largest change %+.3f ns (%s)" % (len(old_arcs), entries, *largest)
     report(name, not problems and bool(old_arcs), summary if not problems
