@@ -21,7 +21,7 @@ include tools/bench.mk
 .PHONY: check-spares test-check-spares sram-clock sram-clock-final test-sram-clock
 .PHONY: proof-reference prove-release test-prove-release proof-reference-3-0 prove-release-3-0
 .PHONY: dropin-reference check-dropin dropin-arrivals test-check-dropin power-report test-power-report
-.PHONY: pin-places port-cells port-timing
+.PHONY: pin-places port-cells
 
 synth: $(BUILD)/1_synth.v $(BUILD)/synth_cells.txt
 floorplan: $(BUILD)/2_floorplan.odb
@@ -397,21 +397,13 @@ dropin-reference:
 check-dropin: dropin-reference
 	python3 scripts/check_dropin.py $(DROPIN)/reference $(DROPIN_ARRIVALS) $(VIEWS) $(SIGNOFF_OUT)/report.json
 
-# release 3.0's pins, port buffer cells and port slacks, written once for the layout flow
-# RELEASE_3_0_BUILD is a build folder of commit e1a936c with its final layout, and SIGNOFF_OUT its sign-off folder.
+# release 3.0's pins and port buffer cells, written once for the layout flow
+# RELEASE_3_0_BUILD is a build folder of commit e1a936c with its final layout.
 pin-places: dropin-reference
 	python3 scripts/pin_places.py $(DROPIN)/reference/pct_top.lef > $(FLOW)/pin_places.tcl
 
 port-cells:
 	python3 scripts/port_cells.py $(RELEASE_3_0_BUILD)/6_final.def > $(FLOW)/port_cells.tcl
-
-port-timing:
-	mkdir -p $(BUILD)/port_timing
-	$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,SIGNOFF_OUT=$(SIGNOFF_OUT) CORNER=$(corner) SDC_FILE=$(SDC) \
-		SLACKS=$(BUILD)/port_timing/$(corner).tsv $(OPENROAD) scripts/port_slacks.tcl \
-		> $(BUILD)/port_timing/$(corner).log 2>&1 &&) true
-	python3 scripts/port_timing.py $(BUILD)/port_timing/slow_1p08V_125C.tsv $(BUILD)/port_timing/fast_1p32V_m40C.tsv \
-		> $(FLOW)/port_timing.tcl
 
 # release 3.0's clock arrivals, written once from the sign-off report of its release run
 DROPIN_ARRIVALS_RUN := mean arrivals in func from the sign-off report of the release run of release 3.0 (commit\

@@ -79,21 +79,6 @@ set cts_buffer_cells {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_buf_2 sg13g2
 # The routed spread of register clock arrivals is held to 0.3 ns at every corner, 4% of the clk_core period.
 set clock_spread_limit 0.30
 
-# port timing
-# The budgets of the constraints by port name, first match, as clock and maximum delay, for the ports that the layout
-# flow holds to release 3.0's timing. The margin covers the difference between the flow's wire estimates and the
-# sign-off's extraction.
-set port_budgets_by_name {
-  {s_axis_* core 3.3}
-  {trig_* core 3.75}
-  {m_axis_* core 4.5}
-  {reg_* reg 10.0}
-  {{scan_in\[7\]} reg 4.0}
-  {{scan_out\[7\]} reg 4.0}
-  {scan_* core 4.0}
-}
-set port_timing_margin 0.02
-
 # timing repair
 # The SRAM address and data inputs need up to 1.2 ns of hold, so a small error in the wire estimate fails them.
 set setup_margin 0.0

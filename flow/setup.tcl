@@ -26,41 +26,9 @@ proc read_views {} {
 
 proc read_constraints {} {
   read_sdc $::sdc_file
-  if {![info exists ::env(MODE)] || $::env(MODE) eq ""} {
-    hold_port_timing
-  }
   source $::platform_dir/setRC.tcl
   set_signoff_parasitics
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-}
-
-# ports held to release 3.0's timing
-# The block replaces release 3.0 in place, so its Liberty models must give each port the timing of release 3.0's
-# within 0.05 ns. The layout flow therefore adds to each port's budget a second delay that asks for the setup slack
-# at the slow corner and the hold slack at the fast corner of release 3.0's sign-off, less a margin. The sign-off
-# times the budgets alone.
-proc hold_port_timing {} {
-  source $::flow_dir/port_timing.tcl
-  set clocks [dict create core [at_mean_arrival clk_core] reg [at_mean_arrival clk_reg]]
-  foreach {name slacks} $port_slacks {
-    lassign $slacks direction setup hold
-    set budget {}
-    foreach entry $::port_budgets_by_name {
-      if {[string match [lindex $entry 0] $name]} {
-        set budget $entry
-        break
-      }
-    }
-    if {$budget eq ""} {
-      error "port $name has no budget"
-    }
-    lassign $budget pattern clock max
-    set delay [expr {$direction eq "input" ? "set_input_delay" : "set_output_delay"}]
-    set port [get_ports $name]
-    if {$setup ne "none"} {
-      $delay {*}[dict get $clocks $clock] -max [expr {$max + $setup - $::port_timing_margin}] -add_delay $port
-    }
-  }
 }
 
 # wire estimates as sign-off extracts
