@@ -7,7 +7,8 @@ full layout added R20, a reading of the interface description as a testbench aut
 release 1.1 added R22. The plan of release 2.0 (area recovery in a smaller outline) was reviewed before it was
 issued (F1 to F5), and its change list by one reviewer before it was built (R23 to R27). The plan of release 2.1
 (hand-off readiness) was reviewed before it was issued (G1 to G5), and so were those of release 2.2 (a metal-only
-change, H1 and H2) and release 3.0 (a 133.3 MHz grade laid out afresh, I1 to I5). Each finding is fixed in the
+change, H1 and H2), release 3.0 (a 133.3 MHz grade laid out afresh, I1 to I5) and release 3.1 (a power recovery of
+release 3.0 that replaces it in place, J1 to J5). Each finding is fixed in the
 specification, the RTL, the layout flow or the ECO's change list, and the table names the testbench run
 (``+test=NAME``) or flow run that covers it.
 
@@ -346,3 +347,59 @@ specification, the RTL, the layout flow or the ECO's change list, and the table 
        edge, for example by a select decoded and registered when the transfer is taken, with the equivalence proof
        of I2.
      - the crossing bound in both modes in the sign-off's slack check
+   * - J1
+     - The fine-time divider needs six adder operations by the edge that fixes the 24-cycle latency, so its first
+       trial runs in the decision cycle. The channel's fire, the only signal that says the result is used, arrives
+       after the 48-bit compares, too late for an isolation gate ahead of a 49-bit add. An enable built from
+       registers (enabled, head valid, not blocked, not coasting) is open in about 97% of the workload's cycles and
+       saves 2 to 3% of the dividers' switching, while its gate adds 0.25 to 0.30 ns at the slow corner on what was
+       the worst path of the first 7.5 ns layouts.
+     - high
+     - The dividers are a place to look, not a booked saving. An isolation there needs a crossing prediction
+       registered a cycle ahead, whose own compare counts against the saving, and the slack of the look-ahead to
+       divider paths on the release 3.0 layout is read first. A lever that does not pay on the sign-off's figures is
+       recorded as tried and dropped.
+     - the power by unit before and after, and the look-ahead to divider slack of release 3.0, in the run record
+       "Release 3.1"
+   * - J2
+     - Table 2's read capture kept +0.155 ns in release 3.0 only because the tree clocked the SRAMs 0.13 to 0.17 ns
+       ahead of the registers' mean at the slow corner. A gate above a channel's subtree or a buffer level more or
+       less moves an SRAM clock by a stage of 0.26 to 0.29 ns, so the read capture goes to about -0.1 ns, or at the
+       fast corner the input hold of the log and table 3 (+0.095 ns) goes below zero.
+     - high
+     - Every clock-tree attempt reports each SRAM's clock arrival against its capture and launch registers, its
+       read capture, input setup and input hold at the slow and fast corners on the clock-tree database, before
+       routing (``make sram-clock``). The comment in the clock-tree script no longer claims most of a nanosecond of
+       read capture slack.
+     - the per-SRAM table of each tree attempt and of the release run in the run record "Release 3.1"
+   * - J3
+     - The release 2.2 proof cuts the input, lane, unwrap, fusion, filter, look-ahead, divider and SRAM wrapper
+       modules and stops when one of their files differs, so a power change inside one of them turns an item of
+       ``make signoff`` red, and a new proof against release 3.0 built the same way meets the same check. Taking them
+       out of the cut puts their datapaths into a miter that took 741 s with them cut.
+     - medium
+     - Each proof names the modules that leave its cut and states its measured time, and ``make
+       test-prove-release`` gains an unequal copy of each module that leaves the cut, on which the proof must fail. A
+       change in a module that the proofs keep whole needs no new cut.
+     - the proofs against releases 3.0 and 2.2 and their failing copies, with times, in the run record "Release
+       3.1"
+   * - J4
+     - Raising the synthesized cell goal from 39,700 to 40,300 while the core stays fixed at 2,755,116 um2 with
+       750,512 um2 of SRAM adds about 1,128 cells at 17.4 um2, which puts the starting utilization at 52.71% and fails
+       the floorplan check, whose half point is 13,776 um2 of cells. A saving of more than that fails it too.
+     - medium
+     - The goal stays at 39,700 cells, and the cell area after scan insertion stays within the floorplan check's half
+       point of 52% in the fixed outline, read at every synthesis.
+     - the size goal of the sign-off and the floorplan check in CI
+   * - J5
+     - The integration notes tell the chip to balance its clocks to the block's mean arrivals. A tree with one level
+       fewer moves ``clk_core``'s mean by 0.27 to 0.34 ns at the slow corner and 0.12 to 0.16 ns at the fast corner,
+       so the chip's outputs from ``trig_*`` and ``m_axis_*`` change early and ``s_axis_*`` loses setup, while the
+       block's own sign-off, which counts the port budgets from the mean, still passes and the LEF comparison sees
+       nothing.
+     - medium
+     - The drop-in check compares each clock's mean arrival at all three corners with release 3.0's, within 0.05 ns,
+       and each port's setup, hold and clock-to-output timing in the Liberty models, no worse than release 3.0's by
+       more than 0.05 ns, besides the LEF's outline and pins (``make check-dropin``).
+     - ``make check-dropin`` in ``make signoff``, and ``make test-check-dropin``, which fails on a moved pin, a
+       later output and a later clock

@@ -116,6 +116,7 @@ with open(gates_file) as handle:
                 gates[name] = (fields[1], plain(fields[2]))
         elif kind == "sink":
             sinks[name] = (fields[0], fields[1], plain(fields[2]), fields[3])
+idle_nets = {net for outputs in drivers.values() for _, net, loads in outputs if loads == 0}
 wires = {}
 with open(wires_file) as handle:
     for line in handle:
@@ -279,7 +280,10 @@ for name, (cell, clock, gate) in tree.items():
     levels[level][key] += 1
     sizes[cell][key] += 1
     power[key] = [sum(pair) for pair in zip(power[key], instances[name][1])]
+# a clock net that drives nothing has no wire
 for net, (clock, gate) in clock_nets.items():
+    if net not in wires and net in idle_nets:
+        continue
     length[branch(clock, gate)] += wires[net]
 keys = sorted(power)
 rows = [[key, sum(sizes[cell][key] for cell in sizes), "%.0f" % length[key]] + [mw(value) for value in power[key]]
