@@ -169,19 +169,19 @@ define patched_rtl
 endef
 
 # The proof must end in a counterexample on read data loaded an edge late, on a request copy taken an edge late, on a
-# velocity that a preset does not clear, on a previous look-ahead copy that misses a change, and on clocks that may put
-# fewer than two clk_core edges in a clk_reg cycle.
+# filter copy whose gate misses a change of bit 20 alone, on a previous look-ahead copy that compares the wrong source,
+# and on clocks that may put fewer than two clk_core edges in a clk_reg cycle.
 test-prove-release: proof-reference
 	$(call patched_rtl,late_read_data)
 	$(call patched_rtl,late_request_copy)
-	$(call patched_rtl,velocity_gate_without_preset)
+	$(call patched_rtl,broadcast_gate_without_bit_20)
 	$(call patched_rtl,previous_copy_against_position)
 	tclsh proofs/prove.tcl $(PROOFS)/reference $(PROOFS)/late_read_data/rtl $(PROOFS)/late_read_data/proof \
 		-uncut $(PROOF_UNCUT) -search $(PROOF_SEARCH); test $$? -eq 1
 	tclsh proofs/prove.tcl $(PROOFS)/reference $(PROOFS)/late_request_copy/rtl $(PROOFS)/late_request_copy/proof \
 		-uncut $(PROOF_UNCUT) -search $(PROOF_SEARCH); test $$? -eq 1
-	tclsh proofs/prove.tcl $(PROOFS)/reference $(PROOFS)/velocity_gate_without_preset/rtl \
-		$(PROOFS)/velocity_gate_without_preset/proof -uncut $(PROOF_UNCUT) -search $(PROOF_SEARCH); test $$? -eq 1
+	tclsh proofs/prove.tcl $(PROOFS)/reference $(PROOFS)/broadcast_gate_without_bit_20/rtl \
+		$(PROOFS)/broadcast_gate_without_bit_20/proof -uncut $(PROOF_UNCUT) -search $(PROOF_SEARCH); test $$? -eq 1
 	tclsh proofs/prove.tcl $(PROOFS)/reference $(PROOFS)/previous_copy_against_position/rtl \
 		$(PROOFS)/previous_copy_against_position/proof -uncut $(PROOF_UNCUT) -search $(PROOF_SEARCH); test $$? -eq 1
 	tclsh proofs/prove.tcl $(PROOFS)/reference rtl $(PROOFS)/interleaved -set proof_environment.RATIO=0 \

@@ -122,7 +122,7 @@ proc decide {base reduce_commands {search_seconds 0}} {
   # a bounded search from reset first, where asked, since PDR finds deep counterexamples slowly on this model
   # A counterexample that the search finds is one of the whole model, and a pass still needs what follows.
   if {$search_seconds > 0} {
-    set text [run_abc $base.search [list "read_aiger $base.aig" "fold" "orpos" "strash" "bmc3 -T $search_seconds"]]
+    set text [run_abc $base.search [list "read_aiger $base.aig" "print_stats" "fold" "orpos" "strash" "bmc3 -T $search_seconds"]]
     if {[regexp {was asserted in frame (\d+)} $text -> frame]} {
       return [list counterexample "counterexample at step $frame in the bounded search" [aig_size $text]]
     }
