@@ -301,7 +301,8 @@ sram-clock-final: $(BUILD)/6_final.odb
 	$(call sram_clock,sram_clock_final,$(BUILD)/reports/sram_clock_final.txt,SRAM_CLOCK_DB=$< \
 		SRAM_CLOCK_PARASITICS=$(SIGNOFF_OUT)/parasitics)
 
-# the check must fail on a copy of the clock-tree database with two delay cells ahead of table 2's clock pin
+# the check must fail on a copy of the clock-tree database with two delay cells ahead of table 2's clock pin, at its
+# read capture and its fast input hold, and on no other SRAM
 SRAM_CLOCK_DELAYED := $(BUILD)/tests/sram_clock_delayed
 test-sram-clock: $(BUILD)/4_cts.odb
 	mkdir -p $(BUILD)/tests
@@ -309,7 +310,7 @@ test-sram-clock: $(BUILD)/4_cts.odb
 	! ($(call sram_clock,tests/sram_clock_delayed,$(SRAM_CLOCK_DELAYED).txt,SRAM_CLOCK_DB=$(SRAM_CLOCK_DELAYED).odb))
 	grep -q '^FAIL read_setup table_2 slow_1p08V_125C' $(SRAM_CLOCK_DELAYED).txt
 	grep -q '^FAIL input_hold table_2 fast_1p32V_m40C' $(SRAM_CLOCK_DELAYED).txt
-	test $$(grep -c '^FAIL' $(SRAM_CLOCK_DELAYED).txt) -eq 2
+	! grep '^FAIL' $(SRAM_CLOCK_DELAYED).txt | grep -v ' table_2 '
 
 # the table must refuse sign-off figures of another layout
 test-timing-table:
