@@ -138,7 +138,7 @@ PROOF_REFERENCE := c4019e6
 PROOF_REFERENCE_3_0 := e1a936c
 PROOFS := build/proofs
 PROOF_UNCUT := pct_filter,pct_lookahead
-# The unequal copies take a bounded search of up to 30 minutes ahead of PDR.
+# The unequal copies of the filter and look-ahead take a bounded search of up to 30 minutes ahead of PDR.
 PROOF_SEARCH := 1800
 
 define proof_reference
@@ -177,15 +177,15 @@ test-prove-release: proof-reference
 	$(call patched_rtl,broadcast_gate_without_bit_20)
 	$(call patched_rtl,previous_copy_against_position)
 	tclsh proofs/prove.tcl $(PROOFS)/reference $(PROOFS)/late_read_data/rtl $(PROOFS)/late_read_data/proof \
-		-uncut $(PROOF_UNCUT) -search $(PROOF_SEARCH); test $$? -eq 1
+		-uncut $(PROOF_UNCUT); test $$? -eq 1
 	tclsh proofs/prove.tcl $(PROOFS)/reference $(PROOFS)/late_request_copy/rtl $(PROOFS)/late_request_copy/proof \
-		-uncut $(PROOF_UNCUT) -search $(PROOF_SEARCH); test $$? -eq 1
+		-uncut $(PROOF_UNCUT); test $$? -eq 1
 	tclsh proofs/prove.tcl $(PROOFS)/reference $(PROOFS)/broadcast_gate_without_bit_20/rtl \
 		$(PROOFS)/broadcast_gate_without_bit_20/proof -uncut $(PROOF_UNCUT) -search $(PROOF_SEARCH); test $$? -eq 1
 	tclsh proofs/prove.tcl $(PROOFS)/reference $(PROOFS)/previous_copy_against_position/rtl \
 		$(PROOFS)/previous_copy_against_position/proof -uncut $(PROOF_UNCUT) -search $(PROOF_SEARCH); test $$? -eq 1
 	tclsh proofs/prove.tcl $(PROOFS)/reference rtl $(PROOFS)/interleaved -set proof_environment.RATIO=0 \
-		-uncut $(PROOF_UNCUT) -search $(PROOF_SEARCH); test $$? -eq 1
+		-uncut $(PROOF_UNCUT); test $$? -eq 1
 
 # floorplan and scan targets of the placed design
 OPENROAD := openroad -exit -no_init -no_splash
