@@ -12,7 +12,8 @@ written from that layout, or from the sign-off run of the same layout (run recor
 the pins are those of release 2.0. Release 2.2 keeps that layout but for a metal-only change, and the section
 Release 2.2 gives what it changes. Release 3.0 runs the function of release 2.2 at 133.3 MHz on a new layout. The
 section Release 3.0 gives its period, latency, outline, pins and power, which take the place of the release 2.1
-figures, and the rest of these notes holds for it unless that section says otherwise.
+figures, and the rest of these notes holds for it unless that section says otherwise. Release 3.1 replaces release
+3.0 in place with less power, and the section Release 3.1 gives what differs.
 
 Outline and pins
 ----------------
@@ -579,6 +580,29 @@ block has 5,842 scan flops on its eight chains, 30 of them spares.
 The last timing repair is a stage of the layout flow on the routed database, and the final database that it leads
 to is the one signed off and the one from which the views are written. The metal-only ECO stage runs on it only with
 the empty change list.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with its power recovered, and it replaces release 3.0 in place. The function, the
+registers, ``ID`` (0x50435403) and the period are release 3.0's, and every RTL change is proved sequentially
+equivalent at the ports to the release 3.0 RTL from reset. The block is synthesized and laid out afresh, and the
+figures below come from the release run of release 3.1 (run record "Release 3.1").
+
+The chip keeps release 3.0's floorplan and routing to the block. The outline, all 317 pins (every signal pin's layer,
+shape and place, and the supply straps) and the port buffer cells are release 3.0's, and ``make check-dropin``
+compares the LEF view with release 3.0's. The mean clock arrivals from which the port budgets count, and to which
+the chip balances its clocks, are 1.713, 1.076 and 0.725 ns for ``clk_core`` and 0.980, 0.610 and 0.402 ns for ``clk_reg`` at the slow, typical and fast corners, each within 0.05 ns of release
+3.0's. The port timing in the Liberty models is not within 0.05 ns of release 3.0's on every arc (run record "Release
+3.1", section Drop-in), so the chip's paths to and from both instances must be timed again with the release 3.1
+models, and each port keeps its budget of release 2.2 in both modes. The minimum period of ``clk_core`` in the models
+is 7.278 ns at the slow corner.
+
+The block draws 24.96 mW on the workload at the typical corner with the SRAM bound, against release 3.0's
+28.60 mW, so two instances draw 49.9 mW. Its own static drop is 0.439 mV on ``VDD`` and 0.415 mV on ``VSS``,
+so the chip's grid and bumps may drop at most 35.56 mV at the block's ``VDD`` pins and 35.58 mV at its
+``VSS`` pins. The 33 new clock gates are inside the block and change nothing at the ports, the scan chains keep
+5,842 flops, 30 of them spares, and the spare groups are those of release 3.0.
 
 Not checked
 -----------

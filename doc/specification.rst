@@ -850,16 +850,19 @@ testbench takes the lane count as a parameter and the ``clk_core`` period. Sign-
 ``make test`` also runs every run at two and four lanes at 7.5 ns, where the latency is 22 and 21 cycles, and at one
 lane at 8.333 ns, the clock ratio of the 120 MHz grade.
 
-Equivalence with release 2.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Equivalence with releases 2.2 and 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An RTL change after release 2.2 is proved sequentially equivalent to the RTL of release 2.2 (commit c4019e6) by
-``make prove-release``, which takes that RTL from its commit and runs Yosys and ABC. ``proofs/units.tcl`` lists the
-proof units. A unit names its top and the modules that it takes out at their ports: both designs share those
+``make prove-release``, and one after release 3.0 to the RTL of release 3.0 (commit e1a936c) by ``make
+prove-release-3-0``. Each takes the reference RTL from its commit and runs Yosys and ABC. ``proofs/units.tcl`` lists
+the proof units. A unit names its top and the modules that it takes out at their ports: both designs share those
 modules' outputs as free inputs and must drive the same values into them at every step. Equivalence of the unit
 then gives equivalence at the ports of ``pct_top``, provided that the modules taken out are unchanged, which the
-script checks file by file. A unit may add a lemma about the new RTL, which is proved on its own and then assumed in
-the equivalence.
+script checks file by file. A module that has changed stays in the proof only when the command line names it
+(``-uncut``), and the result names every module that left the cut. Release 3.1 changes the filter and the
+look-ahead, which leave the cut of both proofs. A unit may add a lemma about the new RTL, which is proved on its own,
+with every listed module taken out, and then assumed in the equivalence.
 
 .. list-table::
    :header-rows: 1
@@ -874,16 +877,18 @@ the equivalence.
    * - Test controls
      - ``scan_en`` and ``scan_mode`` held at 0, as in functional operation
    * - Lanes
-     - ``LANES`` = 1; the lanes, unwrap, fusion, filter and look-ahead units, the fine-time dividers and the SRAM
-       wrappers are taken out
+     - ``LANES`` = 1; the lanes, unwrap and fusion units, the fine-time dividers and the SRAM wrappers are taken
+       out, and the filter and look-ahead units too where they are unchanged
 
 The unit ``register_port`` covers the decoded copy of the register transfer (section Clocks, clock gating and scan).
 Its lemma states that in every cycle in which the core acts on a transfer, the copy equals the decode of the
 front end's buffer. If ``clk_reg`` may run faster than that, the lemma fails. In its counterexample a register port
 reset during a read is followed by a new read that the front end takes before the core has seen the request fall,
 and the core then acts on the abandoned read's address, where release 2.2 uses the new one. ``make test-prove-release``
-expects a counterexample in that case, on RTL that loads the read data one edge late, and on RTL whose copy is
-taken one edge after the request is seen.
+expects a counterexample in that case, on RTL that loads the read data one edge late, on RTL whose copy is taken
+one edge after the request is seen, and on an unequal copy of each module that leaves the cut. These cases run a
+bounded search from reset ahead of PDR (``-search``), which finds deep counterexamples faster. A counterexample that
+it finds is one of the whole model, and a proof still needs PDR or the simplification.
 
 RTL freeze
 ~~~~~~~~~~
@@ -902,3 +907,8 @@ sequentially equivalent at the ports to the release 2.2 RTL from reset. A change
 configuration register holds still, such as a product with ``LOOKAHEAD`` or a filter shift moved a register earlier,
 is not taken, unless a testbench case that writes that register in mid-traffic is added and is seen to fail on the
 unequal RTL. The RTL of release 3.0 is frozen at commit 2530b1f, after which the outline and the die goal are fixed.
+
+Release 3.1 starts from the release 3.0 RTL. A change that it makes for power has its reason in the power breakdown
+of the sign-off's power check and keeps every port's behaviour cycle for cycle, and it is proved sequentially
+equivalent at the ports to the release 3.0 and the release 2.2 RTL from reset. The RTL of release 3.1 is frozen at
+commit 29af55b, whose first routed layout met the period at 25.19 mW.

@@ -10,7 +10,8 @@ layout, views and sign-off, and ``SIGNOFF_ARGS=--release`` applies the release b
 their own commits as listed below. At commit 94f3d8c that one command rebuilds release 1.0 and then the ECO of
 release 1.1 on it (``make eco`` builds the ECO alone). At commit 51ea11a it rebuilds release 2.1 and then the
 metal-only ECO of release 2.2 on it, and signs off both. Release 3.0 and later build with ``make signoff`` from
-their own commit as one layout with no ECO, and the ECO stage runs on it only with the empty change list.
+their own commit as one layout with no ECO, and the ECO stage runs on it only with the empty change list. Release
+3.0 builds from commit e1a936c as before, since release 3.1 changes its RTL, flow and views only in later commits.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +51,11 @@ their own commit as one layout with no ECO, and the ECO stage runs on it only wi
      - release 2.2's function at 133.3 MHz (``clk_core`` 7.5 ns), laid out afresh
      - ``make signoff``
      - ``release_3_0.rst``
+   * - 3.1
+     - 14b290b
+     - release 3.0's function, period, outline and pins with 12.7% less power, laid out afresh
+     - ``make signoff``
+     - ``release_3_1.rst``
 
 Runs
 ----
@@ -609,3 +615,113 @@ Runs
      - 
      - 39,172
      - ``release_3_0.rst``
+   * - 3.1, RTL clock gates with release 3.0's tree options
+     - 29af55b
+     - sign-off timing and power: 25.19 mW; mean arrivals up to +0.27 ns late
+     - +0.066 (setup, func, slow)
+     - 0.000
+     - +0.092 (func, fast)
+     - not read
+     - not run
+     - 38,257
+     - ``release_3_1.rst``
+   * - 3.1, the same with power recovery in the repair on global routes
+     - 29af55b and a flow change
+     - sign-off timing and power: 25.19 mW, no gain; dropped
+     - +0.067
+     - 0.000
+     - +0.092
+     - 0
+     - not run
+     - 38,257
+     - ``release_3_1.rst``
+   * - 3.1, trees without 16x and 1x buffers, 16x inverters kept
+     - 29af55b and a flow change
+     - sign-off timing and power: 24.22 mW
+     - +0.022 (table 1's read capture)
+     - 0.000
+     - +0.094
+     - 0
+     - not run
+     - 38,257
+     - ``release_3_1.rst``
+   * - 3.1, trees of drive 2 to 8
+     - 29af55b and a flow change
+     - sign-off timing and power: 24.86 mW
+     - +0.036
+     - 0.000
+     - +0.098
+     - 0
+     - not run
+     - 38,257
+     - ``release_3_1.rst``
+   * - 3.1, 16x inverters kept, SRAM clock gates moved up
+     - 29af55b and a flow change
+     - sign-off timing and power: 24.75 mW
+     - +0.149
+     - 0.000
+     - +0.089
+     - 0
+     - not run
+     - 38,257
+     - ``release_3_1.rst``
+   * - 3.1, drive 2 to 8, SRAM clock gates moved up
+     - d1be19f
+     - sign-off timing and power: 24.75 mW; 311 pins moved
+     - +0.143
+     - 0.000
+     - +0.100
+     - 0
+     - not run
+     - 38,257
+     - ``release_3_1.rst``
+   * - 3.1, pins and port buffers of release 3.0, per-port setup bound
+     - 87a3905
+     - sign-off timing and power: 25.46 mW; ``clk_core`` +0.20 ns late
+     - +0.130
+     - 0.000
+     - +0.093
+     - 0
+     - not run
+     - 38,257
+     - ``release_3_1.rst``
+   * - 3.1 record run, pins and port buffers of release 3.0
+     - a3c189b, the final layout
+     - sign-off, SIGNOFF PASS (30 passed), 24.96 mW
+     - +0.222 (setup, func, slow)
+     - 0.000
+     - +0.082 (func, fast)
+     - 0
+     - 0
+     - 38,257
+     - ``release_3_1.rst``
+   * - 3.1, DRC with the kit's extra rules
+     - a3c189b, the final layout
+     - sign-off DRC alone, 47 min
+     - 
+     - 
+     - 
+     - 
+     - 0 (862 rules)
+     - 38,257
+     - ``release_3_1.rst``
+   * - 3.1, ``.ci/run`` with an empty home folder
+     - 14b290b, clean clone
+     - make test: function checks, bench lanes, flow through placement, mouth count, early sign-off, equivalence of the placed netlist; passed in 12 min 2 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 38,257
+     - ``release_3_1.rst``
+   * - Release 3.1
+     - 14b290b, clean clone
+     - sign-off with the release bars, SIGNOFF PASS (31 passed); own items 15 of 16, the drop-in check failed on the Liberty models
+     - +0.222 (setup, func, slow)
+     - 0.000
+     - +0.082 (func, fast)
+     - 0
+     - 0 (590 rules)
+     - 38,257
+     - ``release_3_1.rst``
