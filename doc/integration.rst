@@ -591,12 +591,12 @@ figures below come from the release run of release 3.1 (run record "Release 3.1"
 
 The chip keeps release 3.0's floorplan and routing to the block. The outline, all 317 pins (every signal pin's layer,
 shape and place, and the supply straps) and the port buffer cells are release 3.0's, and ``make check-dropin``
-compares the LEF view with release 3.0's. The mean clock arrivals from which the port budgets count, and to which
-the chip balances its clocks, are 1.713, 1.076 and 0.725 ns for ``clk_core`` and 0.980, 0.610 and 0.402 ns for ``clk_reg`` at the slow, typical and fast corners, each within 0.05 ns of release
-3.0's. The port timing in the Liberty models is not within 0.05 ns of release 3.0's on every arc (run record "Release
-3.1", section Drop-in), so the chip's paths to and from both instances must be timed again with the release 3.1
-models, and each port keeps its budget of release 2.2 in both modes. The minimum period of ``clk_core`` in the models
-is 7.278 ns at the slow corner.
+compares the LEF view with release 3.0's. The mean clock arrivals from which the port budgets count, and to which the
+chip balances its clocks, are 1.713, 1.076 and 0.725 ns for ``clk_core`` and 0.980, 0.610 and 0.402 ns for ``clk_reg``
+at the slow, typical and fast corners, each within 0.05 ns of release 3.0's. The port timing in the Liberty models is
+not within 0.05 ns of release 3.0's on every arc (run record "Release 3.1", section Drop-in), so the chip's paths to
+and from both instances must be timed again with the release 3.1 models, and each port keeps its budget of release 2.2
+in both modes. The minimum period of ``clk_core`` in the models is 7.278 ns at the slow corner.
 
 The block draws 24.96 mW on the workload at the typical corner with the SRAM bound, against release 3.0's
 28.60 mW, so two instances draw 49.9 mW. Its own static drop is 0.439 mV on ``VDD`` and 0.415 mV on ``VSS``,

@@ -71,7 +71,8 @@ cycles) and drew 9.09 mW, three quarters of the flops' power.
 
 The dividers' first trial (review row J1) was read and left alone. Their combinational cells drew 0.18 mW in all four
 channels, their registers are already gated by the fire, and the look-ahead to divider paths kept +0.40 ns at the slow
-corner on release 3.0's layout (``u_lookahead.lookahead_previous[15]`` to ``u_trigger[3].u_unit.u_divider.remainder[43]``),
+corner on release 3.0's layout (``u_lookahead.lookahead_previous[15]`` to
+``u_trigger[3].u_unit.u_divider.remainder[43]``),
 so an isolation gate of 0.25 to 0.30 ns could save at most that 0.18 mW for 0.1 ns of slack.
 
 Changes and gains
@@ -116,7 +117,7 @@ Power by group in mW, from the sign-off's power check (``make power-report``) of
      - 14.621, 8.600, 0.012
    * - total
      - 28.599
-     - 24.96
+     - 24.958
 
 Power by unit in mW (flip-flops, combinational cells and clock gates of each unit, the SRAMs' own figures beside
 the bound):
@@ -182,8 +183,9 @@ the bound):
      - +0.000
 
 The clock gating table of ``make power-report`` counts 1,312 flops clocked on every edge in release 3.0 (937 on no
-gate and 375 on gates open over 95% of the cycles), and 838 (463 on no gate and 375 on the lane's gates, whose enables are open in every cycle of the workload) in release 3.1. The new gates open in these
-shares of the workload's cycles:
+gate and 375 on gates open over 95% of the cycles), and 838 in release 3.1 (463 on no gate and the same 375 on the
+lane's gates, whose enables are open in every cycle of the workload). The new gates open in these shares of the
+workload's cycles:
 
 .. list-table::
    :header-rows: 1
@@ -235,9 +237,10 @@ The ungated ``clk_core`` tree has levels up to 11 in release 3.0 and 10 in relea
 
 Which lever paid, in sign-off power on complete layouts of the same netlist: the RTL gates with release 3.0's tree
 options gave 25.19 mW (clock 5.49, flops 9.63, combinational 8.30 mW). The same netlist with trees of drive 2 to 8
-gave 24.86 mW (clock 5.09 mW), and with the SRAM clock gates moved up 24.75 mW. The lane's own cells drew 0.53 mW
-less on every layout of release 3.1 with no change to its RTL: synthesis built it with 360 fewer cells, 6,456 against
-6,816, so that part of the saving is synthesis's and not a lever's.
+gave 24.86 mW (clock 5.09 mW), and with the SRAM clock gates moved up 24.75 mW. Release 3.0's pins and port buffer
+cells then cost 0.21 mW, for 24.96 mW. The lane's own cells drew 0.43 to 0.53 mW less on every layout of release 3.1
+with no change to its RTL: synthesis built it with 360 fewer cells, 6,456 against 6,816, so that part of the saving
+is synthesis's and not a lever's.
 
 Clock tree attempts
 -------------------
@@ -281,10 +284,10 @@ on the clock-tree database:
      - 24.96 mW; ``clk_core`` +0.049, +0.026, +0.019 ns, ``clk_reg`` -0.033, -0.037, -0.039 ns; setup +0.222 ns
 
 At the fast corner every attempt kept the SRAM input hold at +0.100 ns or more on the clock-tree database, which the
-repair's hold margin of 0.1 ns holds. Without the move the tree clocked the SRAMs with their registers (leads of
--0.014 to +0.06 ns), and the read capture fell to +0.02 ns at sign-off. Moving each SRAM's clock gate one stage up
-restores the lead, and an earlier SRAM clock only adds to its input hold. The move leaves the leaf buffer that the gate
-came from with no load, five buffers of 2.5 uW each in the release layout, which a later change of the clock-tree
+repair's hold margin of 0.1 ns holds. Without the move the tree clocked the SRAMs with their registers (leads down to
+-0.014 ns), and the read capture fell to +0.02 ns at sign-off. Moving each SRAM's clock gate one stage up
+restores the lead, and an earlier SRAM clock only adds to its input hold. The move leaves the leaf buffer that the
+gate came from with no load, five buffers of 2.5 uW each in the release layout, which a later change of the clock-tree
 script should remove.
 
 Drop-in
@@ -319,13 +322,13 @@ models' tables follow them. Three attempts did not close it:
   and hold slack at the fast corner less 0.02 ns, with release 3.0's port buffer cells kept: the hold bound put
   0.77 ns delay cells on the output paths, which then missed the setup bound by up to 0.31 ns, so the window
   between the two bounds could not be met.
-* The setup bound alone with release 3.0's port buffer cells: 419, 411 and 636 arc tables over, but the clock tree built
-  for that placement moved ``clk_core``'s mean arrival by +0.20 ns at the slow corner, and port buffering added
+* The setup bound alone with release 3.0's port buffer cells: 419, 411 and 636 arc tables over, but the clock tree
+  built for that placement moved ``clk_core``'s mean arrival by +0.20 ns at the slow corner, and port buffering added
   0.72 mW.
 
-The release keeps release 3.0's pins and port buffer cells without the bounds: 497, 369 and 461 arc tables over, the mean
-arrivals within the bound. The chip's timing at the block's ports must therefore be checked again with the release
-3.1 models. Every port still meets the specification's budget in both modes, which the sign-off's slack check
+The release keeps release 3.0's pins and port buffer cells without the bounds: 497, 369 and 461 arc tables over, the
+mean arrivals within the bound. The chip's timing at the block's ports must therefore be checked again with the
+release 3.1 models. Every port still meets the specification's budget in both modes, which the sign-off's slack check
 verifies.
 
 Equivalence
