@@ -725,3 +725,13 @@ Runs
      - 0 (590 rules)
      - 38,257
      - ``release_3_1.rst``
+   * - 3.1, ``make test-prove-release``
+     - d425c6e, clean clone
+     - the five unequal cases end in counterexamples, 55 min 28 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_3_1.rst``
