@@ -735,3 +735,13 @@ Runs
      - 
      - 
      - ``release_3_1.rst``
+   * - 3.1 documents, ``.ci/run`` with an empty home folder
+     - 2b5e390, clean clone
+     - make test passed in 10 min 20 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 38,257
+     - ``release_3_1.rst``
