@@ -394,9 +394,11 @@ dropin-reference:
 	$(foreach corner,$(VIEW_CORNERS),git show $(DROPIN_RELEASE):lib/pct_top_$(corner).lib \
 		> $(DROPIN)/reference/pct_top_$(corner).lib &&) true
 
-# the pin, clock arrival and port timing of the views against release 3.0's
+# the pins, clock arrivals, port timing and input capacitance of the views against release 3.0's, with every failing
+# table listed in dropin_tables.csv of the build folder
 check-dropin: dropin-reference
-	python3 scripts/check_dropin.py $(DROPIN)/reference $(DROPIN_ARRIVALS) $(VIEWS) $(SIGNOFF_OUT)/report.json
+	python3 scripts/check_dropin.py --tables $(BUILD)/dropin_tables.csv $(DROPIN)/reference $(DROPIN_ARRIVALS) $(VIEWS) \
+		$(SIGNOFF_OUT)/report.json
 
 # release 3.0's pins and port buffer cells, written once for the layout flow
 # RELEASE_3_0_BUILD is a build folder of commit e1a936c with its final layout.
@@ -415,9 +417,15 @@ dropin-arrivals: dropin-reference
 		python3 scripts/check_dropin.py --arrivals $(SIGNOFF_OUT)/report.json; } > $(DROPIN_ARRIVALS).next
 	mv $(DROPIN_ARRIVALS).next $(DROPIN_ARRIVALS)
 
-# the comparison must pass on release 3.0's own views, and fail on a moved pin, a later output and a later clock
+# The comparison must pass on release 3.0's own views, and fail on a moved pin, a later output, a slower output
+# transition, a larger input capacitance, a later clock and on release 3.1's committed views (commit 14b290b).
 test-check-dropin: dropin-reference
-	python3 tests/check_dropin_faults.py $(DROPIN)/reference $(DROPIN_ARRIVALS) $(DROPIN)/tests
+	rm -rf $(DROPIN)/release_3_1
+	mkdir -p $(DROPIN)/release_3_1
+	git show 14b290b:lef/pct_top.lef > $(DROPIN)/release_3_1/pct_top.lef
+	$(foreach corner,$(VIEW_CORNERS),git show 14b290b:lib/pct_top_$(corner).lib \
+		> $(DROPIN)/release_3_1/pct_top_$(corner).lib &&) true
+	python3 tests/check_dropin_faults.py $(DROPIN)/reference $(DROPIN_ARRIVALS) $(DROPIN)/release_3_1 $(DROPIN)/tests
 
 # sign-off
 # The script runs every item even after one fails, and fails at the end if any did.

@@ -12,8 +12,15 @@ PERIODS = {"clk_core": 7.5, "clk_reg": 20.0}
 LIMITS = {"minimum_period": 1.0, "min_pulse_width": 0.5}
 SHOWN = 10
 
+# An input pin may grow by the load that delays a drive-2 buffer (sg13g2_buf_2) by 0.05 ns at slow. Its cell_rise
+# rises 2.39 ns/pF from 1 to 47 fF at 0.0966 ns input slew.
+CAPACITANCE_BOUND = 0.021
+CAPACITANCES = ["capacitance", "rise_capacitance", "fall_capacitance"]
+LOAD_UNITS = {"pf": 1.0, "ff": 0.001}
+
 passed = 0
 failed = 0
+failing_tables = []
 
 
 def report(name, ok, detail, lines=()):
@@ -246,6 +253,10 @@ def read_liberty(path):
     units = {name: value for name, _, value, _ in library if value is not None}
     if units.get("time_unit") != "1ns":
         raise ValueError("time unit %s" % units.get("time_unit"))
+    load_units = [arguments for name, arguments, _, body in library if name == "capacitive_load_unit" and body is None]
+    if len(load_units) != 1 or len(load_units[0]) != 2 or load_units[0][1].lower() not in LOAD_UNITS:
+        raise ValueError("capacitive load unit %s" % (load_units[0] if load_units else "missing"))
+    load_unit = float(load_units[0][0]) * LOAD_UNITS[load_units[0][1].lower()]
     templates = {}
     for name, arguments, _, body in library:
         if name == "lu_table_template":
@@ -258,14 +269,22 @@ def read_liberty(path):
     pins = []
     for name, arguments, _, body in cells[0]:
         if name == "pin":
-            pins.append((arguments[0], body))
+            pins.append((arguments[0], body, {}))
         elif name == "bus":
-            pins += [(arguments_[0], body_) for name_, arguments_, _, body_ in body if name_ == "pin"]
+            shared = {key: value for key, _, value, _ in body if value is not None}
+            pins += [(arguments_[0], body_, shared) for name_, arguments_, _, body_ in body if name_ == "pin"]
             if any(name_ == "timing" for name_, _, _, _ in body):
                 raise ValueError("timing on bus %s" % arguments[0])
 
+    # input capacitance in pF, bus members taking the bus's attributes
+    capacitances = {}
+    for pin, body, shared in pins:
+        attributes = {**shared, **{key: value for key, _, value, _ in body if value is not None}}
+        if attributes.get("direction") in ("input", "inout"):
+            capacitances[pin] = {key: float(attributes[key]) * load_unit for key in CAPACITANCES if key in attributes}
+
     arcs = {}
-    for pin, body in pins:
+    for pin, body, _ in pins:
         for name, _, _, group in body:
             if name != "timing":
                 continue
@@ -288,13 +307,17 @@ def read_liberty(path):
                 first = fields.get("index_1", template.get("index_1", [0.0]))
                 second = fields.get("index_2", template.get("index_2", [0.0]))
                 variables = (template.get("variable_1"), template.get("variable_2"))
+                if str(variables[0]).endswith("capacitance"):
+                    first = [value * load_unit for value in first]
+                if str(variables[1]).endswith("capacitance"):
+                    second = [value * load_unit for value in second]
                 values = fields.get("values", [])
                 if len(values) != len(first) * len(second):
                     raise ValueError("%s %s: %d values for a table of %d by %d"
                                      % (key, table, len(values), len(first), len(second)))
                 tables[table] = (variables, first, second, values)
             arcs[key] = tables
-    return arcs
+    return arcs, capacitances
 
 
 def interpolate(index, value, table):
@@ -311,37 +334,43 @@ def lookup(first, second, values, x, y):
     return interpolate(first, x, lambda row: interpolate(second, y, lambda column: values[row * columns + column]))
 
 
-def compare_liberty(corner, old_path, new_path):
-    name = "liberty %s" % corner
-    try:
-        old_arcs = read_liberty(old_path)
-        new_arcs = read_liberty(new_path)
-    except (OSError, ValueError, IndexError, KeyError) as error:
-        report(name, False, "cannot read the models: %s" % error)
-        return
+def arc_field(key, field):
+    match = re.search(r" %s=(\S+)" % field, key)
+    return match.group(1) if match else ""
+
+
+def compare_liberty(corner, old_arcs, new_arcs):
     problems = []
+    kinds = {"delay or constraint": 0, "transition": 0, "arc or table": 0}
     entries = 0
     largest = (0.0, "none")
+
+    def problem(kind, key, table, change, text):
+        problems.append(text)
+        kinds[kind] += 1
+        failing_tables.append((corner, key.split()[0], arc_field(key, "related_pin"), arc_field(key, "timing_type"),
+                               table, change, key))
+
     for key in sorted(set(old_arcs) | set(new_arcs)):
         if key not in new_arcs:
-            problems.append("arc %s is missing" % key)
+            problem("arc or table", key, "", None, "arc %s is missing" % key)
             continue
         if key not in old_arcs:
-            problems.append("arc %s is not in release 3.0" % key)
+            problem("arc or table", key, "", None, "arc %s is not in release 3.0" % key)
             continue
         for table in sorted(set(old_arcs[key]) | set(new_arcs[key])):
             if table not in old_arcs[key] or table not in new_arcs[key]:
-                problems.append("arc %s: table %s in one model only" % (key, table))
+                problem("arc or table", key, table, None, "arc %s: table %s in one model only" % (key, table))
                 continue
-            if table.endswith("_transition"):
-                continue
-            if not (table.endswith("_constraint") or table in ("cell_rise", "cell_fall")):
-                problems.append("arc %s: table %s not judged" % (key, table))
+            if not (table.endswith("_constraint") or table in ("cell_rise", "cell_fall", "rise_transition",
+                                                                 "fall_transition")):
+                problem("arc or table", key, table, None, "arc %s: table %s not judged" % (key, table))
                 continue
             old_variables, old_first, old_second, old_values = old_arcs[key][table]
             new_variables, new_first, new_second, new_values = new_arcs[key][table]
             if old_variables != new_variables:
-                problems.append("arc %s %s: variables %s, release 3.0 %s" % (key, table, new_variables, old_variables))
+                problem("arc or table", key, table, None, "arc %s %s: variables %s, release 3.0 %s"
+                        % (key, table, new_variables, old_variables))
                 continue
 
             # Where the index points moved, the new table is read at release 3.0's points.
@@ -359,26 +388,80 @@ def compare_liberty(corner, old_path, new_path):
                     earliest = min(earliest, change)
 
             # The clock pins' period and pulse width need only fit the chip's clocks. A larger setup or hold
-            # constraint costs the chip, and so does a later output at any corner or an earlier one at the fast
-            # corner, whose model the chip's hold check reads.
-            timing_type = key.split("timing_type=")[-1].split()[0]
+            # constraint costs the chip, and so does a later or slower output at any corner or an earlier one at
+            # the fast corner, whose model the chip's hold check reads.
+            timing_type = arc_field(key, "timing_type")
             if timing_type in LIMITS:
                 pin = key.split()[0]
                 limit = LIMITS[timing_type] * PERIODS[pin]
                 worst = max(lookup(new_first, new_second, new_values, x, y) for x in old_first for y in old_second)
                 if worst > limit:
-                    problems.append("arc %s %s: %.3f ns, over %.3f ns" % (key, table, worst, limit))
+                    problem("delay or constraint", key, table, latest,
+                            "arc %s %s: %.3f ns, over %.3f ns" % (key, table, worst, limit))
             elif table.endswith("_constraint"):
                 if latest > BOUND:
-                    problems.append("arc %s %s: larger by %.3f ns" % (key, table, latest))
+                    problem("delay or constraint", key, table, latest,
+                            "arc %s %s: larger by %.3f ns" % (key, table, latest))
+            elif table.endswith("_transition"):
+                if latest > BOUND:
+                    problem("transition", key, table, latest, "arc %s %s: slower by %.3f ns" % (key, table, latest))
             else:
                 if latest > BOUND:
-                    problems.append("arc %s %s: later by %.3f ns" % (key, table, latest))
+                    problem("delay or constraint", key, table, latest,
+                            "arc %s %s: later by %.3f ns" % (key, table, latest))
                 if earliest < -BOUND and corner.startswith("fast"):
-                    problems.append("arc %s %s: earlier by %.3f ns" % (key, table, -earliest))
-    summary = "%d arcs, %d entries, largest change %+.3f ns (%s)" % (len(old_arcs), entries, *largest)
-    report(name, not problems and bool(old_arcs), summary if not problems
-           else "%d problems, %s" % (len(problems), summary), problems)
+                    problem("delay or constraint", key, table, earliest,
+                            "arc %s %s: earlier by %.3f ns" % (key, table, -earliest))
+    change = round(largest[0], 3) + 0.0
+    summary = "%d arcs, %d entries, largest change %+.3f ns (%s)" % (len(old_arcs), entries, change, largest[1])
+    counts = ", ".join("%d %s" % (count, kind) for kind, count in kinds.items())
+    report("liberty %s" % corner, not problems and bool(old_arcs), summary if not problems
+           else "%d problems (%s), %s" % (len(problems), counts, summary), problems)
+
+
+def compare_capacitance(corner, old_pins, new_pins):
+    problems = []
+    largest = (0.0, "none")
+    for pin in sorted(set(old_pins) | set(new_pins)):
+        if pin not in new_pins:
+            problems.append((float("inf"), pin, None, "pin %s is no longer an input" % pin))
+            continue
+        if pin not in old_pins:
+            problems.append((float("inf"), pin, None, "pin %s is not an input in release 3.0" % pin))
+            continue
+
+        # A rise or fall capacitance that is not given is the pin's capacitance.
+        worst = None
+        for attribute in CAPACITANCES:
+            if attribute not in old_pins[pin] and attribute not in new_pins[pin]:
+                continue
+            old = old_pins[pin].get(attribute, old_pins[pin].get("capacitance"))
+            new = new_pins[pin].get(attribute, new_pins[pin].get("capacitance"))
+            if old is None or new is None:
+                worst = None
+                break
+            if worst is None or new - old > worst[0]:
+                worst = (new - old, attribute, new, old)
+        if worst is None:
+            problems.append((float("inf"), pin, None, "pin %s: no capacitance to compare" % pin))
+            continue
+        if abs(worst[0]) > abs(largest[0]):
+            largest = (worst[0], "%s %s" % (pin, worst[1]))
+        if worst[0] > CAPACITANCE_BOUND:
+            change, attribute, new, old = worst
+            problems.append((change, pin, change, "pin %s %s: larger by %.4f pF (%.4f pF, release 3.0 %.4f pF)"
+                             % (pin, attribute, change, new, old)))
+
+    # largest first, so the worst pins are shown
+    problems.sort(key=lambda item: -item[0])
+    for _, pin, change, _ in problems:
+        failing_tables.append((corner, pin, "", "", "capacitance", change, ""))
+    summary = "largest change %+.4f pF (%s)" % (round(largest[0], 4) + 0.0, largest[1])
+    count = len(set(old_pins) | set(new_pins))
+    report("capacitance %s" % corner, not problems and bool(old_pins),
+           "%d input pins, %s" % (count, summary) if not problems
+           else "%d of %d input pins over release 3.0's by more than %.3f pF, %s"
+           % (len(problems), count, CAPACITANCE_BOUND, summary), [item[3] for item in problems])
 
 
 def write_arrivals(report_path):
@@ -392,14 +475,41 @@ def write_arrivals(report_path):
 if len(sys.argv) == 3 and sys.argv[1] == "--arrivals":
     write_arrivals(sys.argv[2])
     sys.exit(0)
-if len(sys.argv) != 5:
-    sys.exit("usage: check_dropin.py reference_views arrivals_csv views signoff_report")
-reference, arrivals, views, signoff_report = sys.argv[1:]
+usage = "usage: check_dropin.py [--tables failing_tables_csv] reference_views arrivals_csv views signoff_report"
+arguments = sys.argv[1:]
+tables_file = None
+if "--tables" in arguments:
+    position = arguments.index("--tables")
+    if position + 1 >= len(arguments):
+        sys.exit(usage)
+    try:
+        tables_file = open(arguments[position + 1], "w", newline="")
+    except OSError as error:
+        sys.exit("cannot write the failing tables: %s" % error)
+    del arguments[position:position + 2]
+if len(arguments) != 4:
+    sys.exit(usage)
+reference, arrivals, views, signoff_report = arguments
 
 compare_lef(os.path.join(reference, "pct_top.lef"), os.path.join(views, "pct_top.lef"))
 models = [os.path.join(views, "pct_top_%s.lib" % corner) for corner in CORNERS]
 compare_arrivals(arrivals, signoff_report, [os.path.join(views, "pct_top.lef")] + models)
 for corner, model in zip(CORNERS, models):
-    compare_liberty(corner, os.path.join(reference, "pct_top_%s.lib" % corner), model)
+    try:
+        old_arcs, old_pins = read_liberty(os.path.join(reference, "pct_top_%s.lib" % corner))
+        new_arcs, new_pins = read_liberty(model)
+    except (OSError, ValueError, IndexError, KeyError) as error:
+        report("liberty %s" % corner, False, "cannot read the models: %s" % error)
+        report("capacitance %s" % corner, False, "cannot read the models")
+        continue
+    compare_liberty(corner, old_arcs, new_arcs)
+    compare_capacitance(corner, old_pins, new_pins)
+
+if tables_file:
+    writer = csv.writer(tables_file)
+    writer.writerow(["corner", "pin", "related_pin", "timing_type", "table", "change_ns", "arc"])
+    for *fields, change, arc in failing_tables:
+        writer.writerow(fields + ["" if change is None else "%.4f" % change, arc])
+    tables_file.close()
 print("%d passed, %d failed" % (passed, failed))
 sys.exit(1 if failed else 0)
