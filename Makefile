@@ -21,7 +21,7 @@ include tools/bench.mk
 .PHONY: check-spares test-check-spares sram-clock sram-clock-final test-sram-clock
 .PHONY: proof-reference prove-release test-prove-release proof-reference-3-0 prove-release-3-0
 .PHONY: dropin-reference check-dropin dropin-arrivals test-check-dropin power-report test-power-report
-.PHONY: pin-places port-cells
+.PHONY: pin-places port-cells interface-places port-split split-table
 
 synth: $(BUILD)/1_synth.v $(BUILD)/synth_cells.txt
 floorplan: $(BUILD)/2_floorplan.odb
@@ -60,6 +60,7 @@ $(BUILD)/synth_cells.txt: $(BUILD)/1_synth.v tools/cell_counts.tcl
 STAGE_SCRIPTS := $(FLOW)/floorplan.tcl $(FLOW)/global_place.tcl $(FLOW)/place.tcl
 STAGE_SCRIPTS += $(FLOW)/cts.tcl $(FLOW)/global_route.tcl $(FLOW)/route.tcl $(FLOW)/repair.tcl $(FLOW)/finish.tcl
 STAGE_SCRIPTS += $(FLOW)/views.tcl $(FLOW)/views_parasitics.tcl $(FLOW)/views_timing.tcl $(FLOW)/views_sdc.tcl
+STAGE_SCRIPTS += $(FLOW)/clock_latency.tcl $(FLOW)/clock_arrivals.tcl
 LAYOUT_SETTINGS := $(filter-out $(STAGE_SCRIPTS),$(sort $(shell find $(FLOW) -type f 2>/dev/null)))
 
 $(BUILD)/2_floorplan.md5: $(BUILD)/1_synth.v $(SDC) $(FLOW)/floorplan.tcl $(LAYOUT_SETTINGS) FORCE
@@ -98,7 +99,29 @@ $(BUILD)/5_route.md5: $(BUILD)/5_1_grt.odb $(SDC) $(FLOW)/route.tcl $(LAYOUT_SET
 $(BUILD)/5_route.odb: $(BUILD)/5_route.md5
 	$(call layout,$(FLOW)/route.tcl,route,$(ROUTE_THREADS))
 
-$(BUILD)/5_repair.md5: $(BUILD)/5_route.odb $(SDC) $(FLOW)/repair.tcl $(LAYOUT_SETTINGS) FORCE
+# release 3.0's clock arrival at each port clock gate, in three passes on the routed layout
+# Each pass extracts the routes as the views do, times the clock pins at the three corners and sets the chain of
+# buffers and delay cells ahead of each gate that is off by more than the tolerance of the settings.
+clock_pass = mkdir -p $(BUILD)/clock_pass_$(1) && \
+	BUILD_DIR=$(BUILD) PARASITICS_DEF=$(2).def PARASITICS_DIR=$(BUILD)/clock_pass_$(1) $(OPENROAD) -threads $(ROUTE_THREADS) \
+		$(FLOW)/views_parasitics.tcl > $(BUILD)/clock_pass_$(1)/parasitics.log 2>&1 && \
+	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) CLOCK_DB=$(2).odb \
+		CLOCK_SPEF=$(BUILD)/clock_pass_$(1)/pct_top_$(corner).spef CLOCK_SDC=$(SDC) \
+		CLOCK_ARRIVALS=$(BUILD)/clock_pass_$(1)/arrivals_$(corner).tsv \
+		$(call layout,$(FLOW)/clock_arrivals.tcl,clock_pass_$(1)/arrivals_$(corner)) &&) \
+	CLOCK_IN=$(2).odb CLOCK_ARRIVALS_DIR=$(BUILD)/clock_pass_$(1) CLOCK_OUT=$(3).odb \
+		CLOCK_REPORT=$(BUILD)/reports/clock_latency_$(1).txt $(call layout,$(FLOW)/clock_latency.tcl,clock_latency_$(1),$(ROUTE_THREADS))
+
+$(BUILD)/5_clock.md5: $(BUILD)/5_route.odb $(SDC) $(FLOW)/clock_latency.tcl $(FLOW)/clock_arrivals.tcl \
+		$(FLOW)/views_parasitics.tcl $(LAYOUT_SETTINGS) FORCE
+	$(call stamp,$(LAYOUT_TOOL) THREADS=$(ROUTE_THREADS))
+
+$(BUILD)/5_clock.odb: $(BUILD)/5_clock.md5
+	$(call clock_pass,1,$(BUILD)/5_route,$(BUILD)/5_clock_1)
+	$(call clock_pass,2,$(BUILD)/5_clock_1,$(BUILD)/5_clock_2)
+	$(call clock_pass,3,$(BUILD)/5_clock_2,$(BUILD)/5_clock)
+
+$(BUILD)/5_repair.md5: $(BUILD)/5_clock.odb $(SDC) $(FLOW)/repair.tcl $(LAYOUT_SETTINGS) FORCE
 	$(call stamp,$(LAYOUT_TOOL) THREADS=$(ROUTE_THREADS))
 
 # The last timing repair works on the extracted routes and routes again what it changed.
@@ -407,6 +430,28 @@ pin-places: dropin-reference
 
 port-cells:
 	python3 scripts/port_cells.py $(RELEASE_3_0_BUILD)/6_final.def > $(FLOW)/port_cells.tcl
+
+# release 3.0's port registers, port paths, scan chain ends and port clock trees, written once for the layout flow
+interface-places:
+	mkdir -p $(BUILD)/release_3_0
+	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) CLOCK_DB=$(RELEASE_3_0_BUILD)/6_final.odb \
+		CLOCK_SPEF=$(RELEASE_3_0_BUILD)/views/pct_top_$(corner).spef CLOCK_SDC=$(SDC) \
+		CLOCK_ARRIVALS=$(BUILD)/release_3_0/clock_arrivals_$(corner).tsv \
+		$(call layout,$(FLOW)/clock_arrivals.tcl,release_3_0/clock_arrivals_$(corner)) &&) true
+	python3 scripts/interface_places.py $(RELEASE_3_0_BUILD)/6_final.def $(RELEASE_3_0_BUILD)/reports/scan_chains.txt \
+		$(foreach corner,$(VIEW_CORNERS),$(BUILD)/release_3_0/clock_arrivals_$(corner).tsv) > $(FLOW)/interface_places.tcl
+
+# the worst path through each port of a final layout with its views, late and early at each corner, and the split
+# of the failing drop-in tables into causes against release 3.0's layout (SPLIT_REFERENCE, a build folder of commit
+# e1a936c after make port-split)
+port-split:
+	mkdir -p $(BUILD)/reports
+	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) SPLIT_FILE=$(BUILD)/reports/port_split_$(corner).txt \
+		$(call layout,scripts/port_split.tcl,port_split_$(corner)) &&) true
+
+split-table: port-split
+	python3 scripts/port_split.py $(SPLIT_REFERENCE)/reports $(BUILD)/reports $(BUILD)/dropin_tables.csv \
+		$(BUILD)/reports/split_summary.csv
 
 # release 3.0's clock arrivals, written once from the sign-off report of its release run
 DROPIN_ARRIVALS_RUN := mean arrivals in func from the sign-off report of the release run of release 3.0 (commit\

@@ -24,6 +24,21 @@ foreach {name cell} $port_cells {
   replace_cell [get_cells [$buffer getName]] $cell
   set_dont_touch [get_cells [$buffer getName]]
 }
+source $flow_dir/interface_places.tcl
+if {"chains" in $interface_copy} {
+  source $flow_dir/interface_chains.tcl
+} else {
+  # Without release 3.0's port paths, each port buffer still takes release 3.0's place beside its pin, so that the
+  # pin sees the buffer's input and not a wire across the block.
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach {port direction register pin cells} $interface_chains {
+    lassign [lindex $cells [expr {$direction eq "input" ? 0 : "end"}]] cell x y orient
+    set buffer [[lindex [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] 0] getInst]
+    $buffer setOrient [dict get $def_orients $orient]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus FIRM
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -44,7 +59,7 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buff
 # The builder places each tree's root amid its registers, 180 um from the clk_core pin and 250 um from clk_reg, and
 # may hang clock gates on the pin net itself, so the wire would load the chip's clock net. A buffer next to each pin
 # takes everything that the pin drove.
-proc buffer_clock_pin {port_name} {
+proc buffer_clock_pin {port_name root_cell} {
   set block [ord::get_db_block]
   set clock_port [$block findBTerm $port_name]
   set pin_net [$clock_port getNet]
@@ -57,7 +72,7 @@ proc buffer_clock_pin {port_name} {
     $iterm disconnect
     $iterm connect $tree_net
   }
-  set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${port_name}_root]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $root_cell] ${port_name}_root]
   [$root findITerm A] connect $pin_net
   [$root findITerm X] connect $tree_net
   set pin_box [$clock_port getBBox]
@@ -66,8 +81,9 @@ proc buffer_clock_pin {port_name} {
   $root setLocation $root_x [expr {[$core_box yMax] - [[$root getMaster] getHeight]}]
   $root setPlacementStatus PLACED
 }
-buffer_clock_pin clk_core
-buffer_clock_pin clk_reg
+dict for {port_name root_cell} $clock_root_cells {
+  buffer_clock_pin $port_name $root_cell
+}
 global_connect
 
 # SRAM clocks ahead of their registers
@@ -115,6 +131,34 @@ proc advance_sram_clock {sram} {
 }
 dict for {role inst} [sram_instances] {
   advance_sram_clock $inst
+}
+
+# clock cells left without load
+# A clock gate that moved up the tree can leave the leaf it hung on with nothing to drive, and that leaf's driver in
+# turn. Such cells are removed up their chains.
+set removed 1
+set unloaded 0
+while {$removed} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] ||
+        [llength [$net getITerms]] > 1} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    incr unloaded
+  }
+}
+puts "clock cells without load removed: $unloaded"
+if {"clocks" in $interface_copy} {
+  source $flow_dir/interface_clocks.tcl
 }
 
 # port nets held

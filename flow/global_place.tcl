@@ -6,9 +6,11 @@ set_signal_layers
 # first placement, pins ignored
 global_placement -skip_io -density $place_density
 
-# spares, chains and pins once cells have places
-# The spare flops go on the chains, so they are made before the stitch. The pin regions and the sample group are
-# kept in the database from the floorplan.
+# interface, spares, chains and pins once cells have places
+# The spare groups keep clear of the interface cells, and the spare flops go on the chains, so the stitch comes last.
+# The pin regions and the sample group are kept in the database from the floorplan.
+source $flow_dir/interface_places.tcl
+source $flow_dir/interface_registers.tcl
 source $flow_dir/spares.tcl
 source $flow_dir/scan_stitch.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_distance

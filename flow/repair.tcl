@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/corners.tcl
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_clock.odb
 set ::clock_tree_built 1
 read_constraints
 set_signal_layers
@@ -13,24 +13,7 @@ read_corner_parasitics $build_dir/5_route.spef
 report_corners $build_dir/reports/route_timing.rpt
 
 # cells and connections before the repair
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
+set before [layout_snapshot]
 
 # repair on the extracted wires
 # Cells that repair adds or changes are timed on estimates from the global routes, and the rest keep their
@@ -47,38 +30,8 @@ detailed_placement
 check_placement -verbose
 
 # Only the nets of added, moved or resized cells and the nets whose pins changed lose their wires.
-set changed_cells 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set touched $name 1
-  }
-}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts [format "repair: %d cells added, moved or resized, %d nets routed again" $changed_cells [dict size $touched]]
+lassign [unroute_changes $before] changed_cells touched_nets
+puts [format "repair: %d cells added, moved or resized, %d nets routed again" $changed_cells $touched_nets]
 global_route -end_incremental
 
 # route again

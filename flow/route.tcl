@@ -20,3 +20,4 @@ detailed_route -output_drc $build_dir/reports/route_drc.rpt \
 uncover_spare_outputs $covers
 
 write_db $build_dir/5_route.odb
+write_def $build_dir/5_route.def

@@ -73,6 +73,80 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 lappend chains [list clk_reg [serpentine [dict get $domain_flops clk_reg] $stripe]]
 
+# chain ends as release 3.0's
+# Each scan port's timing in the models follows the flop at its end of the chain, so each chain starts and ends
+# on release 3.0's flops, taken from the chains where the cut left them.
+set ends {}
+foreach {index first last} $scan_chain_ends {
+  foreach name [list $first $last] {
+    set inst [interface_instance $name]
+    if {$inst eq "NULL"} {
+      error "scan chain end $name is not in the netlist"
+    }
+    lappend ends $inst
+  }
+}
+set trimmed {}
+foreach chain $chains {
+  lassign $chain domain flops
+  foreach inst $ends {
+    set position [lsearch -exact $flops $inst]
+    if {$position >= 0} {
+      set flops [lreplace $flops $position $position]
+    }
+  }
+  lappend trimmed [list $domain $flops]
+}
+set chains {}
+foreach {index first last} $scan_chain_ends {
+  lassign [lindex $trimmed $index] domain flops
+  lappend chains [list $domain [concat [list [interface_instance $first]] $flops [list [interface_instance $last]]]]
+}
+
+# scan successors of the output port registers as release 3.0's
+# A port register's Q net carries its successor's scan input, so each takes release 3.0's successor, moved to follow
+# it. A chain's first or last flop stays where it is, a register that ends a chain keeps scan_out, and a successor
+# that the netlist no longer has is left out.
+set moved 0
+set pairs 0
+foreach {register_name successor_name cell x y orient} \
+    [expr {"registers" in $interface_copy ? $interface_scan_successors : {}}] {
+  set register [interface_instance $register_name]
+  set successor [interface_instance $successor_name]
+  if {$register eq "NULL"} {
+    error "port register $register_name is not in the netlist"
+  }
+  incr pairs
+  if {$successor eq "NULL" || $successor in $ends} {
+    continue
+  }
+  set from -1
+  set to -1
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set flops [lindex $chains $index 1]
+    if {[lsearch -exact $flops $successor] >= 0} {
+      set from $index
+    }
+    if {[lsearch -exact $flops $register] >= 0} {
+      set to $index
+    }
+  }
+  if {$from < 0 || $to < 0} {
+    error "scan successor pair $register_name, $successor_name is not in the chains"
+  }
+  if {[lindex $chains $from 0] ne [lindex $chains $to 0] || [lindex $chains $to 1 end] eq $register} {
+    continue
+  }
+  lassign [lindex $chains $from] domain flops
+  set position [lsearch -exact $flops $successor]
+  lset chains $from [list $domain [lreplace $flops $position $position]]
+  lassign [lindex $chains $to] domain flops
+  set position [lsearch -exact $flops $register]
+  lset chains $to [list $domain [linsert $flops [expr {$position + 1}] $successor]]
+  incr moved
+}
+puts "scan stitch: $moved of $pairs port register successors as release 3.0's"
+
 set report [open $build_dir/reports/scan_chains.txt w]
 set index 0
 foreach chain $chains {
@@ -82,14 +156,9 @@ foreach chain $chains {
   }
 
   # The last flop drives scan_out, so it must not be a synchronizer's first stage.
-  set end [expr {[llength $flops] - 1}]
-  while {$end >= 0 && [takes_outside_data [lindex $flops $end] $domain]} {
-    incr end -1
+  if {[takes_outside_data [lindex $flops end] $domain]} {
+    error "scan chain $index on $domain ends on [[lindex $flops end] getName], which takes outside data"
   }
-  if {$end < 0} {
-    error "scan chain $index on $domain has no flop that may end it"
-  }
-  set flops [concat [lreplace $flops $end $end] [list [lindex $flops $end]]]
 
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set net [$scan_in getNet]

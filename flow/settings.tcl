@@ -73,11 +73,38 @@ set spare_landing_vias {Via1_XX_s Via1_XY_s Via1_YX_s Via1_YY_s Via1_s}
 set cts_cluster_size 8
 set cts_max_skew 0.15
 # Buffers and inverters of drive 2, 4 and 8 build the trees. Release 3.0's trees drew 5.94 mW, a fifth of the
-# block, and their 16x cells, mostly leaf buffers driving eight registers, took 1.44 mW of that. Without the 16x
-# and 1x cells the trees' mean arrivals stay within 0.03 ns of release 3.0's at every corner.
+# block, and their 16x cells, mostly leaf buffers driving eight registers, took 1.44 mW of that. A tree of
+# inverters of drive 4 and 8 with 16x leaf buffers brought the mean arrivals nearer release 3.0's at all three
+# corners but drew 6.2 mW in its buffers alone, 27.71 mW for the block.
 set cts_buffer_cells {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# Each clock pin drives one buffer beside it, which takes what the pin drove.
+set clock_root_cells {clk_core sg13g2_buf_4 clk_reg sg13g2_buf_4}
 # The routed spread of register clock arrivals is held to 0.3 ns at every corner, 4% of the clk_core period.
 set clock_spread_limit 0.30
+# Parts of release 3.0's interface that the layout takes, from the generated flow/interface_places.tcl: registers
+# (the port registers, the clock gates ahead of them and every register behind those gates at release 3.0's places,
+# and each output port register's scan successor), chains (release 3.0's buffers between each port and its register)
+# and clocks (release 3.0's trees behind the port clock gates). The first and last flop of each scan chain are
+# always release 3.0's, at release 3.0's places.
+set interface_copy {}
+# Each clock gate ahead of port registers is brought to release 3.0's mean arrival at the registers behind it within
+# this tolerance at every corner, on the routed layout, by a move to another leaf net of its tree within the radius (um) and by a chain of
+# these cells beside it. Their delays at the slow, typical and fast corners are the library's at 0.1 ns input slew
+# into 5 fF.
+set clock_latency_tolerance 0.015
+set clock_latency_radius 200
+# Every other clock gate of clk_core whose registers arrive further than this margin (ns at the slow corner, scaled
+# by the mean to the other corners) from the registers' mean is brought back inside it the same way, so the spread
+# stays within its limit.
+set clock_spread_margin 0.12
+set clock_latency_cells {
+  sg13g2_buf_1 {0.135 0.096 0.068}
+  sg13g2_buf_2 {0.141 0.102 0.075}
+  sg13g2_buf_4 {0.151 0.110 0.082}
+  sg13g2_dlygate4sd1_1 {0.257 0.174 0.121}
+  sg13g2_dlygate4sd2_1 {0.339 0.230 0.162}
+  sg13g2_dlygate4sd3_1 {0.623 0.409 0.288}
+}
 
 # timing repair
 # The SRAM address and data inputs need up to 1.2 ns of hold, so a small error in the wire estimate fails them.

@@ -263,3 +263,82 @@ proc uncover_spare_outputs {covers} {
     odb::dbObstruction_destroy $cover
   }
 }
+
+# changed cells and nets
+# A snapshot holds every cell's master, place and orientation and every net's pins. Against it, the nets of added,
+# moved or resized cells and the nets whose pins changed lose their wires, so that an incremental route makes
+# them again.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+proc layout_snapshot {} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] [net_pins $net]
+    }
+  }
+  return [list $cells $nets]
+}
+
+proc unroute_changes {snapshot} {
+  lassign $snapshot cells_before pins_before
+  set block [ord::get_db_block]
+  set changed_cells 0
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+      continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set touched $name 1
+    }
+  }
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [list $changed_cells [dict size $touched]]
+}
+
+# a cell by its name without the register suffix, which follows the register's enable and reset
+proc interface_instance {name} {
+  if {![info exists ::interface_instances]} {
+    set ::interface_instances [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set ::interface_instances [lindex [split [string map {\\ {}} [$inst getName]] $] 0] $inst
+    }
+  }
+  set base [lindex [split $name $] 0]
+  if {![dict exists $::interface_instances $base]} {
+    return NULL
+  }
+  return [dict get $::interface_instances $base]
+}

@@ -8,12 +8,18 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$sram_master.lef
-read_def $build_dir/6_final.def
+set def_file $build_dir/6_final.def
+set spef_dir $build_dir/views
+if {[info exists ::env(PARASITICS_DEF)]} {
+  set def_file $::env(PARASITICS_DEF)
+  set spef_dir $::env(PARASITICS_DIR)
+}
+read_def $def_file
 
 # nominal parasitics
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set nominal_spef $build_dir/views/pct_top_nominal.spef
+set nominal_spef $spef_dir/pct_top_nominal.spef
 write_spef $nominal_spef
 
 # corners
@@ -26,7 +32,7 @@ foreach {corner scale} {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.8
   if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled]} {
     error "$nominal_spef has no capacitance unit of 1 PF"
   }
-  set spef_file [open $build_dir/views/pct_top_$corner.spef w]
+  set spef_file [open $spef_dir/pct_top_$corner.spef w]
   puts -nonewline $spef_file $scaled
   close $spef_file
 }
