@@ -87,6 +87,7 @@ proc has_arrivals {inst pin} {
 # leaf nets of the trees: driven by a tree buffer or inverter with a timed output, feeding only registers and clock
 # gates, and none of the chains of this script
 set leaf_nets {}
+set trunk_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [string match clock_latency_* [$net getName]]} {
     continue
@@ -97,6 +98,7 @@ foreach net [$block getNets] {
   }
   set sinks {}
   set leaf 1
+  set sram 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -106,10 +108,15 @@ foreach net [$block getNets] {
       lappend sinks $iterm
     } else {
       set leaf 0
+      if {$master eq $sram_master} {
+        set sram 1
+      }
     }
   }
   if {$leaf && [llength $sinks]} {
     lappend leaf_nets [list $net [$output getInst] $sinks]
+  } elseif {!$leaf && !$sram} {
+    lappend trunk_nets [list $net [$output getInst] {}]
   }
 }
 
@@ -319,17 +326,27 @@ foreach {gate_name gate target} $targets {
   }
   set chain_excess [stored_residual $gate clock_latency_chain {0.0 0.0 0.0}]
 
-  # the gate's own tree net is a candidate whether or not it is a leaf net
-  set candidates [list [list $net $driver {}]]
+  # The gate's own tree net is a candidate whether or not it is a leaf net. A gate outside the spread may also take
+  # a buffer tapped from a net higher up its tree, beside that net's driver, so that the net takes one input and no
+  # long wire. Port gates do not: on one layout such taps missed their estimates by up to 0.16 ns at the slow corner
+  # and did not settle in three passes.
+  set candidates [list [list $net $driver {} own]]
   foreach leaf $leaf_nets {
     if {[lindex $leaf 0] ne $net} {
-      lappend candidates $leaf
+      lappend candidates [concat $leaf leaf]
+    }
+  }
+  if {$kind eq "spread"} {
+    foreach trunk $trunk_nets {
+      if {[lindex $trunk 0] ne $net} {
+        lappend candidates [concat $trunk trunk]
+      }
     }
   }
   set best {}
   set best_score inf
   foreach leaf $candidates {
-    lassign $leaf candidate_net candidate_driver sinks
+    lassign $leaf candidate_net candidate_driver sinks candidate_kind
     set d [distance $candidate_driver $gate]
     if {$candidate_net ne $net && ([tree_root $candidate_net] ne $root || $d > $radius)} {
       continue
@@ -340,6 +357,9 @@ foreach {gate_name gate target} $targets {
       {expr {$a + $w + ($candidate_net eq $net ? $r : 0.0)}}]
     foreach chain $chains {
       lassign $chain cells delays
+      if {$candidate_kind eq "trunk" && ![llength $cells]} {
+        continue
+      }
       if {[llength $cells]} {
         set estimate [lmap b $base c $delays x $chain_excess {expr {$b + $c + $x}}]
       } else {
@@ -350,11 +370,11 @@ foreach {gate_name gate target} $targets {
       set score [expr {$worst + 0.001 * [llength $cells] + 0.000001 * $d}]
       if {$score < $best_score} {
         set best_score $score
-        set best [list $candidate_net $cells $estimate $d $worst]
+        set best [list $candidate_net $cells $estimate $d $worst $candidate_kind $candidate_driver]
       }
     }
   }
-  lassign $best chosen_net cells expected d worst
+  lassign $best chosen_net cells expected d worst chosen_kind chosen_driver
   if {$worst > 2.0 / 3.0 * $keep_error} {
     puts $report [format "%s (%s): %s kept, best estimate %s" $gate_name $kind \
       [join [lmap e $error {format %+.3f $e}]] [join [lmap e $expected t $target {format %+.3f [expr {$e - $t}]}]]]
@@ -370,6 +390,7 @@ foreach {gate_name gate target} $targets {
   }
   set feed $chosen_net
   lassign [$gate getLocation] x y
+  set first 1
   foreach cell $cells {
     # names of an earlier pass may still be in use
     while {[$block findInst clock_latency_[incr added]] ne "NULL" || [$block findNet clock_latency_${added}_out] ne "NULL"} {
@@ -379,15 +400,42 @@ foreach {gate_name gate target} $targets {
     $output setSigType CLOCK
     [$inst findITerm A] connect $feed
     [$inst findITerm X] connect $output
-    $inst setLocation $x $y
+    if {$first && $chosen_kind eq "trunk"} {
+      $inst setLocation {*}[$chosen_driver getLocation]
+    } else {
+      $inst setLocation $x $y
+    }
+    set first 0
     $inst setPlacementStatus PLACED
     set feed $output
   }
   $clock_term connect $feed
-  puts $report [format "%s (%s): %s, on %s at %.0f um with %s, expected %s" $gate_name $kind \
-    [join [lmap e $error {format %+.3f $e}]] [$chosen_net getName] $d \
+  puts $report [format "%s (%s): %s, on %s %s at %.0f um with %s, expected %s" $gate_name $kind \
+    [join [lmap e $error {format %+.3f $e}]] $chosen_kind [$chosen_net getName] $d \
     [expr {[llength $cells] ? [join $cells] : "no cell"}] [join [lmap e $expected t $target {format %+.3f [expr {$e - $t}]}]]]
 }
+# clock cells that a move left without load, up their chains
+set removed 1
+set unloaded 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] ||
+        [llength [$net getITerms]] > 1} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    incr unloaded
+  }
+}
+puts $report "clock cells without load removed: $unloaded"
 close $report
 
 # route the changes
