@@ -99,7 +99,7 @@ $(BUILD)/5_route.md5: $(BUILD)/5_1_grt.odb $(SDC) $(FLOW)/route.tcl $(LAYOUT_SET
 $(BUILD)/5_route.odb: $(BUILD)/5_route.md5
 	$(call layout,$(FLOW)/route.tcl,route,$(ROUTE_THREADS))
 
-# release 3.0's clock arrival at each port clock gate, in three passes on the routed layout
+# release 3.0's clock arrival at each port clock gate, in four passes on the routed layout
 # Each pass extracts the routes as the views do, times the clock pins at the three corners and sets the chain of
 # buffers and delay cells ahead of each gate that is off by more than the tolerance of the settings.
 clock_pass = mkdir -p $(BUILD)/clock_pass_$(1) && \
@@ -119,7 +119,8 @@ $(BUILD)/5_clock.md5: $(BUILD)/5_route.odb $(SDC) $(FLOW)/clock_latency.tcl $(FL
 $(BUILD)/5_clock.odb: $(BUILD)/5_clock.md5
 	$(call clock_pass,1,$(BUILD)/5_route,$(BUILD)/5_clock_1)
 	$(call clock_pass,2,$(BUILD)/5_clock_1,$(BUILD)/5_clock_2)
-	$(call clock_pass,3,$(BUILD)/5_clock_2,$(BUILD)/5_clock)
+	$(call clock_pass,3,$(BUILD)/5_clock_2,$(BUILD)/5_clock_3)
+	$(call clock_pass,4,$(BUILD)/5_clock_3,$(BUILD)/5_clock)
 
 $(BUILD)/5_repair.md5: $(BUILD)/5_clock.odb $(SDC) $(FLOW)/repair.tcl $(LAYOUT_SETTINGS) FORCE
 	$(call stamp,$(LAYOUT_TOOL) THREADS=$(ROUTE_THREADS))

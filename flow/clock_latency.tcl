@@ -86,10 +86,36 @@ proc has_arrivals {inst pin} {
 
 # leaf nets of the trees: driven by a tree buffer or inverter with a timed output, feeding only registers and clock
 # gates, and none of the chains of this script
+# nets that clock an SRAM or its clock gate, which no move may load: the SRAM's clock must lead its capture registers
+set sram_clock_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set net [[$inst findITerm A_CLK] getNet]
+  while {$net ne "NULL"} {
+    lappend sram_clock_nets $net
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+      break
+    }
+    set driver [$output getInst]
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      lappend sram_clock_nets [[$driver findITerm CLK] getNet]
+      break
+    }
+    if {![tree_cell $driver]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 set leaf_nets {}
 set trunk_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [string match clock_latency_* [$net getName]]} {
+  if {[$net getSigType] ne "CLOCK" || [string match clock_latency_* [$net getName]] || $net in $sram_clock_nets} {
     continue
   }
   set output [$net getFirstOutput]
@@ -287,14 +313,13 @@ puts $report [format "wire fit over %d clock pins: %s" $fit_n \
   [join [lmap model $wire_model corner $corners {lassign $model o s; format "%s %.4f + %.6f ns/um" $corner $o $s}] ", "]]
 puts $report [format "clk_core register mean %s over %d registers" [join [lmap m $core_mean {format %.3f $m}]] $core_count]
 set added 0
+set clock_latency_trunk_error 0.1
 foreach {gate_name gate target} $targets {
   set clock_term [$gate findITerm CLK]
   set now [arrivals $gate CLK]
   set error [lmap a $now t $target {expr {$a - $t}}]
   set keep_error [tcl::mathfunc::max {*}[lmap e $error {expr {abs($e)}}]]
   set kind [expr {$gate in $port_gates ? "port" : "spread"}]
-  # A gate whose registers fall outside the spread may reach twice as far, since its own tree lies behind it.
-  set radius [expr {$kind eq "port" ? $clock_latency_radius : 2 * $clock_latency_radius}]
   if {$keep_error <= $clock_latency_tolerance} {
     puts $report [format "%s (%s): %s kept" $gate_name $kind [join [lmap e $error {format %+.3f $e}]]]
     continue
@@ -328,15 +353,16 @@ foreach {gate_name gate target} $targets {
 
   # The gate's own tree net is a candidate whether or not it is a leaf net. A gate outside the spread may also take
   # a buffer tapped from a net higher up its tree, beside that net's driver, so that the net takes one input and no
-  # long wire. Port gates do not: on one layout such taps missed their estimates by up to 0.16 ns at the slow corner
-  # and did not settle in three passes.
+  # long wire. A port gate may only where it is off by more than a tenth of a nanosecond: on one layout such taps
+  # for every port gate missed their estimates by up to 0.16 ns at the slow corner and did not settle in three
+  # passes.
   set candidates [list [list $net $driver {} own]]
   foreach leaf $leaf_nets {
     if {[lindex $leaf 0] ne $net} {
       lappend candidates [concat $leaf leaf]
     }
   }
-  if {$kind eq "spread"} {
+  if {$kind eq "spread" || $keep_error > $clock_latency_trunk_error} {
     foreach trunk $trunk_nets {
       if {[lindex $trunk 0] ne $net} {
         lappend candidates [concat $trunk trunk]
@@ -348,7 +374,7 @@ foreach {gate_name gate target} $targets {
   foreach leaf $candidates {
     lassign $leaf candidate_net candidate_driver sinks candidate_kind
     set d [distance $candidate_driver $gate]
-    if {$candidate_net ne $net && ([tree_root $candidate_net] ne $root || $d > $radius)} {
+    if {$candidate_net ne $net && ([tree_root $candidate_net] ne $root || $d > $clock_latency_radius)} {
       continue
     }
     # The residual without a chain belongs to the gate's own net, whose wire and load it measures, so another net
