@@ -128,9 +128,9 @@ if {![dict size $periods] || [dict size $derates] != 2 || ![llength [dict get $s
 }
 
 # clock domains and input cones of the layout
-# The tree is followed from each clock port through buffers, inverters and clock gates, and registers, clock gates
-# and SRAMs take the clock that reaches them. Each other input is followed through logic to the pins of registers,
-# latches, clock gates and SRAMs that it reaches.
+# The tree is followed from each clock port through buffers, inverters, delay cells and clock gates, and registers,
+# clock gates and SRAMs take the clock that reaches them. Each other input is followed through logic to the pins of
+# registers, latches, clock gates and SRAMs that it reaches.
 proc load_layout {def_file} {
   set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
   set db [odb::dbDatabase_create]
@@ -160,7 +160,7 @@ proc clock_domains {block clock_ports} {
           continue
         }
         dict set domain [plain_name $inst] $clock
-        if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate\w*|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend nets [$output getNet]
