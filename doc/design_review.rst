@@ -7,8 +7,9 @@ full layout added R20, a reading of the interface description as a testbench aut
 release 1.1 added R22. The plan of release 2.0 (area recovery in a smaller outline) was reviewed before it was
 issued (F1 to F5), and its change list by one reviewer before it was built (R23 to R27). The plan of release 2.1
 (hand-off readiness) was reviewed before it was issued (G1 to G5), and so were those of release 2.2 (a metal-only
-change, H1 and H2), release 3.0 (a 133.3 MHz grade laid out afresh, I1 to I5) and release 3.1 (a power recovery of
-release 3.0 that replaces it in place, J1 to J5). Each finding is fixed in the
+change, H1 and H2), release 3.0 (a 133.3 MHz grade laid out afresh, I1 to I5), release 3.1 (a power recovery of
+release 3.0 that replaces it in place, J1 to J5) and release 3.2 (the release 3.1 RTL laid out again to hold the
+drop-in, K1 to K5). Each finding is fixed in the
 specification, the RTL, the layout flow or the ECO's change list, and the table names the testbench run
 (``+test=NAME``) or flow run that covers it.
 
@@ -403,3 +404,54 @@ specification, the RTL, the layout flow or the ECO's change list, and the table 
        more than 0.05 ns, besides the LEF's outline and pins (``make check-dropin``).
      - ``make check-dropin`` in ``make signoff``, and ``make test-check-dropin``, which fails on a moved pin, a
        later output and a later clock
+   * - K1
+     - The clock tree is at its bound and fails the models on its own: ``clk_core``'s mean arrival at the slow corner
+       is 0.049 ns after release 3.0's, and the models' clock tree arcs of ``clk_core`` are up to 0.102 ns later at
+       the slow corner. Every port fix re-clusters the leaves and moves the mean.
+     - high
+     - The trees come first, and each attempt is judged on its routed layout by the sign-off's mean arrivals and the
+       drop-in check's tree arc lines. The tree keeps release 3.1's cells and release 3.0's 4x root buffer: a tree
+       of 4x and 8x inverters with 16x leaf buffers came nearer release 3.0's means but drew 27.71 mW, and an 8x root
+       on ``clk_core`` turned 167 more tables over at the slow corner. A routed clock stage then brings each port
+       clock gate's registers to release 3.0's mean arrival and the gates whose registers fall outside the spread
+       back inside it.
+     - the clock arrival and tree arc lines of ``make check-dropin`` on every routed attempt and ``make sram-clock``
+       on the clock-tree database, in the run record "Release 3.2"
+   * - K2
+     - Candidates were judged where the port arcs do not exist or are not final: the port cells change at the clock
+       tree stage and the repair after routing still changes cells, so a figure read before routing can move by
+       tenths of a nanosecond at the ports.
+     - high
+     - The split is taken for releases 3.0, 3.1 and 3.2 on their final layouts with one script (``make port-split``
+       and ``make split-table``), every attempt is decided on its routed and repaired layout with its views and the
+       drop-in check, and the routed clock stage records each estimate beside the arrival that the next pass
+       measures.
+     - the routed figures of each attempt and the clock stage's estimates against the next pass, in the run record
+       "Release 3.2"
+   * - K3
+     - The scan ports follow the chain stitch, whose cuts leave each chain's first and last flop wherever they fall
+       and move them with any placement change: ``scan_out[3]`` is about 1 ns later at the slow corner.
+     - medium
+     - The chain ends are release 3.0's flops, taken by name from its chain report by a committed generator
+       (``scripts/interface_places.py``) and placed where release 3.0 had them, and the stitch fails if a chain
+       would end on a flop that takes outside data.
+     - the scan ports' lines of ``make check-dropin`` and the scan shift of all eight chains in ``make signoff``
+   * - K4
+     - The drop-in check read neither pin capacitance nor output transition: ``reg_wdata[11]`` has 3.4 fF in release
+       3.0's slow model and 67.4 fF in release 3.1's, which delays a drive-2 driver by 0.149 ns, and the check
+       passed it.
+     - medium
+     - The check also fails an input whose pin capacitance exceeds release 3.0's by more than 0.021 pF, the load
+       that delays a drive-2 buffer by 0.05 ns at the slow corner, and an output transition table more than 0.05 ns
+       slower, and lists every failing table.
+     - ``make test-check-dropin``, which fails on release 3.1's committed views with 499, 371 and 463 failing tables
+       (two of capacitance at each corner), and the drop-in item of ``make signoff``
+   * - K5
+     - The failing tables were counted by hand and some pins fall outside every copy: the reset pins, the
+       single-bit enables and the clock pin.
+     - medium
+     - The split is built from the check's own list of failing tables at every corner, pin by pin, and assigns each
+       table one cause: the clock at the port register, the register's clock-to-output or constraint, the cells and
+       wires between register and pin, another register (a chain end or the worst path), the pin load or the clock
+       tree.
+     - the split tables of releases 3.1 and 3.2 in the run record "Release 3.2", with every failing table assigned

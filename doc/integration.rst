@@ -13,7 +13,9 @@ the pins are those of release 2.0. Release 2.2 keeps that layout but for a metal
 Release 2.2 gives what it changes. Release 3.0 runs the function of release 2.2 at 133.3 MHz on a new layout. The
 section Release 3.0 gives its period, latency, outline, pins and power, which take the place of the release 2.1
 figures, and the rest of these notes holds for it unless that section says otherwise. Release 3.1 replaces release
-3.0 in place with less power, and the section Release 3.1 gives what differs.
+3.0 in place with less power, and the section Release 3.1 gives what differs. Release 3.2 is the release 3.1 RTL laid
+out again, and the section Release 3.2 gives what the chip must and need not time again when it takes release 3.2 in
+place of release 3.0 or 3.1.
 
 Outline and pins
 ----------------
@@ -603,6 +605,40 @@ The block draws 24.96 mW on the workload at the typical corner with the SRAM bou
 so the chip's grid and bumps may drop at most 35.56 mV at the block's ``VDD`` pins and 35.58 mV at its
 ``VSS`` pins. The 33 new clock gates are inside the block and change nothing at the ports, the scan chains keep
 5,842 flops, 30 of them spares, and the spare groups are those of release 3.0.
+
+Release 3.2
+-----------
+
+Release 3.2 is the release 3.1 RTL (function, registers, ``ID`` 0x50435403, period) laid out again, and it replaces
+release 3.0 and release 3.1 in place. Its figures come from the release run of release 3.2 (run record "Release 3.2").
+
+What the chip need not do again: the floorplan and the routing to the block, since the outline and all 317 pins (each
+signal pin's layer, shape and place, and the supply straps) are release 3.0's, which ``make check-dropin`` compares;
+the clock balancing, since each clock's mean arrival at its registers, from which the port budgets count, is within
+0.05 ns of release 3.0's at all three corners (``clk_core`` 1.663, 1.034 and 0.678 ns and ``clk_reg`` 1.040, 0.639 and
+0.415 ns at the slow, typical and fast corners); the drivers of the block's inputs, since no input's pin capacitance
+exceeds release 3.0's by more than 0.021 pF; and the loads on its outputs, since no output transition table is more
+than 0.05 ns slower.
+
+The bound of 0.021 pF is the load that delays a drive-2 buffer by 0.05 ns at the slow corner: the kit's
+``sg13g2_buf_2`` rises 2.392 ns per pF at 0.0966 ns input slew in the slow library, and 0.05 / 2.392 = 0.0209 pF.
+
+What the chip must time again: the paths to and from the block's ports with the release 3.2 models. The port arcs of
+the models are not all within 0.05 ns of release 3.0's: ``make check-dropin`` finds 476, 346 and 476 tables more than
+0.05 ns worse at the slow, typical and fast corners (release 3.1: 499, 371 and 463), chiefly the clock-to-output of
+``m_axis_tdata`` (up to 0.95 ns later at the slow corner), the setup of ``s_axis_tdata`` and ``reg_wdata``, the
+clock-to-output of ``reg_rdata`` and, at the fast corner, the earlier trigger outputs; the run record "Release 3.2"
+lists them by pin group and cause. Of the clock pins' own arcs, ``clk_reg``'s minimum tree path is 0.075 ns later at
+the slow corner and ``clk_core``'s up to 0.090 ns earlier at the fast corner. Every port still meets its budget of
+release 2.2 in both modes, which the sign-off's slack check verifies, so a chip that met those budgets with margin at
+the ports keeps it; a chip timed against release 3.0's models must check the listed arcs again. The minimum period of
+``clk_core`` in the models is 7.407 ns at the slow corner.
+
+The block draws 24.77 mW on the workload at the typical corner with the SRAM bound, so two instances draw 49.5 mW. Its
+own static drop is 0.428 mV on ``VDD`` and 0.476 mV on ``VSS``, so the chip's grid and bumps may drop at most 35.57 mV
+at the block's ``VDD`` pins and 35.52 mV at its ``VSS`` pins. The clock stage adds nine buffers and delay cells to the
+clock trees inside the block and changes nothing at the ports. The scan chains keep 5,842 flops, 30 of them spares,
+and start and end on release 3.0's flops.
 
 Not checked
 -----------

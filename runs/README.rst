@@ -11,7 +11,8 @@ their own commits as listed below. At commit 94f3d8c that one command rebuilds r
 release 1.1 on it (``make eco`` builds the ECO alone). At commit 51ea11a it rebuilds release 2.1 and then the
 metal-only ECO of release 2.2 on it, and signs off both. Release 3.0 and later build with ``make signoff`` from
 their own commit as one layout with no ECO, and the ECO stage runs on it only with the empty change list. Release
-3.0 builds from commit e1a936c as before, since release 3.1 changes its RTL, flow and views only in later commits.
+3.0 builds from commit e1a936c as before, since release 3.1 changes its RTL, flow and views only in later commits,
+and release 3.1 from commit 14b290b, since release 3.2 changes its flow and views only in later commits.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +57,11 @@ their own commit as one layout with no ECO, and the ECO stage runs on it only wi
      - release 3.0's function, period, outline and pins with 12.7% less power, laid out afresh
      - ``make signoff``
      - ``release_3_1.rst``
+   * - 3.2
+     - 7928197
+     - the release 3.1 RTL laid out again with release 3.0's chain ends, port buffer places and mean clock arrivals
+     - ``make signoff``
+     - ``release_3_2.rst``
 
 Runs
 ----
@@ -745,3 +751,133 @@ Runs
      - 
      - 38,257
      - ``release_3_1.rst``
+   * - 3.0 and 3.1 rebuilt for the split
+     - e1a936c and 14b290b, clean checkouts
+     - ``make gds views``; Liberty models equal to the committed ones byte for byte
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 38,257 (3.1)
+     - ``release_3_2.rst``
+   * - 3.2 attempt A: release 3.0's interface copied, 16x leaf tree, chains up the tree
+     - uncommitted
+     - views; 575, 452, 698 failing tables; ``clk_core`` mean within 0.019 ns
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 38,257
+     - ``release_3_2.rst``
+   * - 3.2 attempt B: as A, leaf moves within 400 um
+     - uncommitted
+     - views, sign-off clocks and power: 27.71 mW; 709, 706, 755 failing tables; spread 0.303 ns
+     - +0.267 (layout tool, slow)
+     - not read
+     - +0.075 (layout tool, fast)
+     - 0
+     - not run
+     - 38,257
+     - ``release_3_2.rst``
+   * - 3.2 attempt D: as B within 200 um, residuals, scan successors
+     - uncommitted
+     - views; 687, 578, 730 failing tables; spread 0.320 ns
+     - +0.101 (layout tool)
+     - not read
+     - +0.097 (layout tool)
+     - 0
+     - not run
+     - 38,257
+     - ``release_3_2.rst``
+   * - 3.2 attempt F: release 3.1's tree cells with A's copy
+     - uncommitted
+     - routed clock stage; 17 tree levels, about 0.45 ns late; stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 38,257
+     - ``release_3_2.rst``
+   * - 3.2 attempt G: release 3.1's tree, chain ends and port buffer places, routed clock stage
+     - uncommitted
+     - views, sign-off clocks and power: 24.75 mW; 477, 347, 474 failing tables; spread 0.396 ns
+     - +0.030 (layout tool)
+     - not read
+     - +0.095 (layout tool)
+     - 0
+     - not run
+     - 38,257
+     - ``release_3_2.rst``
+   * - 3.2 attempt H: G with an 8x ``clk_core`` root
+     - uncommitted
+     - views; 644, 568, 746 failing tables; spread 0.373 ns
+     - -0.029 (layout tool)
+     - not read
+     - +0.096 (layout tool)
+     - 0
+     - not run
+     - 38,257
+     - ``release_3_2.rst``
+   * - 3.2 attempt I: G with leaf moves within 400 um for gates outside the spread
+     - uncommitted
+     - views; 478, 348, 471 failing tables; spread 0.365 ns
+     - +0.074 (layout tool)
+     - not read
+     - +0.096 (layout tool)
+     - 0
+     - not run
+     - 38,257
+     - ``release_3_2.rst``
+   * - 3.2 attempt I2: trunk taps for gates outside the spread
+     - 155d5a6
+     - views; 479, 353, 482 failing tables; spread 0.368 ns
+     - +0.034 (layout tool)
+     - not read
+     - +0.079 (layout tool)
+     - 0
+     - not run
+     - 38,257
+     - ``release_3_2.rst``
+   * - 3.2 attempt I3: trunk taps for every gate
+     - uncommitted
+     - routed clock stage; taps missed by up to 0.16 ns and did not settle; stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 38,257
+     - ``release_3_2.rst``
+   * - 3.2 attempt I4: taps for port gates more than 0.1 ns off, four passes
+     - uncommitted
+     - routed clock stage; taps 350 to 380 um from the gate missed by up to 0.56 ns; stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 38,257
+     - ``release_3_2.rst``
+   * - 3.2 attempt I5: four passes, taps within 200 um
+     - uncommitted
+     - views; 475, 348, 478 failing tables; spread 0.273 ns; table 2's read capture -0.010 ns
+     - -0.010 (layout tool)
+     - -0.182 (layout tool)
+     - +0.061 (layout tool)
+     - 0
+     - not run
+     - 38,257
+     - ``release_3_2.rst``
+   * - 3.2 record run
+     - e09843c, the final layout
+     - sign-off, SIGNOFF PASS (30 passed), 24.77 mW; own items: view check failed on delay cells (fixed in 63caf99), drop-in failed
+     - +0.093 (setup, func, slow)
+     - 0.000
+     - +0.098 (func, fast)
+     - 0
+     - 0 (862 rules)
+     - 38,257
+     - ``release_3_2.rst``
