@@ -53,6 +53,43 @@ rebuilds wrote Liberty models equal byte for byte to the committed ones. The spl
 .. list-table::
    :header-rows: 1
 
+   * - Cause
+     - Slow
+     - Typical
+     - Fast
+   * - cells and wires between register and pin
+     - 267
+     - 244
+     - 308
+   * - register clock-to-output or constraint
+     - 74
+     - 64
+     - 76
+   * - clock arrival at the port register
+     - 125
+     - 33
+     - 46
+   * - other register (chain end)
+     - 26
+     - 24
+     - 30
+   * - other register (worst path)
+     - 3
+     - 3
+     - 1
+   * - pin load: port net without a buffer at the pin
+     - 2
+     - 2
+     - 2
+   * - clock tree
+     - 2
+     - 1
+     - 0
+   * - all
+     - 499
+     - 371
+     - 463
+
 By pin group, at the slow corner: ``m_axis_tdata`` 192 tables on the cells and wires between register and pin, which
 added 0.24 to 0.78 ns (the position registers sat about 1,200 um from their pins), 48 on the registers' clock-to-output and 17 on the clock;
 ``s_axis_tdata`` 100 on the clock at the sample registers, which added 0.044 to 0.055 ns to each setup table; ``reg_wdata`` 45 on the path, 8 on the clock and 2 on the pin load (``reg_wdata[11]`` and
@@ -243,6 +280,43 @@ The same split on the release layout, every one of its 1,298 failing tables assi
 
 .. list-table::
    :header-rows: 1
+
+   * - Cause
+     - Slow
+     - Typical
+     - Fast
+   * - cells and wires between register and pin
+     - 287
+     - 266
+     - 358
+   * - register clock-to-output or constraint
+     - 96
+     - 76
+     - 94
+   * - clock arrival at the port register
+     - 88
+     - 0
+     - 17
+   * - other register (worst path)
+     - 2
+     - 2
+     - 2
+   * - other register (chain end)
+     - 2
+     - 2
+     - 2
+   * - clock tree
+     - 1
+     - 0
+     - 2
+   * - reset tree: cells and wires between register and pin
+     - 0
+     - 0
+     - 1
+   * - all
+     - 476
+     - 346
+     - 476
 
 By pin group at the slow corner: ``m_axis_tdata`` 184 tables on the path between register and pin and 56 on the
 registers' clock-to-output, as in release 3.1, since the position registers still sit about 1,200 um from their pins;
