@@ -91,13 +91,14 @@ rebuilds wrote Liberty models equal byte for byte to the committed ones. The spl
      - 463
 
 By pin group, at the slow corner: ``m_axis_tdata`` 192 tables on the cells and wires between register and pin, which
-added 0.24 to 0.78 ns (the position registers sat about 1,200 um from their pins), 48 on the registers' clock-to-output and 17 on the clock;
-``s_axis_tdata`` 100 on the clock at the sample registers, which added 0.044 to 0.055 ns to each setup table; ``reg_wdata`` 45 on the path, 8 on the clock and 2 on the pin load (``reg_wdata[11]`` and
-``[13]`` had lost their port buffer at the pin); the scan ports 26 on their chain ends; ``reg_addr`` 18 on the path.
-At the fast corner the trigger outputs' 80 tables are on the path (64) and the registers (16), all earlier than
+added 0.24 to 0.78 ns (the position registers sat about 1,200 um from their pins), 48 on the registers'
+clock-to-output and 17 on the clock; ``s_axis_tdata`` 100 on the clock at the sample registers, which added 0.044 to
+0.055 ns to each setup table; ``reg_wdata`` 45 on the path, 8 on the clock and 2 on the pin load (``reg_wdata[11]``
+and ``[13]`` had lost their port buffer at the pin); the scan ports 26 on their chain ends; ``reg_addr`` 18 on the
+path. At the fast corner the trigger outputs' 80 tables are on the path (64) and the registers (16), all earlier than
 release 3.0's. ``rst_reg_n``'s one table per corner and ``reg_req``'s two at the slow and typical corners are the
-worst path of another register (``reg_req`` feeds the front end's request register and a clock gate's enable), and
-the ``clk_core`` tables are the clock tree arcs.
+worst path of another register (``reg_req`` feeds the front end's request register and a clock gate's enable), and the
+``clk_core`` tables are the clock tree arcs.
 
 Attempts
 --------
@@ -155,7 +156,8 @@ clock report's at the slow corner (limit 0.3 ns).
    * - the release: G with taps from the trunk for gates outside the spread
      - the same registers
      - 476, 346, 476
-     - 24.77 mW; ``clk_core`` -0.002, -0.016, -0.027 ns, ``clk_reg`` +0.027, -0.009, -0.026 ns; capacitance passes; spread 0.271 ns; setup +0.093 ns
+     - 24.77 mW; ``clk_core`` -0.002, -0.016, -0.027 ns, ``clk_reg`` +0.027, -0.009, -0.026 ns; capacitance
+       passes; spread 0.271 ns; setup +0.093 ns
 
 An attempt that taps the trunk for the port clock gates as well was stopped after its three passes: the taps missed
 their estimates by up to 0.16 ns at the slow corner, and the gates did not settle.
@@ -350,12 +352,13 @@ Drop-in
    PASS capacitance fast_1p32V_m40C: 177 input pins, largest change -0.0143 pF (rst_core_n fall_capacitance)
 
 The outline and all 317 pins equal release 3.0's, each clock's mean arrival is within 0.027 ns of release 3.0's at
-every corner, every input's pin capacitance is within 0.016 pF of release 3.0's (``reg_wdata[11]`` and ``[13]``
-have their port buffers at the pin again), and no output transition table is slower by more than 0.05 ns. The models miss the port bound on 476, 346 and 476
-tables, against 499, 371 and 463 in release 3.1: the section Split of release 3.2's failing tables gives their
-causes. ``make test-check-dropin`` passes: the check passes on release 3.0's own views and fails on a moved pin, a
-later output, a later clock, a larger input capacitance, a slower output transition, a model without a capacitance
-unit and release 3.1's committed views (499, 371 and 463 failing tables, two of them capacitance at each corner).
+every corner, every input's pin capacitance is within 0.016 pF of release 3.0's (``reg_wdata[11]`` and ``[13]`` have
+their port buffers at the pin again), and no output transition table is slower by more than 0.05 ns. The models miss
+the port bound on 476, 346 and 476 tables, against 499, 371 and 463 in release 3.1: the section Split of release 3.2's
+failing tables gives their causes. ``make test-check-dropin`` passes: the check passes on release 3.0's own views and
+fails on a moved pin, a later output, a later clock, a larger input capacitance, a slower output transition, a model
+without a capacitance unit and release 3.1's committed views (499, 371 and 463 failing tables, two of them capacitance
+at each corner).
 
 Figures
 -------
@@ -433,7 +436,8 @@ output folder. Release 3.1 drew 24.96 mW.
   release 3.1's 5.37 and 8.21 mW. Dropped.
 * Release 3.1's tree with the chain ends and port buffers at release 3.0's places and the routed clock stage
   (attempt G): 24.75 mW, 0.21 mW under release 3.1, within what a new placement moves.
-* The release: 24.77 mW (clock 5.03, flops 9.62, combinational 8.35, SRAMs 1.77 mW). The routed clock stage's nine cells draw 0.040 mW in all.
+* The release: 24.77 mW (clock 5.03, flops 9.62, combinational 8.35, SRAMs 1.77 mW). The routed clock stage's nine
+  cells draw 0.040 mW in all.
 
 Tried and dropped
 -----------------
@@ -468,5 +472,5 @@ Open
   0.042 to 0.049 ns early, near the bound.
 * The 15 signal pins outside release 3.0's port path list (the two clock, two reset and two scan control pins,
   ``reg_req``, ``reg_we``, ``s_axis_tvalid``, ``m_axis_tdata[70]``, ``scan_out[6]`` and ``trig_fine[4]``, ``[7]``,
-  ``[10]`` and ``[13]``, whose release 3.0 paths branch or end in logic) keep the placer's port buffer places, and the reset pins' buffers and loads were compared with release
-  3.0's only through the split's worst paths.
+  ``[10]`` and ``[13]``, whose release 3.0 paths branch or end in logic) keep the placer's port buffer places, and
+  the reset pins' buffers and loads were compared with release 3.0's only through the split's worst paths.
