@@ -21,18 +21,19 @@ working folder, from 15:04 to about 16:12 UTC for the sign-off, and ended::
    N/A   record       23 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS pct: 30 passed; not applicable: frozen, levels, faults, record
 
-Every check passed: lock, rebuilt (the committed views), design, bench (16 of 16), coverage (99.74% of lines,
-98.73% of branches), mutants (30 of 30, and 20 of 20 in control logic), gatesim (24 of 24), size, equiv, rtl,
-structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc (862 rules with the kit's extra
-rules, 0 markers), lvs, corners, parasitics, slack (39 of 39), clocks, electrical, sdc, constrained, exceptions and
-the nine goals. Of the project's items, the layout, the sign-off, the scan shift through all eight chains, the
-four-state run after reset, the floorplan targets, the spare pins and the clock spread (0.271 and 0.101 ns for
-``clk_core``) passed. The view check failed: its own walk of the layout's clock tree stopped at the delay cells of
-the routed clock stage and found ``u_trigger[0].u_unit.record_code[0]`` on no clock. Commit 63caf99 lets the walk
-follow delay cells, and the check then passed 24 of 24 on the same output (the minimum period within 0.8 ps and
-every port within 2.2 ps at all three corners). The drop-in check failed on the Liberty models alone (section
-Drop-in). ``.ci/run`` passed with an empty home folder on a clean clone of commit e09843c in 12 minutes 32
-seconds.
+Every check passed: lock, rebuilt (the committed views), design, bench (16 of 16), coverage (99.74% of lines, 98.73%
+of branches), mutants (30 of 30, and 20 of 20 in control logic), gatesim (24 of 24), size, equiv, rtl, structure,
+crossings, placement, macros, grid, routing, antenna, power, ir, drc (862 rules with the kit's extra rules, 0
+markers), lvs, corners, parasitics, slack (39 of 39), clocks, electrical, sdc, constrained, exceptions and the nine
+goals. Of the project's items, the layout, the sign-off, the scan shift through all eight chains, the four-state run
+after reset, the floorplan targets, the spare pins and the clock spread (0.271 and 0.101 ns for ``clk_core``) passed.
+The view check failed: its own walk of the layout's clock tree stopped at the delay cells of the routed clock stage
+and found ``u_trigger[0].u_unit.record_code[0]`` on no clock. Commit 63caf99 lets the walk follow delay cells, and the
+check then passed 24 of 24 on the same output (the minimum period within 0.8 ps and every port within 2.2 ps at all
+three corners). The drop-in check failed on the Liberty models alone (section Drop-in). The other items passed: the
+proofs against releases 3.0 and 2.2, the mouth count (455 nets), the timing table, the power report, the SRAM clock
+check on the clock-tree database and on the final layout, and the ECO with the empty change list; 14 passed and 2
+failed. ``.ci/run`` passed with an empty home folder on a clean clone of commit e09843c in 12 minutes 32 seconds.
 
 @RELEASE_RESULT@
 
