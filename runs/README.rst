@@ -881,3 +881,23 @@ Runs
      - 0 (862 rules)
      - 38,257
      - ``release_3_2.rst``
+   * - 3.2, ``.ci/run`` with an empty home folder
+     - e09843c, clean clone
+     - make test passed in 12 min 32 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 38,257
+     - ``release_3_2.rst``
+   * - Release 3.2
+     - 7928197, clean clone
+     - sign-off with the release bars, SIGNOFF PASS (31 passed); own items 15 of 16, the drop-in check failed on the Liberty models
+     - +0.093 (setup, func, slow)
+     - 0.000
+     - +0.098 (func, fast)
+     - 0
+     - 0 (590 rules)
+     - 38,257
+     - ``release_3_2.rst``

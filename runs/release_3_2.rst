@@ -35,7 +35,22 @@ proofs against releases 3.0 and 2.2, the mouth count (455 nets), the timing tabl
 check on the clock-tree database and on the final layout, and the ECO with the empty change list; 14 passed and 2
 failed. ``.ci/run`` passed with an empty home folder on a clean clone of commit e09843c in 12 minutes 32 seconds.
 
-@RELEASE_RESULT@
+``SIGNOFF_ARGS=--release make signoff`` then ran from a clean clone of commit 7928197 in an empty build folder,
+with the locked limits beside the clone. Its layout's DEF equals the ``--record`` run's byte for byte (md5
+3c6c8511...). It started at 16:14 UTC, and its sign-off ended at 17:15 UTC::
+
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS pct: 31 passed; not applicable: frozen, levels, faults
+
+with the DRC at the release bars (590 rules, 0 markers) and every figure as in the ``--record`` run. Release 3.2
+is signed off. Of the project's 16 items of ``make signoff``, 15 passed, the view check
+among them (24 of 24), and the drop-in check failed on the Liberty models alone::
+
+   failed: dropin
+   15 passed, 1 failed
+
+The whole run ended at 17:46 UTC, 92 minutes after it started.
 
 Split of release 3.1's failing tables
 -------------------------------------
