@@ -99,8 +99,9 @@ set_input_delay {*}$core_clock -max 4.0 $test_controls
 set_input_delay {*}$core_clock -min 0.0 $test_controls
 
 # resets
-# Both reset pins are asserted asynchronously and released through a synchronizer in their own domain. Their
-# paths to the clear pins get a bound of one clk_core period and no hold check.
+# Both reset pins are asserted asynchronously and released through a synchronizer in their own domain, and
+# rst_core_n through a second one in clk_reg's, which stops the register port taking transfers. Their paths to
+# the clear pins and on to the port's handshake get a bound of one clk_core period and no hold check.
 set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
 set_input_delay {*}$reg_clock 0.0 [get_ports rst_reg_n]
 set reset_ports [get_ports {rst_core_n rst_reg_n}]

@@ -1,6 +1,8 @@
 module pct_reg_front (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        core_reset_pin_n,
+  input  logic        scan_mode,
   input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_we,
@@ -19,6 +21,8 @@ module pct_reg_front (
 
   logic acknowledge_seen;
   logic ready_seen;
+  logic core_reset_n;
+  logic ready_current;
   logic read_waiting;
   logic buffer_free;
   logic take;
@@ -38,9 +42,27 @@ module pct_reg_front (
     .data_out ({acknowledge_seen, ready_seen})
   );
 
+  // core reset in this domain
+  // The ready flag reaches this domain several edges after rst_core_n falls, so the pin itself stops a take from
+  // its fall until the synchronizer has shown the flag low.
+  pct_reset_sync u_core_reset (
+    .clk         (clk),
+    .reset_in_n  (core_reset_pin_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (core_reset_n)
+  );
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      ready_current <= 1'b0;
+    end else if (!ready_seen) begin
+      ready_current <= 1'b1;
+    end
+  end
+
   // handshake steps
   assign buffer_free = !front_request && !read_waiting && !acknowledge_seen;
-  assign take = reg_req && !reg_ack && buffer_free && ready_seen;
+  assign take = reg_req && !reg_ack && buffer_free && ready_seen && ready_current;
   assign finish = front_request && (acknowledge_seen || !ready_seen);
   assign answer = front_request && acknowledge_seen && ready_seen && !front_write;
   assign retry = read_waiting && !front_request && !acknowledge_seen && ready_seen;

@@ -105,6 +105,8 @@ module pct_top #(
   pct_reg_front u_front (
     .clk              (clk_reg),
     .reset_n          (reg_reset_n),
+    .core_reset_pin_n (rst_core_n),
+    .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .reg_req          (reg_req),
     .reg_we           (reg_we),

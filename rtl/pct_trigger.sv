@@ -771,15 +771,15 @@ module pct_trigger #(
   // block after a fire
   pct_clock_gate u_block_gate (
     .clk         (clk),
-    .enable      (decided_fire | (block_count != 4'd0) | enable_start | core_srst),
+    .enable      (decided_fire | (block_count != 4'd0) | core_srst),
     .test_enable (scan_en),
     .gated_clk   (block_clk)
   );
 
   // the count starts one edge after the fire and holds max(4, WIDTH + 1) - 2, because the registered fire
-  // itself blocks the first cycle
+  // itself blocks the first cycle. A new enable leaves it running, so that pulses never merge at the pin.
   always_ff @(posedge block_clk) begin
-    if (core_srst | enable_start) begin
+    if (core_srst) begin
       block_count <= 4'd0;
     end else if (decided_fire) begin
       block_count <= (decided_width > 4'd3) ? decided_width - 4'd1 : 4'd2;

@@ -76,9 +76,9 @@ reason = "read data held in the core from the edge that raises the acknowledge l
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_regs.u_reset_sync.stage"]
+to = ["u_regs.u_reset_sync.stage", "u_front.u_core_reset.stage"]
 modes = ["func"]
-reason = "core reset pin, asserted asynchronously and released through its synchronizer"
+reason = "core reset pin, asserted asynchronously and released through a synchronizer in the core and another in the register port, which stops the port taking transfers from the pin's fall"
 
 [[crossing]]
 scheme = "reset"
