@@ -309,13 +309,13 @@ write that the core has carried out stays done. The pin must stay low for at lea
 interface description, section Resets, gives the outcome at the ports edge by edge.
 
 The core's clear is synchronous, and the front end's synchronizer of the core's ready flag has no reset, so both
-clocks must run while the pins are low. At power-up both pins must be asserted together and held low for at least
-100 ns (five ``clk_reg`` periods). That covers the three ``clk_core`` edges of the core's clear and the two
-``clk_reg`` edges that the front end's synchronizer needs to show the core's ready flag low. Once both pins have
-been low together for that time, either may be released first, because the front end takes no transfer until it sees
-the core's ready flag, which the core raises at edge 20 after its pin rises. The four-state simulation of the final
-netlist releases ``rst_core_n`` first and ``rst_reg_n`` seven ``clk_reg`` cycles later, and that order is the one
-checked.
+clocks must run while the pins are low. ``clk_reg`` may stop between transfers. At power-up both pins must be
+asserted together and held low for at least 100 ns (five ``clk_reg`` periods). That covers the three ``clk_core``
+edges of the core's clear and the two ``clk_reg`` edges that the front end's synchronizer needs to show the core's
+ready flag low. Once both pins have been low together for that time, either may be released first, because the front
+end takes no transfer until it sees the core's ready flag, which the core raises at edge 20 after its pin rises. The
+four-state simulation of the final netlist releases ``rst_core_n`` first and ``rst_reg_n`` seven ``clk_reg`` cycles
+later, and that order is the one checked.
 
 Scan
 ----
@@ -342,7 +342,7 @@ Every flop is a mux-D scan flop, 5,822 in all with the 24 spare flops, on one of
 In shift mode ``scan_mode`` and ``scan_en`` are high and both clocks run at 25 MHz, so a full load takes 819 shift
 cycles (32.8 us). The two clocks need no phase relation in shift, because no chain crosses between them. The scan
 pins have 4 ns each way against the mean arrival of their chain's clock, and ``scan_en`` and ``scan_mode`` have 4 ns
-against ``clk_core``.
+against ``clk_core``. Shift writes the five SRAMs at random, so the tables are loaded again after a scan test.
 
 .. list-table:: Test pins
    :header-rows: 1

@@ -33,7 +33,8 @@ Ports
      - 1
      -
      - north
-     - register port clock, 50 MHz, asynchronous to ``clk_core``
+     - register port clock, at most 50 MHz, every ``clk_reg`` cycle holding at least two ``clk_core`` rising edges,
+       asynchronous to ``clk_core``
    * - ``rst_reg_n``
      - in
      - 1
@@ -51,7 +52,7 @@ Ports
      - 112
      - ``clk_core``
      - west
-     - head h at bits 28h+27 to 28h, sine in the low 14 bits, cosine in the high 14 bits
+     - head h at bits 28h+27 to 28h, sine in the low 14 bits, cosine in the high 14 bits, each two's complement
    * - ``m_axis_tvalid``
      - out
      - 1
@@ -419,12 +420,13 @@ those that ``rst_core_n`` gives, and ``rst_reg_n`` leaves every register as it i
      - ``FIRE_COUNT``
      - RO
      - 0
-     - entries fired, wrapping, counted at the decision edge; a write clears it and wins over a count in the same cycle
+     - 31:0 entries fired, wrapping, counted at the decision edge; a write clears it and wins over a count in the
+       same cycle
    * - 0x20
      - ``MISS_COUNT``
      - RO
      - 0
-     - entries retired as missed, wrapping, counted like ``FIRE_COUNT``, crossed entries included while
+     - 31:0 entries retired as missed, wrapping, counted like ``FIRE_COUNT``, crossed entries included while
        ``STATUS.COAST`` stops firing
 
 .. list-table:: Log registers
@@ -545,7 +547,8 @@ directly.
        after the pin falls, and the front end drops its buffered transfer when its synchronizer shows the flag low.
        The core completes no access from the second edge after the pin falls, so a table write acknowledged at the
        first edge reaches the SRAM and none later does. A read that it completed before then can still be acknowledged
-       with its data if the front end had not yet seen the reset. A channel comes out of reset disabled.
+       with its data if the front end had not yet seen the reset. ``trig_fine`` may take a code at the first two
+       edges after the pin falls and is 0 from the third. A channel comes out of reset disabled.
        ``COAST_LIMIT`` is set to 0x1000, and the coast count and ``STATUS.COAST`` are cleared with the rest of the
        core state. ``COAST`` is then held off until the first set with a head in its window after the reset.
    * - ``rst_reg_n`` low

@@ -102,7 +102,8 @@ between the east SRAM pairs, where the look-ahead, the channels and the output r
 Correction
 ----------
 
-Head h occupies ``s_axis_tdata[28h+27:28h]`` with the sine in the low 14 bits and the cosine in the high 14 bits.
+Head h occupies ``s_axis_tdata[28h+27:28h]`` with the sine in the low 14 bits and the cosine in the high 14 bits,
+each two's complement.
 With the head's offsets ``OS`` and ``OC`` (signed 14 bits), its gain ``G`` (unsigned Q1.15, 0 to just under 2) and
 its phase coefficient ``K`` (signed Q1.15), the corrected vector is::
 
@@ -185,15 +186,16 @@ offsets together, for the next set that reaches the unwrap stage. With phase ``p
     delta    = sext16(p + O[h][15:0] - A[h][15:0])
     N[h]     = A[h] + delta + (apply ? S[h] - O[h] : 0)
 
-``S[h]`` is the shadow offset. ``N[h]`` is the head's aligned position for this set. The low term uses the offset
-that was active before the set, so that a new offset moves the head by exactly the difference. A head in its
-amplitude window keeps ``A[h] = N[h]``. A head outside it takes the reference position ``R``, which is ``N[j]``
-of the lowest-numbered head j in its window, or the prediction ``Q`` (below, as it stands during the unwrap stage)
-when no head is in its window. A failed head therefore rejoins from a valid head's position, and its first phase
-after the return is unwrapped against that position without a period slip. When all four heads stay out long
-enough for the prediction to drift more than half a signal period from the axis, they rejoin one period off. The coast
-limit (section Coast limit) bounds the time for which the channels fire on such an unmeasured position, and
-``STATUS.COAST`` records that the limit was reached. After reset every ``A[h]``, ``O[h]`` and ``S[h]`` is 0.
+``S[h]`` is the shadow offset as it stands in the cycle before edge ``9 + D`` of the applied set. ``N[h]`` is the
+head's aligned position for this set. The low term uses the offset that was active before the set, so that a new
+offset moves the head by exactly the difference. A head in its amplitude window keeps ``A[h] = N[h]``. A head
+outside it takes the reference position ``R``, which is ``N[j]`` of the lowest-numbered head j in its window, or the
+prediction ``Q`` (below, as it stands during the unwrap stage) when no head is in its window. A failed head
+therefore rejoins from a valid head's position, and its first phase after the return is unwrapped against that
+position without a period slip. When all four heads stay out long enough for the prediction to drift more than half
+a signal period from the axis, they rejoin one period off. The coast limit (section Coast limit) bounds the time for
+which the channels fire on such an unmeasured position, and ``STATUS.COAST`` records that the limit was reached.
+After reset every ``A[h]``, ``O[h]`` and ``S[h]`` is 0.
 
 The unwrap stage samples ``AMP_MIN``, ``AMP_MAX`` and the apply request in the cycle before edge 13.
 ``STATUS.HEAD_OUT[h]`` is a sticky record of head h outside its window. The unwrap stage registers the window
@@ -313,7 +315,7 @@ of a half, is entry 0 of the other half if that half is ready (``CH_READY``), is
 after the capture edge. When that read is issued the fetch crosses into the other half: ``CH_STATUS`` shows it as
 active and the ready bit of the half that was left is cleared, in the same cycle. Entries of the old half that are
 already in the queue are not affected by later writes to it. If the other half is not ready, fetching pauses and
-resumes in the cycle after software sets its ready bit. If the queue is empty
+resumes in the cycle after software sets its ready bit. If the queue, as registered at the last edge, is empty
 and no read is in flight while fetching pauses, the channel has run out of entries: it sets ``STATUS.UNDERRUN`` for
 the channel and clears its own ``CH_CONTROL.ENABLE`` at the next edge.
 
@@ -375,7 +377,8 @@ An entry becomes the head at the edge at which it enters an empty queue, or at t
 retires.
 
 The look-ahead sample that first includes a preset carries the discontinuity flag. In that cycle a channel takes no
-crossing, sets ``ref = cur`` and treats its head as new in the next cycle.
+crossing and retires no entry, pending misses included, sets ``ref = cur`` and treats its head as new in the next
+cycle. The head made new keeps its ``H``.
 
 Fine time and pulse
 ~~~~~~~~~~~~~~~~~~~
