@@ -36,6 +36,7 @@ module pct_model #(
   pct_model_frontend u_frontend (
     .clk_reg,
     .rst_reg_n,
+    .rst_core_n,
     .scan_mode,
     .reg_req,
     .reg_we,

@@ -1,6 +1,7 @@
 module pct_model_frontend (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
+  input  logic        rst_core_n,
   input  logic        scan_mode,
   input  logic        reg_req,
   input  logic        reg_we,
@@ -23,6 +24,7 @@ module pct_model_frontend (
   logic acknowledge_seen;
   logic ready_meta;
   logic ready_seen;
+  logic reset_pending;
   logic take;
 
   always_ff @(posedge clk_reg or negedge rst_reg_n)
@@ -41,7 +43,14 @@ module pct_model_frontend (
     ready_seen <= ready_meta;
   end
 
-  assign take = ready_seen && !request && !acknowledge_seen && reg_req && !reg_ack;
+  // core reset not yet shown by the ready synchronizer
+  // The ready flag falls three clk_core edges after rst_core_n and needs two clk_reg edges more, so the pin itself
+  // stops a take from its fall until the synchronized flag has been seen low.
+  always_ff @(posedge clk_reg or negedge rst_core_n)
+    if (!rst_core_n) reset_pending <= 1'b1;
+    else if (!ready_seen) reset_pending <= 1'b0;
+
+  assign take = ready_seen && !reset_pending && !request && !acknowledge_seen && reg_req && !reg_ack;
 
   // held transfer, no reset
   always_ff @(posedge clk_reg)
