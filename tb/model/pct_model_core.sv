@@ -514,7 +514,8 @@ module pct_model_core
   endtask
 
   // an enable is judged against the bit as registered before the edge, so a write of ENABLE that meets an underrun
-  // keeps the channel running without a restart
+  // keeps the channel running without a restart. The block after a fire runs on across a new enable, so that pulses
+  // never merge at the pin.
   task automatic write_control(input int c, input logic new_enable, input logic new_start_half);
     start_half[c] = new_start_half;
     if (new_enable && !enable_before[c]) begin
@@ -522,7 +523,6 @@ module pct_model_core
       drop_fetches(c);
       active_half[c] = new_start_half;
       last_direction[c] = NO_DIRECTION;
-      block_count[c] = 0;
       fetch_pointer[c] = {new_start_half, 8'd0};
       crossing[c] = 1'b0;
       end_pending[c] = 1'b0;
