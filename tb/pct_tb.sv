@@ -1258,7 +1258,10 @@ module pct_tb #(
           start_over();
           gate_against_first_set(offset);
         end
+        start_over();
+        run_core_reset_write();
       end
+      "core_reset_write": run_core_reset_write();
       "reg_reset": begin
         run_reg_reset();
         coast_across_reg_reset();

@@ -1140,3 +1140,79 @@
     for (int offset = 0; offset <= 1; offset++) read_against_default_limit(offset);
     for (int spacing = COAST_LIMIT_RESET; spacing <= COAST_LIMIT_RESET + 1; spacing++) default_limit_spacing(spacing);
   endtask
+
+  // posted writes raised while the core is in reset
+  // The request comes three to five clk_core cycles after rst_core_n falls, before the front end can have seen the
+  // core's ready flag fall, and is held until reg_ack. It must wait for the core and be carried out after the reset.
+  localparam real CORE_RESET_NS = 400.0;
+
+  int writes_in_reset;
+  int taken_in_reset;
+
+  task automatic write_in_core_reset(input logic [15:0] addr, input logic [31:0] data, input real delay_cycles,
+                                     input string name);
+    logic [31:0] unused;
+    int acknowledged;
+    int reg_edge_at_release;
+    realtime fall;
+    assert_core_reset();
+    fall = $realtime - 0.1;
+    #(delay_cycles * (core_high_ns + core_low_ns) - 0.1);
+    reg_req = 1;
+    reg_we = 1;
+    reg_addr = addr;
+    reg_wdata = data;
+    transfer_is_read = 0;
+    request_edge = reg_edge;
+
+    // the requester lowers reg_req as soon as it sees reg_ack, in reset or not
+    fork
+      reg_finish(unused, acknowledged);
+      begin
+        #(fall + CORE_RESET_NS - $realtime);
+        rst_core_n = 1;
+        core_release_edge = core_cycle;
+        accept_from = core_cycle + 5;
+        reg_edge_at_release = reg_edge;
+      end
+    join
+    while (core_cycle <= core_release_edge + 20) @(negedge clk_core);
+
+    writes_in_reset++;
+    if (acknowledged < reg_edge_at_core_ready + 3) taken_in_reset++;
+    if (acknowledged <= reg_edge_at_release)
+      fail($sformatf("%s write raised %0.1f cycles into a core reset acknowledged at clk_reg edge %0d, in the reset",
+                     name, delay_cycles, acknowledged));
+    else if (acknowledged != reg_edge_at_core_ready + 3)
+      fail($sformatf("%s write raised %0.1f cycles into a core reset acknowledged at clk_reg edge %0d, expected %0d",
+                     name, delay_cycles, acknowledged, reg_edge_at_core_ready + 3));
+  endtask
+
+  // the fall moves by one clk_core cycle per round against clk_reg, and the request by half a cycle
+  task automatic run_core_reset_write();
+    logic [31:0] high;
+    int c;
+    writes_in_reset = 0;
+    taken_in_reset = 0;
+    set_mode = SET_OFF;
+    for (int round = 0; round < 20; round++) begin
+      wait_cycles(20 + round);
+      write_in_core_reset(ADDR_AMP_MIN, 32'd100, 3.0 + 0.5 * (round % 5), "AMP_MIN");
+      check_read(ADDR_AMP_MIN, 32'd100, "AMP_MIN written during a core reset");
+    end
+
+    // table writes, whose held low word the reset clears
+    for (int round = 0; round < 8; round++) begin
+      c = round % 4;
+      write_entry(c, 0, entry(c, 0, 40000 + round, DIR_FALLING, 1, 7));
+      high = 32'h0002_1C00 + 32'(round);
+      wait_cycles(30 + round);
+      write_in_core_reset(channel_addr(c, CH_TBL_HI), high, 3.0 + 0.5 * ((2 * round + 1) % 5), "TBL_DATA_HI");
+      check_read(channel_addr(c, CH_TBL_ADDR), 32'h1, "TBL_ADDR after a TBL_DATA_HI write during a core reset");
+      tbl_addr_shadow[c] = 1;
+      table_image[c][0] = {high, 32'h0};
+      check_entry(c, 0);
+    end
+    $display("core_reset_write: %0d of %0d writes raised in a core reset acknowledged before the core was ready",
+             taken_in_reset, writes_in_reset);
+  endtask
