@@ -1274,7 +1274,12 @@ module pct_tb #(
         run_table_collisions();
       end
       "dense_targets": run_dense_targets();
-      "wide_pulses": run_wide_pulses();
+      "wide_pulses": begin
+        run_wide_pulses();
+        start_over();
+        run_refire();
+      end
+      "refire": run_refire();
       "exact_hits": begin
         run_exact_hits();
         start_over();

@@ -1216,3 +1216,140 @@
     $display("core_reset_write: %0d of %0d writes raised in a core reset acknowledged before the core was ready",
              taken_in_reset, writes_in_reset);
   endtask
+
+  // a fire, the underrun that follows it and a new enable inside its block
+  // The axis moves on the ramp, so the look-ahead crosses ramp_target(j) in the cycle before edge ramp_pulse(j) - 3.
+  // Half 0 holds one wide entry and half 1, which is not ready, an entry k cycles of travel further on.
+  localparam int REFIRE_STEP = 60;
+  localparam int REFIRE_WIDTH = 15;
+  localparam int REFIRE_FALLS = 85;
+  localparam int REFIRE_FAR = 100000;
+
+  int refire_decision;
+  int refire_counted [4];
+  int refire_rounds;
+  int refire_merged;
+
+  // the request rises at the clk_reg fall before planned_reg_edge, as in planned_transfer
+  task automatic timed_transfer(input bit we, input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    int acknowledged;
+    do @(negedge clk_reg); while (reg_edge < planned_reg_edge - 2);
+    if (reg_edge != planned_reg_edge - 2) fail($sformatf("timed transfer to 0x%04h prepared too late", addr));
+    reg_start(we, addr, data);
+    reg_finish(unused, acknowledged);
+    if (acknowledged != planned_reg_edge)
+      fail($sformatf("timed transfer to 0x%04h taken at clk_reg edge %0d, planned for %0d", addr, acknowledged,
+                     planned_reg_edge));
+  endtask
+
+  // the channel's first entry fires at refire_decision, and its second one lies k cycles of travel on
+  // The second target sits a third of a step above the middle, so that its fine-time code differs from the first.
+  task automatic load_refire(input int c, input int decision, input int k);
+    int j;
+    refire_decision = decision;
+    j = decision + 3 - kick_edge - PULSE_DELAY;
+    write_entry(c, 256, entry(c, 256, ramp_target(j + k) + REFIRE_STEP / 3, DIR_RISING, 0, 3));
+    write_entry(c, 257, entry(c, 257, ramp_target(j + k) + REFIRE_FAR, DIR_RISING, 1, 3));
+    write_entry(c, 0, entry(c, 0, ramp_target(j), DIR_RISING, 1, REFIRE_WIDTH));
+    enable_channel(c, 0, 4);
+  endtask
+
+  task automatic check_refire(input int c, input int k, input int fires, input int misses_before, input string what);
+    logic [31:0] data;
+    wait_edge(refire_decision + k + 3 + REFIRE_WIDTH + 4);
+    expect_fires(c, fires, "RR");
+    if (fired_n[c] > 0 && fired_edge[c][0] != refire_decision + 3)
+      fail($sformatf("first pulse of channel %0d %s at edge %0d, its crossing gives %0d", c, what, fired_edge[c][0],
+                     refire_decision + 3));
+    if (fired_n[c] > 1 && fired_edge[c][1] != refire_decision + k + 3)
+      fail($sformatf("second pulse of channel %0d %s at edge %0d, its crossing gives %0d", c, what, fired_edge[c][1],
+                     refire_decision + k + 3));
+    check_read(channel_addr(c, CH_CONTROL), 32'h3, $sformatf("CH_CONTROL %s", what));
+    check_read(channel_addr(c, CH_STATUS), 32'h1, $sformatf("CH_STATUS %s", what));
+    disable_channel(c);
+    finish_log(0);
+    expect_misses(c, misses_before + 2 - fires);
+    reg_read(channel_addr(c, CH_FIRE_COUNT), data);
+    refire_rounds++;
+    if (int'(data) - refire_counted[c] != fired_n[c]) begin
+      refire_merged++;
+      fail($sformatf("FIRE_COUNT of channel %0d rose by %0d %s, with %0d pulses", c, int'(data) - refire_counted[c],
+                     what, fired_n[c]));
+    end
+    refire_counted[c] = int'(data);
+    reg_read(channel_addr(c, CH_MISS_COUNT), data);
+    if (data != 32'(misses_logged[c]))
+      fail($sformatf("MISS_COUNT of channel %0d is %0d %s, the log holds %0d misses", c, data, what,
+                     misses_logged[c]));
+  endtask
+
+  // the enable of half 1 lands one or two edges after the underrun, which comes one edge after the fire's decision
+  task automatic refire_after_underrun(input int c, input int k, input int offset);
+    int misses_before;
+    string what;
+    what = $sformatf("with an entry %0d cycles on, enabled at underrun offset %0d", k, offset);
+    misses_before = misses_logged[c];
+    plan_transfer(REFIRE_FALLS);
+    load_refire(c, planned_edge - 1 - offset, k);
+    timed_transfer(1, channel_addr(c, CH_CONTROL), 32'h3);
+    append_half(c, 1);
+
+    // a hit before the block has run out is missed
+    check_refire(c, k, (k > REFIRE_WIDTH) ? 2 : 1, misses_before, what);
+    expect_status(underrun_bit(c), what);
+    reg_write(ADDR_STATUS, underrun_bit(c));
+  endtask
+
+  // a disable at the fire's decision edge or one edge later, and the next transfer an enable of half 1
+  // Two writes are at least six clk_reg cycles apart, the whole block of a width-15 fire, so the second entry comes
+  // after the block. It is crossed in the look-ahead sample of a set's correction, so that the run has a pulse from
+  // a correction at every lane count and period.
+  task automatic refire_after_disable(input int c, input int offset);
+    int misses_before;
+    int k;
+    string what;
+    what = $sformatf("disabled at decision offset %0d and enabled again", offset);
+    misses_before = misses_logged[c];
+    plan_transfer(REFIRE_FALLS);
+    k = 40;
+    while ((planned_edge - offset + 3 - kick_edge - PULSE_DELAY + k) % SET_SPACING != 0) k++;
+    load_refire(c, planned_edge - offset, k);
+    timed_transfer(1, channel_addr(c, CH_CONTROL), 32'h0);
+    reg_write(channel_addr(c, CH_CONTROL), 32'h3);
+    append_half(c, 1);
+    check_refire(c, k, 2, misses_before, what);
+
+    // a disable at the edge of the underrun is taken, and the underrun is flagged
+    expect_status((offset > 0) ? underrun_bit(c) : 32'h0, what);
+    reg_write(ADDR_STATUS, 32'hFFF);
+  endtask
+
+  task automatic run_refire();
+    int round;
+    refire_rounds = 0;
+    refire_merged = 0;
+    for (int c = 0; c < 4; c++) refire_counted[c] = 0;
+    bring_up(4, 8, 0, 1, 0);
+    ramp_setup(REFIRE_STEP);
+    kick_in_stream();
+    write_filter(4, 8, 0);
+    check_read(ADDR_FILTER, 32'h00000804, "FILTER on the ramp");
+    round = 0;
+    for (int k = 6; k <= 12; k++)
+      for (int offset = 1; offset <= 2; offset++) begin
+        refire_after_underrun(round % 4, k, offset);
+        round++;
+      end
+    for (int k = REFIRE_WIDTH; k <= REFIRE_WIDTH + 1; k++) begin
+      refire_after_underrun(round % 4, k, 1);
+      round++;
+    end
+    for (int offset = 0; offset <= 1; offset++) begin
+      refire_after_disable(round % 4, offset);
+      round++;
+    end
+    check_counts(1);
+    expect_status(32'h0, "after the refires");
+    $display("refire: %0d of %0d rounds counted more fires than pulses", refire_merged, refire_rounds);
+  endtask
