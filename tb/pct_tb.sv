@@ -128,6 +128,7 @@ module pct_tb #(
   int  core_fall_edge;
   int  core_release_edge;
   int  accept_from;
+  int  reg_edge_at_core_fall;
   int  reg_edge_at_core_cleared;
   int  reg_edge_at_core_ready;
   int  reg_release_edge;
@@ -382,6 +383,7 @@ module pct_tb #(
 
   task automatic core_reset_bookkeeping();
     core_fall_edge = core_cycle;
+    reg_edge_at_core_fall = reg_edge;
     core_release_edge = 1 << 30;
     accept_from = 1 << 30;
     reg_edge_at_core_cleared = 1 << 30;
@@ -850,6 +852,8 @@ module pct_tb #(
       if (!transfer_is_read && reg_rdata !== rdata_previous) fail("reg_rdata changed on a write acknowledge");
       if (reg_edge > reg_edge_at_core_cleared + 3 && reg_edge < reg_edge_at_core_ready + 3)
         fail("reg_ack rose while the core was in reset");
+      if (!transfer_is_read && reg_edge > reg_edge_at_core_fall && reg_edge < reg_edge_at_core_ready + 3)
+        fail("a write was acknowledged after rst_core_n fell and before the core was ready");
     end else if (reg_rdata !== rdata_previous) begin
       fail("reg_rdata changed without a read acknowledge");
     end
@@ -1314,6 +1318,7 @@ module pct_tb #(
     checks_on = 0;
     core_fall_edge = -100;
     core_release_edge = 1 << 30;
+    reg_edge_at_core_fall = 1 << 30;
     reg_edge_at_core_cleared = 1 << 30;
     reg_edge_at_core_ready = 1 << 30;
     reg_release_edge = 0;
