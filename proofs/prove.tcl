@@ -224,6 +224,16 @@ foreach unit_name $unit_names {
   set lemma_formal [lsearch -all -inline -glob $lemma *.v]
   set lemma_binds [lsearch -all -inline -glob $lemma *.sv]
 
+  # runs that the RTL changes on purpose, left out of the equivalence
+  set mended [expr {[dict exists $unit mended] ? [dict get $unit mended] : {}}]
+  set mended_formal [lsearch -all -inline -glob $mended *.v]
+  set mended_binds [lsearch -all -inline -glob $mended *.sv]
+  if {[llength $mended]} {
+    lappend results "mended runs left out: [join $mended]"
+  } else {
+    lappend results "mended runs left out: none"
+  }
+
   # lemma on the new RTL
   set status proved
   if {[llength $lemma]} {
@@ -247,7 +257,8 @@ foreach unit_name $unit_names {
     set base [file join $directory equivalence]
     set lines [read_design $reference_dir $formal $binds $top $cut]
     lappend lines "rename $top gold" "design -stash gold"
-    lappend lines {*}[read_design $rtl_dir [concat $formal $lemma_formal] [concat $binds $lemma_binds] $top $cut]
+    lappend lines {*}[read_design $rtl_dir [concat $formal $lemma_formal $mended_formal] \
+      [concat $binds $lemma_binds $mended_binds] $top $cut]
     lappend lines "chformal -assert2assume" "rename $top gate" "design -stash gate"
     lappend lines "design -copy-from gold -as gold gold" "design -copy-from gate -as gate gate"
     lappend lines "miter -equiv -flatten -make_assert gold gate miter" "hierarchy -top miter"
