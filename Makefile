@@ -129,11 +129,42 @@ $(BUILD)/5_repair.md5: $(BUILD)/5_clock.odb $(SDC) $(FLOW)/repair.tcl $(LAYOUT_S
 $(BUILD)/5_repair.odb: $(BUILD)/5_repair.md5
 	$(call layout,$(FLOW)/repair.tcl,repair,$(ROUTE_THREADS))
 
-$(BUILD)/6_final.md5: $(BUILD)/5_repair.odb $(SDC) $(FLOW)/finish.tcl $(LAYOUT_SETTINGS) FORCE
-	$(call stamp,$(LAYOUT_TOOL) THREADS=$(THREADS))
+# the layout on the routed database of an earlier release
+# The base release is rebuilt from its own commit and takes on the netlist of this RTL with its scan chains and
+# spare cells, so only the cells and nets that the RTL changes reach are placed and routed again, and every other
+# cell, wire and clock arrival stays the base release's. The base's earlier databases stand in for this layout's in
+# the checks of placement and of the clock-tree stage. An empty LAYOUT_BASE_COMMIT runs every stage on this netlist.
+LAYOUT_BASE_COMMIT ?= 7928197
+LAYOUT_BASE := build/base_$(LAYOUT_BASE_COMMIT)
+BASE_BUILD := $(LAYOUT_BASE)/build/pct
+LAYOUT_INPUT := $(if $(LAYOUT_BASE_COMMIT),5_update,5_repair)
+
+$(BASE_BUILD)/5_repair.odb $(BASE_BUILD)/6_final.v $(BASE_BUILD)/6_final.def &:
+	rm -rf $(LAYOUT_BASE)
+	mkdir -p $(LAYOUT_BASE)
+	git archive $(LAYOUT_BASE_COMMIT) | tar -x -C $(LAYOUT_BASE)
+	MAKEFLAGS= $(MAKE) -C $(LAYOUT_BASE) BUILD=build/pct THREADS=4 final > $(LAYOUT_BASE)/build.log 2>&1 \
+		|| { tail -20 $(LAYOUT_BASE)/build.log; exit 1; }
+
+$(BUILD)/eco_netlist.v: $(BUILD)/1_synth.v $(BASE_BUILD)/6_final.v scripts/eco_netlist.py
+	python3 scripts/eco_netlist.py $(BUILD)/1_synth.v $(BASE_BUILD)/6_final.v $@ > $(BUILD)/eco_netlist.log \
+		|| { cat $(BUILD)/eco_netlist.log; exit 1; }
+
+$(BUILD)/5_update.md5: $(BUILD)/eco_netlist.v $(BASE_BUILD)/5_repair.odb $(SDC) $(FLOW)/update.tcl $(LAYOUT_SETTINGS) \
+		$(LAYOUT_HOOKS) FORCE
+	$(call stamp,$(LAYOUT_TOOL) THREADS=$(ROUTE_THREADS))
+
+$(BUILD)/5_update.odb: $(BUILD)/5_update.md5
+	mkdir -p $(BUILD)/reports
+	cp $(addprefix $(BASE_BUILD)/,2_floorplan.odb 2_floorplan.def 3_place.def 4_cts.odb) $(BUILD)/
+	cp $(BASE_BUILD)/reports/spare_cells.txt $(BUILD)/reports/
+	BASE_DIR=$(BASE_BUILD) ECO_NETLIST=$(BUILD)/eco_netlist.v $(call layout,$(FLOW)/update.tcl,update,$(ROUTE_THREADS))
+
+$(BUILD)/6_final.md5: $(BUILD)/$(LAYOUT_INPUT).odb $(SDC) $(FLOW)/finish.tcl $(LAYOUT_SETTINGS) FORCE
+	$(call stamp,$(LAYOUT_TOOL) THREADS=$(THREADS) LAYOUT_INPUT=$(LAYOUT_INPUT))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/6_final.md5
-	$(call layout,$(FLOW)/finish.tcl,finish)
+	LAYOUT_INPUT=$(LAYOUT_INPUT) $(call layout,$(FLOW)/finish.tcl,finish)
 
 # GDS of the final layout, with the kit's cells and SRAM merged in
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py

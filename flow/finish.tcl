@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/corners.tcl
-read_db $build_dir/5_repair.odb
+read_db $build_dir/[env_or LAYOUT_INPUT 5_repair].odb
 set ::clock_tree_built 1
 read_constraints
 

@@ -2,7 +2,7 @@
 set -eu
 cd "$(dirname "$0")/.."
 
-build=${BUILD:-build/pct}
+build=${BUILD:-build/flow}
 export BUILD=$build
 
 step() {
