@@ -32,7 +32,8 @@ take_netlist $::env(ECO_NETLIST) [list -ext_model_file $platform_dir/rcx_pattern
 
 # clocks of new registers
 # A new register may land on a branch of the tree that serves only clock gates and arrives far earlier than the
-# registers. It takes the leaf of the nearest register of its clock that has room under the fanout limit instead.
+# registers, or on the leaf of a port register, which its load would make later. It takes the nearest leaf of its
+# clock that clocks registers, none of them at a port, and has room under the fanout limit.
 proc clock_source {net} {
   while {1} {
     if {[llength [$net getBTerms]]} {
@@ -46,18 +47,80 @@ proc clock_source {net} {
   }
 }
 
+proc port_net {net} {
+  return [expr {$net ne "NULL" && [llength [$net getBTerms]]}]
+}
+
+proc buffer_cell {inst} {
+  return [regexp {^sg13g2_(buf|dlygate\w*|inv)_} [[$inst getMaster] getName]]
+}
+
+# a net that reaches a port through buffers alone, downstream or upstream
+proc reaches_port {net downstream depth} {
+  if {[port_net $net]} {
+    return 1
+  }
+  if {$depth == 0 || $net eq "NULL"} {
+    return 0
+  }
+  if {$downstream} {
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [buffer_cell $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [reaches_port [$output getNet] 1 [expr {$depth - 1}]]} {
+            return 1
+          }
+        }
+      }
+    }
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![buffer_cell [$driver getInst]]} {
+    return 0
+  }
+  return [reaches_port [[[$driver getInst] findITerm A] getNet] 0 [expr {$depth - 1}]]
+}
+
+# a register whose output or inputs reach a port through buffers
+proc port_register {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    if {[reaches_port [$iterm getNet] [$iterm isOutputSignal] 6]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc register_leaves {clock} {
-  set leaves {}
+  set leaves [dict create]
+  set refused [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![dict exists $::base_cells [$inst getName]] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
       continue
     }
     set net [[$inst findITerm CLK] getNet]
-    if {[clock_source $net] eq $clock} {
-      lappend leaves [list $inst $net]
+    if {[clock_source $net] ne $clock} {
+      continue
+    }
+    if {[port_register $inst]} {
+      dict set refused $net 1
+    }
+    dict lappend leaves $net $inst
+  }
+  set result {}
+  dict for {net registers} $leaves {
+    if {![dict exists $refused $net]} {
+      foreach register $registers {
+        lappend result [list $register $net]
+      }
     }
   }
-  return $leaves
+  return $result
 }
 
 global_route -start_incremental
