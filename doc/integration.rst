@@ -309,13 +309,15 @@ write that the core has carried out stays done. The pin must stay low for at lea
 interface description, section Resets, gives the outcome at the ports edge by edge.
 
 The core's clear is synchronous, and the front end's synchronizer of the core's ready flag has no reset, so both
-clocks must run while the pins are low. ``clk_reg`` may stop between transfers. At power-up both pins must be
-asserted together and held low for at least 100 ns (five ``clk_reg`` periods). That covers the three ``clk_core``
-edges of the core's clear and the two ``clk_reg`` edges that the front end's synchronizer needs to show the core's
-ready flag low. Once both pins have been low together for that time, either may be released first, because the front
-end takes no transfer until it sees the core's ready flag, which the core raises at edge 20 after its pin rises. The
-four-state simulation of the final netlist releases ``rst_core_n`` first and ``rst_reg_n`` seven ``clk_reg`` cycles
-later, and that order is the one checked.
+clocks must run while the pins are low. ``clk_reg`` may stop between transfers. After a core reset it must run on
+until the register port serves transfers again, with its first edge after ``rst_core_n`` rises within 16
+``clk_core`` cycles, because the front end takes no transfer before its synchronizer has shown the core's ready flag
+low. At power-up both pins must be asserted together and held low for at least 100 ns (five ``clk_reg`` periods).
+That covers the three ``clk_core`` edges of the core's clear and the two ``clk_reg`` edges that the front end's
+synchronizer needs to show the core's ready flag low. Once both pins have been low together for that time, either
+may be released first, because the front end takes no transfer until it sees the core's ready flag, which the core
+raises at edge 20 after its pin rises. The four-state simulation of the final netlist releases ``rst_core_n`` first
+and ``rst_reg_n`` seven ``clk_reg`` cycles later, and that order is the one checked.
 
 Scan
 ----

@@ -166,8 +166,8 @@ level handshake through two-flop synchronizers. A synchronizer shows a level at 
 the level changes, and the logic behind it acts at the next edge:
 
 1. At a ``clk_reg`` edge that samples ``reg_req`` high while ``reg_ack`` is low, the buffer is free and the core is
-   not in reset (as synchronized), the front end takes the transfer into the buffer and raises its request level to
-   the core. A write is posted: ``reg_ack`` rises at that same edge.
+   ready (as synchronized) and not in reset, the front end takes the transfer into the buffer and raises its request
+   level to the core. A write is posted: ``reg_ack`` rises at that same edge.
 2. The core's synchronizer shows the request level at the second ``clk_core`` edge after it rises (edge ``c``). The
    core performs the access at edge ``c + 1`` and raises its acknowledge level at the edge that completes it. For
    every register but the table and log data registers that is edge ``c + 1``. A write takes effect at that edge,
@@ -541,10 +541,11 @@ directly.
      - ``m_axis_tvalid`` and ``trig_pulse`` go low at once, and samples are ignored from the moment the pin falls.
        All other ``clk_core`` state, configuration included, is cleared synchronously: the SRAM enables at the second edge
        after the pin falls and the rest at the third. SRAM contents are kept, but the table address, the queues and
-       the log pointers are cleared, so the log reads empty. The front end takes no transfer while the core is in
-       reset. A posted write that it had acknowledged but the core had not carried out is discarded. A read that it
-       has not acknowledged is served again once the core is ready. The core's ready flag falls at the third edge
-       after the pin falls, and the front end drops its buffered transfer when its synchronizer shows the flag low.
+       the log pointers are cleared, so the log reads empty. The front end takes no transfer from the first
+       ``clk_reg`` edge after the pin falls until the core is ready again. A posted write that it acknowledged before
+       then but the core had not carried out is discarded. A read that it has not acknowledged is served again once
+       the core is ready. The core's ready flag falls at the third edge after the pin falls, and the front end drops
+       its buffered transfer at the ``clk_reg`` edge after its synchronizer shows the flag low.
        The core completes no access from the second edge after the pin falls, so a table write acknowledged at the
        first edge reaches the SRAM and none later does. A read that it completed before then can still be acknowledged
        with its data if the front end had not yet seen the reset. ``trig_fine`` may take a code at the first two

@@ -320,12 +320,10 @@ and no read is in flight while fetching pauses, the channel has run out of entri
 the channel and clears its own ``CH_CONTROL.ENABLE`` at the next edge.
 
 A write of ``CH_CONTROL`` that sets ``ENABLE`` on a disabled channel, at edge W, empties the queue, sets the active
-half to ``START_HALF`` and the last direction to none, and ends any block. The channel issues its first read in the
-cycle after W and takes ``ref`` from ``cur`` in that cycle, so the first entry reaches the head at edge W + 4. A write
-that clears ``ENABLE`` empties the queue at once, and a pulse already leaving completes. A channel that is disabled
-compares nothing and makes no record. A fire decided before the disabling edge still leaves its pulse and
-its record. A fire that meets a pulse still high on its channel (possible only after a new enable) restarts the
-pulse with the new width and code.
+half to ``START_HALF`` and the last direction to none. The channel issues its first read in the cycle after W and
+takes ``ref`` from ``cur`` in that cycle, so the first entry reaches the head at edge W + 4. A write that clears
+``ENABLE`` empties the queue at once, and a pulse already leaving completes. A channel that is disabled compares
+nothing and makes no record. A fire decided before the disabling edge still leaves its pulse and its record.
 
 Comparison
 ~~~~~~~~~~
@@ -525,6 +523,9 @@ other core state takes a synchronous reset that is registered from it, two steps
 are cleared one edge before the logic that drives the SRAM inputs and the clock gate enables. An asynchronous reset
 therefore never changes an SRAM input or a clock gate enable near a clock edge. The registers that drive SRAM
 address and data have no reset, and the SRAM contents are kept.
+
+``rst_core_n`` also clears a second synchronizer, in the ``clk_reg`` domain. From the pin's fall its output stops the
+front end taking transfers, until the front end's synchronizer of the core's ready flag has shown the flag low.
 
 Clocks, clock gating and scan
 -----------------------------
@@ -867,6 +868,12 @@ script checks file by file. A module that has changed stays in the proof only wh
 look-ahead, which leave the cut of both proofs. A unit may add a lemma about the new RTL, which is proved on its own,
 with every listed module taken out, and then assumed in the equivalence.
 
+Release 3.3 changes the function at the ports in two cases, so the proofs leave those runs out. The unit's mended
+files, read with the new RTL alone in the equivalence, assume that the front end never refuses a transfer for a core
+reset while its synchronizer still shows the core's ready flag high, and that no channel is enabled while it is
+blocked after a fire. Both proofs therefore show the RTL equal to that of releases 2.2 and 3.0 at the ports in
+every run without those two cases.
+
 .. list-table::
    :header-rows: 1
 
@@ -915,3 +922,8 @@ Release 3.1 starts from the release 3.0 RTL. A change that it makes for power ha
 of the sign-off's power check and keeps every port's behaviour cycle for cycle, and it is proved sequentially
 equivalent at the ports to the release 3.0 and the release 2.2 RTL from reset. The RTL of release 3.1 is frozen at
 commit 29af55b, whose first routed layout met the period at 25.19 mW.
+
+Release 3.3 changes the release 3.1 RTL in two places, each to meet a rule that release 3.2 broke at the ports: the
+register front end takes no transfer from the fall of ``rst_core_n`` until its synchronizer has shown the core's
+ready flag low (interface description, section Resets), and a new enable no longer ends a channel's block after a
+fire (section Comparison). Its RTL is that of commit 1902611.
