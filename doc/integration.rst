@@ -15,7 +15,8 @@ section Release 3.0 gives its period, latency, outline, pins and power, which ta
 figures, and the rest of these notes holds for it unless that section says otherwise. Release 3.1 replaces release
 3.0 in place with less power, and the section Release 3.1 gives what differs. Release 3.2 is the release 3.1 RTL laid
 out again, and the section Release 3.2 gives what the chip must and need not time again when it takes release 3.2 in
-place of release 3.0 or 3.1.
+place of release 3.0 or 3.1. Release 3.3 mends two rules of the register port and the trigger channels on release
+3.2's layout, and the section Release 3.3 gives what changes.
 
 Outline and pins
 ----------------
@@ -641,6 +642,28 @@ own static drop is 0.428 mV on ``VDD`` and 0.476 mV on ``VSS``, so the chip's gr
 at the block's ``VDD`` pins and 35.52 mV at its ``VSS`` pins. The clock stage adds nine buffers and delay cells to the
 clock trees inside the block and changes nothing at the ports. The scan chains keep 5,842 flops, 30 of them spares,
 and start and end on release 3.0's flops.
+
+Release 3.3
+-----------
+
+Release 3.3 replaces release 3.2 in place. Its RTL mends two rules at the ports, and everything else, ``ID``
+0x50435403 included, is release 3.2's. The register port takes no transfer from the first ``clk_reg`` edge after
+``rst_core_n`` falls until the core is ready again, so a posted write raised in the first cycles of a core reset is
+acknowledged and carried out after the reset, and the block after a fire runs on across a new enable, so two fires
+of one channel always leave two pulses. The interface description, sections Register port and Resets, and the
+Cambrai-PCT specification, section Comparison, give both rules. Its figures come from the ``--record`` run of
+release 3.3 (run record "Release 3.3").
+
+The layout is release 3.2's with the cells and nets that the two changes reach placed and routed again: 23 cells
+added, 3 removed, 1 resized and 4 moved, and 62 nets routed again. The outline, all 317 pins, the LEF view, the port
+buffer cells and the clock trees are release 3.2's, and each clock's mean arrival is within 0.033 ns of release
+3.0's at all three corners. Against release 3.2's models, ``rst_core_n`` gains a setup arc to ``clk_reg`` for its
+new synchronizer in the register port and its setup arc to ``clk_core`` grows by up to 0.225 ns, ``reg_req``'s setup
+grows by 0.087 ns and ``reg_we``'s hold by 0.062 ns at the slow corner, and no other table moves by more than 0.05
+ns. A chip timed with the release 3.2 models must time those four arcs again, and every port still meets its budget
+in both modes. The block draws 24.78 mW on the workload at the typical corner with the SRAM bound, so two instances
+draw 49.6 mW, and its own static drop is 0.428 mV on ``VDD`` and 0.476 mV on ``VSS``, as in release 3.2. The scan
+chains hold 5,845 flops, 30 of them spares, and chain 7 on ``clk_reg`` holds 94.
 
 Not checked
 -----------
