@@ -12,7 +12,9 @@ release 1.1 on it (``make eco`` builds the ECO alone). At commit 51ea11a it rebu
 metal-only ECO of release 2.2 on it, and signs off both. Release 3.0 and later build with ``make signoff`` from
 their own commit as one layout with no ECO, and the ECO stage runs on it only with the empty change list. Release
 3.0 builds from commit e1a936c as before, since release 3.1 changes its RTL, flow and views only in later commits,
-and release 3.1 from commit 14b290b, since release 3.2 changes its flow and views only in later commits.
+and release 3.1 from commit 14b290b, since release 3.2 changes its flow and views only in later commits. Release 3.3
+builds with ``make signoff`` from its own commit, which rebuilds release 3.2 from commit 7928197 as the base of its
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -62,6 +64,11 @@ and release 3.1 from commit 14b290b, since release 3.2 changes its flow and view
      - the release 3.1 RTL laid out again with release 3.0's chain ends, port buffer places and mean clock arrivals
      - ``make signoff``
      - ``release_3_2.rst``
+   * - 3.3
+     - a85cb7f
+     - two rules at the ports mended, on release 3.2's routed database taking on the new netlist
+     - ``make signoff`` (release 3.2, then the new netlist on its layout)
+     - ``release_3_3.rst``
 
 Runs
 ----
@@ -901,3 +908,54 @@ Runs
      - 0 (590 rules)
      - 38,257
      - ``release_3_2.rst``
+   * - 3.3 trial: the mended netlist laid out afresh
+     - 1902611
+     - sign-off; 14-level clock tree, mean arrivals up to 0.080 ns off release 3.0's, 569, 497, 494 failing tables,
+       25.64 mW
+     - +0.206 (setup, func, slow)
+     - 0.000
+     - +0.061 (func, fast)
+     - 0
+     - 0
+     - 38,517
+     - ``release_3_3.rst``
+   * - 3.3 layout on release 3.2's database, first try
+     - uncommitted
+     - final layout; the clock stage's delay cells dropped, the reset port buffer resized
+     - +0.073 (layout tool)
+     - 0.000
+     - -0.283 (layout tool)
+     - 0
+     - 0 (router)
+     - 38,517
+     - ``release_3_3.rst``
+   * - 3.3 record run
+     - f24e1c5, the final layout
+     - sign-off, SIGNOFF PASS (31 passed), 24.78 mW; own items 15 of 16, the drop-in check failed on the Liberty models
+     - +0.093 (setup, func, slow)
+     - 0.000
+     - +0.098 (func, fast)
+     - 0
+     - 0 (862 rules)
+     - 38,517
+     - ``release_3_3.rst``
+   * - 3.3, ``.ci/run`` with an empty home folder
+     - f24e1c5, clean clone
+     - make test passed in 6 min 49 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 38,517
+     - ``release_3_3.rst``
+   * - Release 3.3
+     - a85cb7f, clean clone
+     - sign-off with the release bars, SIGNOFF PASS (32 passed); own items 15 of 16, the drop-in check failed on the Liberty models
+     - +0.093 (setup, func, slow)
+     - 0.000
+     - +0.098 (func, fast)
+     - 0
+     - 0 (590 rules)
+     - 38,517
+     - ``release_3_3.rst``
