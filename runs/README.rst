@@ -65,7 +65,7 @@ layout.
      - ``make signoff``
      - ``release_3_2.rst``
    * - 3.3
-     - a85cb7f
+     - ec34f57
      - two rules at the ports mended, on release 3.2's routed database taking on the new netlist
      - ``make signoff`` (release 3.2, then the new netlist on its layout)
      - ``release_3_3.rst``
@@ -930,7 +930,7 @@ Runs
      - 38,517
      - ``release_3_3.rst``
    * - 3.3 record run
-     - f24e1c5, the final layout
+     - 06540f2, the final layout
      - sign-off, SIGNOFF PASS (31 passed), 24.78 mW; own items 15 of 16, the drop-in check failed on the Liberty models
      - +0.093 (setup, func, slow)
      - 0.000
@@ -940,7 +940,7 @@ Runs
      - 38,517
      - ``release_3_3.rst``
    * - 3.3, ``.ci/run`` with an empty home folder
-     - f24e1c5, clean clone
+     - 06540f2, clean clone
      - make test passed in 6 min 49 s
      - 
      - 
@@ -950,7 +950,7 @@ Runs
      - 38,517
      - ``release_3_3.rst``
    * - Release 3.3
-     - a85cb7f, clean clone
+     - ec34f57, clean clone
      - sign-off with the release bars, SIGNOFF PASS (32 passed); own items 15 of 16, the drop-in check failed on the Liberty models
      - +0.093 (setup, func, slow)
      - 0.000

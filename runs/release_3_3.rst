@@ -4,7 +4,7 @@ Release 3.3
 Release 3.3 mends two rules that release 3.2 broke at its ports, and is release 3.2's routed layout with the netlist
 of the mended RTL. The RTL is that of commit 1902611. The layout starts from release 3.2's routed database, which
 make rebuilds from commit 7928197, and the layout tool has it take on the new netlist, so only the cells and nets that
-the two changes reach are placed and routed again. Release 3.3 is commit a85cb7f.
+the two changes reach are placed and routed again. Release 3.3 is commit ec34f57.
 
 .. image:: ../doc/images/pct_3_3.png
    :alt: routed layout of release 3.3, SRAMs in green, with the 30 spare groups marked
@@ -51,7 +51,7 @@ which the channel is disabled and enabled again. Each round checks the pulse edg
 a pulse of its own at 16 cycles, the counters against the pulses and the log, and ``CH_CONTROL``, ``CH_STATUS`` and
 ``STATUS``. On the release 3.2 RTL::
 
-   FAIL cycle 1876: trig_fine of channel 2 changed during its pulse
+   FAIL cycle 6932: trig_fine of channel 2 changed during its pulse
    refire: 12 of 18 rounds counted more fires than pulses
 
 and on the mended RTL ``0 of 18``. Two posted writes are at least six ``clk_reg`` cycles apart, 16 ``clk_core``
@@ -78,10 +78,10 @@ it is blocked after a fire.
      - Time
    * - ``make prove-release-3-0`` (release run)
      - proved by simplification, 17,647 flops
-     - 431 s
+     - 442 s
    * - ``make prove-release`` (release run)
      - proved by simplification, 17,618 flops
-     - 589 s
+     - 571 s
    * - planted fault: request copy taken an edge late
      - counterexample
      - 2 s
@@ -116,12 +116,9 @@ RTL changes. The base is rebuilt from commit 7928197, and its DEF equals release
 3c6c8511...). ``scripts/eco_netlist.py`` gives the synthesized netlist of the mended RTL release 3.2's scan cells,
 chain order and chain ends, its spare cells and the routed clock stage's cells ahead of clock gates, and adds the
 three new registers to the ``clk_reg`` chain. ``flow/update.tcl`` holds the port buffers and has the routed database
-take on that netlist: the layout tool pairs registers, blocks and ports by name and proves which nets the standing
-cells already carry::
-
-   [INFO ECO-0020] Of 31746 inputs of registers, blocks and output ports 22 get another signal. ... The solver
-   proved 5138 nets equal and gave up on 0.
-   [INFO ECO-0023] Of 47551 cells 3 go and 16 come; 13 pins of cells that stay change nets; 38 nets have other pins.
+take on that netlist. The layout tool pairs registers, blocks and ports by name and proves which nets the standing
+cells already carry: of 31,746 inputs of registers, blocks and output ports, 22 take another signal, 5,138 nets are
+proved equal and none is left undecided, and of 47,551 cells 3 go and 16 come before repair.
 
 The first tries showed three faults, each mended in the stage:
 
@@ -142,8 +139,8 @@ moved, with 62 nets routed again.
 Release run
 -----------
 
-The ``--record`` run (``SIGNOFF_ARGS=--record make signoff``) ran on the layout that commit f24e1c5 builds, in the
-working folder, from 02:02 to 02:50 UTC, and its sign-off ended::
+The ``--record`` run (``SIGNOFF_ARGS=--record make signoff``) ran on the layout that commit 06540f2 builds, in the
+working folder, from 03:27 to 04:11 UTC, and its sign-off ended at 03:58 UTC::
 
    PASS  frozen       6 of 6 items passed
    PASS  size         2 of 2 items passed
@@ -159,12 +156,12 @@ passed and the drop-in check failed on the Liberty models alone::
    failed: dropin
    15 passed, 1 failed
 
-``.ci/run`` passed with an empty home folder on a clean clone of commit f24e1c5 in 6 minutes 49 seconds.
+``.ci/run`` passed with an empty home folder on a clean clone of commit 06540f2 in 6 minutes 49 seconds.
 
-``SIGNOFF_ARGS=--release make signoff`` then ran from a clean clone of commit a85cb7f in an empty build folder, with
+``SIGNOFF_ARGS=--release make signoff`` then ran from a clean clone of commit ec34f57 in an empty build folder, with
 the locked limits beside the clone. It rebuilt release 3.2's layout as the base (DEF md5 3c6c8511..., release
-3.2's), and its final DEF equals the ``--record`` run's byte for byte (md5 45484bb4...). It started at 02:33 UTC,
-the layout was ready at 02:44, and its sign-off ended at 03:10 UTC::
+3.2's), and its final DEF equals the ``--record`` run's byte for byte (md5 45484bb4...). It started at 03:27 UTC,
+the layout was ready at 03:38, and its sign-off ended at 04:01 UTC::
 
    PASS  size         2 of 2 items passed
    PASS  frozen       6 of 6 items passed
@@ -179,7 +176,7 @@ models alone::
    failed: dropin
    15 passed, 1 failed
 
-The whole run ended at 03:24 UTC, 51 minutes after it started.
+The whole run ended at 04:14 UTC, 47 minutes after it started. The two runs ran side by side.
 
 Figures
 -------
