@@ -940,8 +940,8 @@ Runs
      - 38,517
      - ``release_3_3.rst``
    * - 3.3, ``.ci/run`` with an empty home folder
-     - 06540f2, clean clone
-     - make test passed in 6 min 49 s
+     - f40b98f, clean clone
+     - make test passed in 7 min 16 s
      - 
      - 
      - 

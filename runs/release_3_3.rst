@@ -156,7 +156,8 @@ passed and the drop-in check failed on the Liberty models alone::
    failed: dropin
    15 passed, 1 failed
 
-``.ci/run`` passed with an empty home folder on a clean clone of commit 06540f2 in 6 minutes 49 seconds.
+``.ci/run`` passed with an empty home folder on a clean clone of commit f40b98f, the release with these documents, in
+7 minutes 16 seconds.
 
 ``SIGNOFF_ARGS=--release make signoff`` then ran from a clean clone of commit ec34f57 in an empty build folder, with
 the locked limits beside the clone. It rebuilt release 3.2's layout as the base (DEF md5 3c6c8511..., release
