@@ -99,9 +99,12 @@ set_input_delay {*}$core_clock -max 4.0 $test_controls
 set_input_delay {*}$core_clock -min 0.0 $test_controls
 
 # resets
-# Both reset pins are asserted asynchronously and released through a synchronizer in their own domain, and
-# rst_core_n through a second one in clk_reg's, which stops the register port taking transfers. Their paths to
-# the clear pins and on to the port's handshake get a bound of one clk_core period and no hold check.
+# Both reset pins are asserted asynchronously and released through a synchronizer in their own domain. A second
+# synchronizer of rst_core_n in clk_reg's domain clears the flag that stops the register port taking transfers, and
+# the flag reaches the port's request, read and acknowledge registers through logic. These registers may each see
+# the fall or miss it at one edge, and every combination is an outcome that a core reset allows, so the bound of one
+# clk_core period only sets how long after the fall an edge can still take a transfer. No clock gate takes the flag.
+# The paths to the clear pins and on to the handshake get that bound and no hold check.
 set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
 set_input_delay {*}$reg_clock 0.0 [get_ports rst_reg_n]
 set reset_ports [get_ports {rst_core_n rst_reg_n}]

@@ -44,7 +44,10 @@ module pct_reg_front (
 
   // core reset in this domain
   // The ready flag reaches this domain several edges after rst_core_n falls, so the pin itself stops a take from
-  // its fall until the synchronizer has shown the flag low.
+  // its fall until the synchronizer has shown the flag low. The flag falls asynchronously to clk, so at one edge
+  // front_request, read_waiting and reg_ack may each see the take or miss it. No clock gate takes the flag, and each
+  // combination is one that a core reset allows: a request raised then meets a core in reset and is dropped, a
+  // read is served again once the core is ready, and a posted write acknowledged then is discarded.
   pct_reset_sync u_core_reset (
     .clk         (clk),
     .reset_in_n  (core_reset_pin_n),
@@ -90,11 +93,12 @@ module pct_reg_front (
   end
 
   // transfer buffer
-  // The buffer holds still while the front end is in reset, because the core may still carry out the transfer
-  // that the reset abandoned until its synchronizer sees the request level fall.
+  // The gate leaves out ready_current, so the buffer takes the requester's transfer at an edge where that flag
+  // falls, whether or not the take is seen. It holds still while the front end is in reset, because the core may
+  // still carry out the transfer that the reset abandoned until its synchronizer sees the request level fall.
   pct_clock_gate u_buffer_gate (
     .clk         (clk),
-    .enable      (take && reset_n),
+    .enable      (reg_req && !reg_ack && buffer_free && ready_seen && reset_n),
     .test_enable (scan_en),
     .gated_clk   (buffer_clk)
   );

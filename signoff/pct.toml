@@ -85,7 +85,7 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_regs.u_reset_sync.stage", "u_front.u_core_reset.stage"]
 modes = ["func"]
-reason = "core reset pin, asserted asynchronously and released through a synchronizer in the core and another in the register port, which stops the port taking transfers from the pin's fall"
+reason = "core reset pin, asserted asynchronously and released through a synchronizer in the core and another in the register port, whose output clears the flag that stops the port taking transfers; at one clk_reg edge the port's request, read and acknowledge registers may each see the flag's fall or not, and every combination leaves an outcome that a core reset allows, while the transfer buffer's clock gate does not take the flag"
 
 [[crossing]]
 scheme = "reset"
