@@ -17,7 +17,7 @@ include tools/bench.mk
 .DELETE_ON_ERROR:
 .PHONY: test synth floorplan global-place place ci-flow check-placed check-floorplan test-check-floorplan mouth-crossings test-mouth-crossings picture picture-final equivalence equivalence-synth FORCE
 .PHONY: cts global-route route repair final gds clock-report picture-spares
-.PHONY: bench-lanes views update-views check-views test-check-views timing-table test-timing-table scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan test-clock-report signoff
+.PHONY: reset-crossings test-reset-crossings bench-lanes views update-views check-views test-check-views timing-table test-timing-table scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan test-clock-report signoff
 .PHONY: check-spares test-check-spares sram-clock sram-clock-final test-sram-clock
 .PHONY: proof-reference prove-release test-prove-release proof-reference-3-0 prove-release-3-0
 .PHONY: dropin-reference check-dropin dropin-arrivals test-check-dropin power-report test-power-report
@@ -610,11 +610,29 @@ endif
 
 # the test that every landing runs
 # The flow through placement runs beside the function checks, and its log follows theirs.
+# reset crossings of the RTL
+# Every register, clock gate and SRAM input that takes data from an asynchronous clear of another reset must be
+# listed with its reason. The test plants release 3.3's enable of the transfer buffer's clock gate, which takes the
+# core-reset flag of the register port, and the check must fail on it.
+reset-crossings:
+	python3 scripts/reset_crossings.py design.json scripts/reset_crossings.txt
+
+test-reset-crossings:
+	rm -rf $(BUILD)/reset_crossings_fault
+	mkdir -p $(BUILD)/reset_crossings_fault
+	cp rtl/*.sv $(BUILD)/reset_crossings_fault/
+	patch -s -d $(BUILD)/reset_crossings_fault -p1 < tests/cases/buffer_gate_takes_flag.patch
+	python3 scripts/reset_crossings.py design.json scripts/reset_crossings.txt $(BUILD)/reset_crossings_fault \
+		> $(BUILD)/reset_crossings_fault/report.txt; test $$? -eq 1
+	grep -q 'FAIL not allowed u_front.u_buffer_gate.u_cell <- u_front.ready_current' \
+		$(BUILD)/reset_crossings_fault/report.txt
+
 test:
 	mkdir -p $(BUILD)
 	sh scripts/ci_flow.sh > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; status=0; \
 	signoff run signoff/pct.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function || status=1; \
 	$(MAKE) bench-lanes || status=1; \
+	$(MAKE) reset-crossings test-reset-crossings || status=1; \
 	wait $$flow || status=1; \
 	cat $(BUILD)/ci_flow.log; \
 	exit $$status
