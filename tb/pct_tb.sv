@@ -27,6 +27,9 @@ module pct_tb #(
   localparam int FLAG_PRESET = 4;
   localparam int FLAG_APPLY = 8;
 
+  // a posted write may be acknowledged at a clk_reg edge this soon after rst_core_n falls, and is then discarded
+  localparam real CORE_FALL_WINDOW_NS = 7.5;
+
   // ports
   logic         clk_core;
   logic         rst_core_n;
@@ -124,8 +127,10 @@ module pct_tb #(
   // clocks and resets
   int  core_cycle;
   int  reg_edge;
+  realtime reg_edge_time;
   bit  checks_on;
   int  core_fall_edge;
+  realtime core_fall_time;
   int  core_release_edge;
   int  accept_from;
   int  reg_edge_at_core_fall;
@@ -326,6 +331,7 @@ module pct_tb #(
   // register outputs are checked 1 ns after the clk_reg edge to avoid a race with the driver at the falling edge.
   always @(posedge clk_reg) begin
     reg_edge++;
+    reg_edge_time = $realtime;
     req_at_edge = reg_req;
     #(1.0);
     if (checks_on && !finished) begin
@@ -383,6 +389,7 @@ module pct_tb #(
 
   task automatic core_reset_bookkeeping();
     core_fall_edge = core_cycle;
+    core_fall_time = $realtime;
     reg_edge_at_core_fall = reg_edge;
     core_release_edge = 1 << 30;
     accept_from = 1 << 30;
@@ -852,7 +859,8 @@ module pct_tb #(
       if (!transfer_is_read && reg_rdata !== rdata_previous) fail("reg_rdata changed on a write acknowledge");
       if (reg_edge > reg_edge_at_core_cleared + 3 && reg_edge < reg_edge_at_core_ready + 3)
         fail("reg_ack rose while the core was in reset");
-      if (!transfer_is_read && reg_edge > reg_edge_at_core_fall && reg_edge < reg_edge_at_core_ready + 3)
+      if (!transfer_is_read && reg_edge > reg_edge_at_core_fall && reg_edge < reg_edge_at_core_ready + 3 &&
+          reg_edge_time - core_fall_time > CORE_FALL_WINDOW_NS)
         fail("a write was acknowledged after rst_core_n fell and before the core was ready");
     end else if (reg_rdata !== rdata_previous) begin
       fail("reg_rdata changed without a read acknowledge");
@@ -1264,8 +1272,11 @@ module pct_tb #(
         end
         start_over();
         run_core_reset_write();
+        start_over();
+        run_take_against_core_reset();
       end
       "core_reset_write": run_core_reset_write();
+      "take_against_core_reset": run_take_against_core_reset();
       "reg_reset": begin
         run_reg_reset();
         coast_across_reg_reset();
@@ -1315,6 +1326,7 @@ module pct_tb #(
     finished = 0;
     core_cycle = 0;
     reg_edge = 0;
+    reg_edge_time = 0.0;
     checks_on = 0;
     core_fall_edge = -100;
     core_release_edge = 1 << 30;

@@ -1217,6 +1217,247 @@
              taken_in_reset, writes_in_reset);
   endtask
 
+  // a take against a core reset
+  // rst_core_n falls just before the clk_reg edge that takes a transfer, with the buffer still holding the last
+  // write. In silicon front_request, read_waiting, reg_ack and the buffer's clock gate may each see that take or miss
+  // it, which a zero-delay run cannot show, so RTL runs force every combination. take is held at the gate's view
+  // across the edge, then each register is set to the value that the take gives it or to the one it had.
+  localparam real TAKE_FALL_LEAD_NS = 0.05;
+  localparam int TAKE_ROUND_CYCLES = 100;
+  localparam int TRANSFER_CYCLES = 40;
+  localparam logic [31:0] HELD_WRITE = 32'd100;
+  localparam logic [31:0] TAKEN_WRITE = 32'd200;
+  localparam logic [31:0] LATER_WRITE = 32'd300;
+
+  int take_rounds_failed;
+
+  // a force takes its value from static variables
+  bit forced_take;
+  bit forced_request;
+  bit forced_waiting;
+  bit forced_acknowledge;
+
+  // transfers that the core carries out, seen between the front end and the core
+  bit          carried_on;
+  bit          carried_write [$];
+  logic [15:0] carried_address [$];
+  logic [31:0] carried_data [$];
+  bit          carried_acknowledge;
+
+`ifdef RTL_DUT
+  always @(negedge clk_core) begin
+    if (carried_on && dut.core_acknowledge === 1'b1 && !carried_acknowledge) begin
+      carried_write.push_back(dut.front_write);
+      carried_address.push_back(dut.front_address);
+      carried_data.push_back(dut.front_wdata);
+    end
+    carried_acknowledge = dut.core_acknowledge === 1'b1;
+  end
+`endif
+
+  task automatic raise_request(input bit we, input logic [15:0] addr, input logic [31:0] data);
+    @(negedge clk_reg);
+    reg_req = 1;
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = data;
+    transfer_is_read = !we;
+    request_edge = reg_edge;
+  endtask
+
+  // reg_req stays high when reg_ack does not come within limit cycles, so that a register reset can end the transfer
+  task automatic await_acknowledge(input int limit, output logic [31:0] data, output int acknowledged,
+                                   output bit done);
+    int waited;
+    waited = 0;
+    done = 0;
+    while (!done && waited < limit) begin
+      @(negedge clk_reg);
+      waited++;
+      done = reg_ack === 1'b1;
+    end
+    if (!done) return;
+    data = reg_rdata;
+    acknowledged = ack_rise_edge;
+    reg_req = 0;
+    waited = 0;
+    while (reg_ack === 1'b1 && waited < 8) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    if (reg_ack === 1'b1) fail("reg_ack stayed high after reg_req fell");
+  endtask
+
+  task automatic bounded_transfer(input bit we, input logic [15:0] addr, input logic [31:0] data,
+                                  output logic [31:0] rdata, output bit done);
+    int acknowledged;
+    raise_request(we, addr, data);
+    await_acknowledge(TRANSFER_CYCLES, rdata, acknowledged, done);
+    if (!done) fail($sformatf("transfer to 0x%04h not acknowledged within %0d clk_reg cycles", addr,
+                              TRANSFER_CYCLES));
+  endtask
+
+  task automatic recover_port();
+    assert_reg_reset();
+    reg_req = 0;
+    repeat (8) @(posedge clk_core);
+    release_reg_reset();
+    start_over();
+  endtask
+
+  // seen holds the view of front_request, read_waiting, reg_ack and the gate, from bit 3 down
+  task automatic take_at_core_fall(input bit we, input logic [31:0] data, input bit [3:0] seen, output int take_edge);
+    raise_request(we, we ? ADDR_AMP_MIN : ADDR_STATUS, data);
+    #(reg_edge_time + 20.0 - TAKE_FALL_LEAD_NS - $realtime);
+    rst_core_n = 0;
+    core_reset_bookkeeping();
+`ifdef RTL_DUT
+    #(TAKE_FALL_LEAD_NS / 2);
+    forced_request = dut.u_front.front_request;
+    forced_waiting = dut.u_front.read_waiting;
+    forced_acknowledge = dut.u_front.reg_ack;
+    forced_take = seen[0];
+    force dut.u_front.take = forced_take;
+    #(0.001);
+    if (dut.u_front.take !== forced_take) fail("take does not follow its force");
+    @(posedge clk_reg);
+    #(0.01);
+
+    // the model takes nothing at this edge, so it gets the acknowledge of a posted write that the front end sees
+    if (seen[3]) forced_request = 1;
+    if (seen[2]) forced_waiting = !we;
+    if (seen[1]) forced_acknowledge = we;
+    force dut.u_front.front_request = forced_request;
+    force dut.u_front.read_waiting = forced_waiting;
+    force dut.u_front.reg_ack = forced_acknowledge;
+    force model.u_frontend.reg_ack = forced_acknowledge;
+    release dut.u_front.front_request;
+    release dut.u_front.read_waiting;
+    release dut.u_front.reg_ack;
+    release model.u_frontend.reg_ack;
+    release dut.u_front.take;
+    #(0.01);
+    if (dut.u_front.front_request !== forced_request || dut.u_front.read_waiting !== forced_waiting ||
+        reg_ack !== forced_acknowledge || model_reg_ack !== forced_acknowledge)
+      fail("the front end does not hold the forced view of the take");
+`else
+    @(posedge clk_reg);
+`endif
+    take_edge = reg_edge;
+  endtask
+
+  // the earlier write must not come again, and the transfer of the round is carried out as its acknowledge allows
+  task automatic check_carried(input bit we, input bit [3:0] seen, input string what);
+`ifdef RTL_DUT
+    int held;
+    int taken;
+    int others;
+    held = 0;
+    taken = 0;
+    others = 0;
+    for (int i = 0; i < carried_write.size(); i++) begin
+      if (carried_write[i] && carried_address[i] == ADDR_AMP_MIN && carried_data[i] == HELD_WRITE) held++;
+      else if (we && carried_write[i] && carried_address[i] == ADDR_AMP_MIN && carried_data[i] == TAKEN_WRITE) taken++;
+      else if (!we && !carried_write[i] && carried_address[i] == ADDR_STATUS) taken++;
+      else others++;
+    end
+    if (held > 0) fail($sformatf("%s: the core carried out the earlier write of AMP_MIN again, %0d times", what, held));
+    if (others > 0) fail($sformatf("%s: the core carried out %0d transfers that were not requested", what, others));
+    if (!we && taken == 0) fail($sformatf("%s: the core never carried out the read", what));
+    if (we && (taken > 1 || (taken == 0 && !seen[1])))
+      fail($sformatf("%s: the core carried out the write %0d times", what, taken));
+`endif
+  endtask
+
+  task automatic take_round(input bit we, input bit [3:0] seen);
+    logic [31:0] data;
+    logic [31:0] wanted;
+    string kind;
+    string what;
+    int failures;
+    int mismatches;
+    int take_edge;
+    int acknowledged;
+    bit done;
+    if (we) kind = "write of AMP_MIN";
+    else kind = "read of STATUS";
+    what = $sformatf("%s with the take seen by front_request %b, read_waiting %b, reg_ack %b and the buffer gate %b",
+                     kind, seen[3], seen[2], seen[1], seen[0]);
+    failures = failure_log::count;
+    mismatches = reg_mismatches + core_mismatches;
+
+    // the buffer holds a posted write, and is free again before the next request
+    bounded_transfer(1, ADDR_AMP_MIN, HELD_WRITE, data, done);
+    repeat (10) @(negedge clk_reg);
+    carried_write.delete();
+    carried_address.delete();
+    carried_data.delete();
+
+    // the transfer at the edge after the fall, and a core reset of 400 ns
+    if (done) begin
+      take_at_core_fall(we, TAKEN_WRITE, seen, take_edge);
+      fork
+        await_acknowledge(TAKE_ROUND_CYCLES, data, acknowledged, done);
+        begin
+          #(core_fall_time + CORE_RESET_NS - $realtime);
+          rst_core_n = 1;
+          core_release_edge = core_cycle;
+          accept_from = core_cycle + 5;
+        end
+      join
+      if (done) begin
+        while (core_cycle <= core_release_edge + 20) @(negedge clk_core);
+        if (!we) begin
+          check_first_read(acknowledged, reg_edge_at_core_ready + 3, $sformatf("a core reset at the %s", what));
+          if (data !== model_reg_rdata)
+            fail($sformatf("%s: STATUS reads 0x%08h, the model gives 0x%08h", what, data, model_reg_rdata));
+        end else if (acknowledged != (seen[1] ? take_edge : reg_edge_at_core_ready + 3)) begin
+          fail($sformatf("%s: acknowledged at clk_reg edge %0d, expected %0d", what, acknowledged,
+                         seen[1] ? take_edge : reg_edge_at_core_ready + 3));
+        end
+      end else begin
+        fail($sformatf("%s: not acknowledged within %0d clk_reg cycles, the port is stuck", what, TAKE_ROUND_CYCLES));
+      end
+      wait_cycles(8);
+      check_carried(we, seen, what);
+    end
+
+    // a write acknowledged at that edge is discarded, and the port serves transfers after the reset
+    if (done) begin
+      wanted = (we && !seen[1]) ? TAKEN_WRITE : 32'h0;
+      bounded_transfer(0, ADDR_AMP_MIN, 32'h0, data, done);
+      if (done && data !== wanted)
+        fail($sformatf("%s: AMP_MIN reads 0x%08h after the core reset, expected 0x%08h", what, data, wanted));
+    end
+    if (done) bounded_transfer(1, ADDR_AMP_MIN, LATER_WRITE, data, done);
+    if (done) bounded_transfer(0, ADDR_AMP_MIN, 32'h0, data, done);
+    if (done && data !== LATER_WRITE)
+      fail($sformatf("%s: AMP_MIN reads 0x%08h after a write of 0x%08h", what, data, LATER_WRITE));
+
+    if (failure_log::count != failures || reg_mismatches + core_mismatches != mismatches) begin
+      take_rounds_failed++;
+      $display("take_against_core_reset: round failed, %s", what);
+      recover_port();
+    end
+  endtask
+
+  // a netlist holds no take to force, so runs without RTL_DUT take one round of each kind at zero delay
+  task automatic run_take_against_core_reset();
+    int combinations;
+    take_rounds_failed = 0;
+    set_mode = SET_OFF;
+    carried_on = 1;
+`ifdef RTL_DUT
+    combinations = 16;
+`else
+    combinations = 1;
+`endif
+    for (int we = 0; we <= 1; we++)
+      for (int k = 0; k < combinations; k++) take_round(we, 4'(k));
+    carried_on = 0;
+    $display("take_against_core_reset: %0d of %0d rounds failed", take_rounds_failed, 2 * combinations);
+  endtask
+
   // a fire, the underrun that follows it and a new enable inside its block
   // The axis moves on the ramp, so the look-ahead crosses ramp_target(j) in the cycle before edge ramp_pulse(j) - 3.
   // Half 0 holds one wide entry and half 1, which is not ready, an entry k cycles of travel further on.
