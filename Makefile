@@ -133,16 +133,19 @@ $(BUILD)/5_repair.odb: $(BUILD)/5_repair.md5
 # The base release is rebuilt from its own commit and takes on the netlist of this RTL with its scan chains and
 # spare cells, so only the cells and nets that the RTL changes reach are placed and routed again, and every other
 # cell, wire and clock arrival stays the base release's. The base's earlier databases stand in for this layout's in
-# the checks of placement and of the clock-tree stage. An empty LAYOUT_BASE_COMMIT runs every stage on this netlist.
-LAYOUT_BASE_COMMIT ?= 7928197
+# the checks of placement and of the clock-tree stage. LAYOUT_BASE_STAGE names the base's routed database. The base
+# is a clone of this repository, since its own build may take its base from an older commit in turn. An empty
+# LAYOUT_BASE_COMMIT runs every stage on this netlist.
+LAYOUT_BASE_COMMIT ?= ec34f57
+LAYOUT_BASE_STAGE ?= 5_update
 LAYOUT_BASE := build/base_$(LAYOUT_BASE_COMMIT)
 BASE_BUILD := $(LAYOUT_BASE)/build/pct
 LAYOUT_INPUT := $(if $(LAYOUT_BASE_COMMIT),5_update,5_repair)
 
-$(BASE_BUILD)/5_repair.odb $(BASE_BUILD)/6_final.v $(BASE_BUILD)/6_final.def &:
+$(BASE_BUILD)/$(LAYOUT_BASE_STAGE).odb $(BASE_BUILD)/6_final.v $(BASE_BUILD)/6_final.def &:
 	rm -rf $(LAYOUT_BASE)
-	mkdir -p $(LAYOUT_BASE)
-	git archive $(LAYOUT_BASE_COMMIT) | tar -x -C $(LAYOUT_BASE)
+	git clone -q --no-checkout . $(LAYOUT_BASE)
+	git -C $(LAYOUT_BASE) checkout -q $(LAYOUT_BASE_COMMIT)
 	MAKEFLAGS= $(MAKE) -C $(LAYOUT_BASE) BUILD=build/pct THREADS=4 final > $(LAYOUT_BASE)/build.log 2>&1 \
 		|| { tail -20 $(LAYOUT_BASE)/build.log; exit 1; }
 
@@ -150,7 +153,7 @@ $(BUILD)/eco_netlist.v: $(BUILD)/1_synth.v $(BASE_BUILD)/6_final.v scripts/eco_n
 	python3 scripts/eco_netlist.py $(BUILD)/1_synth.v $(BASE_BUILD)/6_final.v $@ > $(BUILD)/eco_netlist.log \
 		|| { cat $(BUILD)/eco_netlist.log; exit 1; }
 
-$(BUILD)/5_update.md5: $(BUILD)/eco_netlist.v $(BASE_BUILD)/5_repair.odb $(SDC) $(FLOW)/update.tcl $(LAYOUT_SETTINGS) \
+$(BUILD)/5_update.md5: $(BUILD)/eco_netlist.v $(BASE_BUILD)/$(LAYOUT_BASE_STAGE).odb $(SDC) $(FLOW)/update.tcl $(LAYOUT_SETTINGS) \
 		$(LAYOUT_HOOKS) FORCE
 	$(call stamp,$(LAYOUT_TOOL) THREADS=$(ROUTE_THREADS))
 
@@ -158,7 +161,7 @@ $(BUILD)/5_update.odb: $(BUILD)/5_update.md5
 	mkdir -p $(BUILD)/reports
 	cp $(addprefix $(BASE_BUILD)/,2_floorplan.odb 2_floorplan.def 3_place.def 4_cts.odb) $(BUILD)/
 	cp $(BASE_BUILD)/reports/spare_cells.txt $(BUILD)/reports/
-	BASE_DIR=$(BASE_BUILD) ECO_NETLIST=$(BUILD)/eco_netlist.v $(call layout,$(FLOW)/update.tcl,update,$(ROUTE_THREADS))
+	BASE_DIR=$(BASE_BUILD) BASE_STAGE=$(LAYOUT_BASE_STAGE) ECO_NETLIST=$(BUILD)/eco_netlist.v $(call layout,$(FLOW)/update.tcl,update,$(ROUTE_THREADS))
 
 $(BUILD)/6_final.md5: $(BUILD)/$(LAYOUT_INPUT).odb $(SDC) $(FLOW)/finish.tcl $(LAYOUT_SETTINGS) FORCE
 	$(call stamp,$(LAYOUT_TOOL) THREADS=$(THREADS) LAYOUT_INPUT=$(LAYOUT_INPUT))

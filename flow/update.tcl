@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/corners.tcl
-read_db $::env(BASE_DIR)/5_repair.odb
+read_db $::env(BASE_DIR)/$::env(BASE_STAGE).odb
 set ::clock_tree_built 1
 read_constraints
 set_signal_layers

@@ -6,12 +6,11 @@ synth = "build/pct/1_synth.v"
 def = "build/pct/6_final.def"
 gds = "build/pct/6_final.gds"
 
-# the layout ECO on release 3.2's routed database, which the layout item rebuilds from commit 7928197
+# the layout ECO on release 3.3's routed database, which the layout item rebuilds from commit ec34f57
 [frozen]
-start = "build/base_7928197/build/pct/6_final.def"
+start = "build/base_ec34f57/build/pct/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_front.ready_current$_DFFE_PP0P_", "u_front.u_core_reset.stage[0]$_DFF_PN0_", "u_front.u_core_reset.stage[1]$_DFF_PN0_"]
-reason = "release 3.3 is release 3.2's routed layout with the netlist of the mended RTL, so its pins, outline and clock trees stay release 3.2's, but for the three registers that the register port gains on clk_reg"
+reason = "release 3.4 is release 3.3's routed layout with the netlist of the mended RTL, so its pins, outline and clock trees stay release 3.3's"
 
 [[mode]]
 name = "func"
