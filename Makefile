@@ -17,7 +17,7 @@ include tools/bench.mk
 .DELETE_ON_ERROR:
 .PHONY: test synth floorplan global-place place ci-flow check-placed check-floorplan test-check-floorplan mouth-crossings test-mouth-crossings picture picture-final equivalence equivalence-synth FORCE
 .PHONY: cts global-route route repair final gds clock-report picture-spares
-.PHONY: reset-crossings test-reset-crossings bench-lanes views update-views check-views test-check-views timing-table test-timing-table scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan test-clock-report signoff
+.PHONY: reset-take test-reset-take reset-crossings test-reset-crossings bench-lanes views update-views check-views test-check-views timing-table test-timing-table scan-shift reset-known check-final-floorplan test-scan-shift test-reset-known test-check-final-floorplan test-clock-report signoff
 .PHONY: check-spares test-check-spares sram-clock sram-clock-final test-sram-clock
 .PHONY: proof-reference prove-release test-prove-release proof-reference-3-0 prove-release-3-0
 .PHONY: dropin-reference check-dropin dropin-arrivals test-check-dropin power-report test-power-report
@@ -613,6 +613,24 @@ endif
 
 # the test that every landing runs
 # The flow through placement runs beside the function checks, and its log follows theirs.
+# the core reset's take flag against the register port's handshake
+# Timing does not trace the clears' arcs by default, so each corner is traced in a session of its own and every
+# handshake register's input must be reached within 7.5 ns of the fall of rst_core_n. The test sets the bound to 2 ns,
+# below the measured paths, and the check must fail.
+reset-take:
+	mkdir -p $(BUILD)/reports
+	rm -f $(BUILD)/reports/reset_take.txt
+	failed=0; for corner in $(VIEW_CORNERS); do \
+		BUILD_DIR=$(BUILD) CORNER=$$corner REPORT=$(BUILD)/reports/reset_take_$$corner.txt \
+			sta -no_splash -exit scripts/reset_take.tcl > $(BUILD)/reports/reset_take_$$corner.log 2>&1 || failed=1; \
+		cat $(BUILD)/reports/reset_take_$$corner.txt >> $(BUILD)/reports/reset_take.txt || failed=1; \
+	done; cat $(BUILD)/reports/reset_take.txt; exit $$failed
+
+test-reset-take:
+	BUILD_DIR=$(BUILD) CORNER=slow_1p08V_125C REPORT=$(BUILD)/reports/reset_take_fault.txt BOUND=2.0 \
+		sta -no_splash -exit scripts/reset_take.tcl > $(BUILD)/reports/reset_take_fault.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL ' $(BUILD)/reports/reset_take_fault.txt
+
 # reset crossings of the RTL
 # Every register, clock gate and SRAM input that takes data from an asynchronous clear of another reset must be
 # listed with its reason. The test plants release 3.3's enable of the transfer buffer's clock gate, which takes the

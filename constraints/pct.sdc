@@ -104,7 +104,8 @@ set_input_delay {*}$core_clock -min 0.0 $test_controls
 # the flag reaches the port's request, read and acknowledge registers through logic. These registers may each see
 # the fall or miss it at one edge, and every combination is an outcome that a core reset allows, so the bound of one
 # clk_core period only sets how long after the fall an edge can still take a transfer. No clock gate takes the flag.
-# The paths to the clear pins and on to the handshake get that bound and no hold check.
+# The paths to the clear pins get that bound and no hold check. Timing stops at the clear pins, so the paths on
+# through the clears to the handshake are traced with the clears' arcs against the same bound (make reset-take).
 set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
 set_input_delay {*}$reg_clock 0.0 [get_ports rst_reg_n]
 set reset_ports [get_ports {rst_core_n rst_reg_n}]

@@ -58,6 +58,7 @@ own_checks() {
     item ${prefix}views $make BUILD=$folder SIGNOFF_OUT=$signoff_out -o $folder/6_final.odb -o $folder/6_final.def \
         -o $folder/6_final.gds check-views
     item ${prefix}dropin $make BUILD=$folder SIGNOFF_OUT=$signoff_out check-dropin
+    item ${prefix}reset_take $make BUILD=$folder reset-take
 }
 
 own_checks "" $build build/signoff/pct
