@@ -311,9 +311,9 @@ interface description, section Resets, gives the outcome at the ports edge by ed
 
 The core's clear is synchronous, and the front end's synchronizer of the core's ready flag has no reset, so both
 clocks must run while the pins are low. ``clk_reg`` may stop between transfers. After a core reset it must run on
-until the register port serves transfers again, with its first edge after ``rst_core_n`` rises within 16
-``clk_core`` cycles, because the front end takes no transfer before its synchronizer has shown the core's ready flag
-low. At power-up both pins must be asserted together and held low for at least 100 ns (five ``clk_reg`` periods).
+until the register port serves transfers again, because the front end takes no transfer before its synchronizer has
+shown the core's ready flag low. From the fall of ``rst_core_n`` until then, no ``clk_reg`` cycle may be longer than
+16 ``clk_core`` cycles. At power-up both pins must be asserted together and held low for at least 100 ns (five ``clk_reg`` periods).
 That covers the three ``clk_core`` edges of the core's clear and the two ``clk_reg`` edges that the front end's
 synchronizer needs to show the core's ready flag low. Once both pins have been low together for that time, either
 may be released first, because the front end takes no transfer until it sees the core's ready flag, which the core

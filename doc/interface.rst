@@ -542,10 +542,11 @@ directly.
        All other ``clk_core`` state, configuration included, is cleared synchronously: the SRAM enables at the second edge
        after the pin falls and the rest at the third. SRAM contents are kept, but the table address, the queues and
        the log pointers are cleared, so the log reads empty. The front end takes no transfer from the first
-       ``clk_reg`` edge after the pin falls until the core is ready again. A posted write that it acknowledged before
-       then but the core had not carried out is discarded. A read that it has not acknowledged is served again once
-       the core is ready. The core's ready flag falls at the third edge after the pin falls, and the front end drops
-       its buffered transfer at the ``clk_reg`` edge after its synchronizer shows the flag low.
+       ``clk_reg`` edge more than 7.5 ns after the pin falls until the core is ready again, and may take one at an
+       earlier edge. A posted write that it acknowledged before then but the core had not carried out is discarded.
+       A read that it has not acknowledged is served again once the core is ready. The core's ready flag falls at the
+       third edge after the pin falls, and the front end drops its buffered transfer at the ``clk_reg`` edge after its
+       synchronizer shows the flag low.
        The core completes no access from the second edge after the pin falls, so a table write acknowledged at the
        first edge reaches the SRAM and none later does. A read that it completed before then can still be acknowledged
        with its data if the front end had not yet seen the reset. ``trig_fine`` may take a code at the first two
@@ -569,5 +570,5 @@ directly.
 
 The synchronizers that bring the core's acknowledge and ready levels into the front end are not cleared by
 ``rst_reg_n``, so the front end knows the core's state at its first edge out of reset. The front end sees a core
-reset of any length, because the core holds its ready flag low until edge 20 after the
-pin rises, which is longer than the front end's synchronizer needs.
+reset of any length while no ``clk_reg`` cycle is longer than 16 ``clk_core`` cycles, because the core holds its
+ready flag low until edge 20 after the pin rises, which is longer than the front end's synchronizer needs.

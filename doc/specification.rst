@@ -525,7 +525,11 @@ therefore never changes an SRAM input or a clock gate enable near a clock edge. 
 address and data have no reset, and the SRAM contents are kept.
 
 ``rst_core_n`` also clears a second synchronizer, in the ``clk_reg`` domain. From the pin's fall its output stops the
-front end taking transfers, until the front end's synchronizer of the core's ready flag has shown the flag low.
+front end taking transfers, until the front end's synchronizer of the core's ready flag has shown the flag low. The
+output falls asynchronously to ``clk_reg``, so the front end's request, read and acknowledge registers may each see a
+take at one edge while another misses it. Each combination leaves an outcome that the interface description allows
+for a core reset. No clock gate takes the output. The transfer buffer's gate opens whenever a request waits, the buffer
+is free and the core is ready as synchronized, so the buffer holds the transfer that such an edge may take.
 
 Clocks, clock gating and scan
 -----------------------------
@@ -872,7 +876,9 @@ Release 3.3 changes the function at the ports in two cases, so the proofs leave 
 files, read with the new RTL alone in the equivalence, assume that the front end never refuses a transfer for a core
 reset while its synchronizer still shows the core's ready flag high, and that no channel is enabled while it is
 blocked after a fire. Both proofs therefore show the RTL equal to that of releases 2.2 and 3.0 at the ports in
-every run without those two cases.
+every run without those two cases. The enable of the transfer buffer's clock gate in release 3.4 differs from
+release 3.3's only while the front end refuses a transfer for a core reset that its synchronizer does not show yet,
+which the same assumptions leave out, so the proofs keep them unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -927,3 +933,6 @@ Release 3.3 changes the release 3.1 RTL in two places, each to meet a rule that 
 register front end takes no transfer from the fall of ``rst_core_n`` until its synchronizer has shown the core's
 ready flag low (interface description, section Resets), and a new enable no longer ends a channel's block after a
 fire (section Comparison). Its RTL is that of commit 1902611.
+
+Release 3.4 changes the release 3.3 RTL in one place, the enable of the front end's transfer buffer gate, so that no
+clock gate takes the flag that a core reset clears asynchronously in the ``clk_reg`` domain (section Resets).
