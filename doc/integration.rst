@@ -16,7 +16,8 @@ figures, and the rest of these notes holds for it unless that section says other
 3.0 in place with less power, and the section Release 3.1 gives what differs. Release 3.2 is the release 3.1 RTL laid
 out again, and the section Release 3.2 gives what the chip must and need not time again when it takes release 3.2 in
 place of release 3.0 or 3.1. Release 3.3 mends two rules of the register port and the trigger channels on release
-3.2's layout, and the section Release 3.3 gives what changes.
+3.2's layout, and release 3.4 the register port's take at a core reset on release 3.3's layout. The sections
+Release 3.3 and Release 3.4 give what changes.
 
 Outline and pins
 ----------------
@@ -647,11 +648,11 @@ Release 3.3
 -----------
 
 Release 3.3 replaces release 3.2 in place. Its RTL mends two rules at the ports, and everything else, ``ID``
-0x50435403 included, is release 3.2's. The register port takes no transfer from the first ``clk_reg`` edge after
-``rst_core_n`` falls until the core is ready again, so a posted write raised in the first cycles of a core reset is
-acknowledged and carried out after the reset, and the block after a fire runs on across a new enable, so two fires
-of one channel always leave two pulses. The interface description, sections Register port and Resets, and the
-Cambrai-PCT specification, section Comparison, give both rules. Its figures come from the ``--record`` run of
+0x50435403 included, is release 3.2's. The register port takes no transfer from the first ``clk_reg`` edge more than
+7.5 ns after ``rst_core_n`` falls until the core is ready again, so a posted write raised in the first cycles of a
+core reset is acknowledged and carried out after the reset, and the block after a fire runs on across a new enable, so
+two fires of one channel always leave two pulses. The interface description, sections Register port and Resets, and
+the Cambrai-PCT specification, section Comparison, give both rules. Its figures come from the ``--record`` run of
 release 3.3 (run record "Release 3.3").
 
 The layout is release 3.2's with the cells and nets that the two changes reach placed and routed again: 23 cells
@@ -664,6 +665,24 @@ ns. A chip timed with the release 3.2 models must time those four arcs again, an
 in both modes. The block draws 24.78 mW on the workload at the typical corner with the SRAM bound, so two instances
 draw 49.6 mW, and its own static drop is 0.428 mV on ``VDD`` and 0.476 mV on ``VSS``, as in release 3.2. The scan
 chains hold 5,845 flops, 30 of them spares, and chain 7 on ``clk_reg`` holds 94.
+
+Release 3.4
+-----------
+
+Release 3.4 replaces release 3.3 in place. Its RTL changes only the enable of the register front end's transfer
+buffer gate, which no longer takes the flag that ``rst_core_n`` clears asynchronously in the ``clk_reg`` domain, so a
+core reset that falls at the edge of a take leaves every transfer served once (interface description, section
+Resets). Everything else, ``ID`` 0x50435403 included, is release 3.3's. Its figures come from the ``--record`` run of
+release 3.4 (run record "Release 3.4").
+
+The layout is release 3.3's with the cells and nets that the change reaches placed and routed again: 5 cells added, 6
+removed, 4 resized and 5 moved, and 39 nets routed again. The outline, all 317 pins, the LEF view, the SDC views, the
+port buffer cells and the clock trees are release 3.3's, and each clock's mean arrival is within 0.034 ns of release
+3.0's at all three corners. No table of the Liberty models is more than 0.05 ns worse than release 3.3's, so a chip
+timed with the release 3.3 models loses at most 0.05 ns on any arc; ``reg_req``'s setup to ``clk_reg`` is up to 0.580
+ns smaller and ``reg_ack``'s clock-to-output 0.042 ns later at the slow corner. The block draws 24.78 mW on the
+workload at the typical corner with the SRAM bound, and its own static drop is 0.428 mV on ``VDD`` and 0.476 mV on
+``VSS``, as in release 3.3.
 
 Not checked
 -----------

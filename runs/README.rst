@@ -14,7 +14,7 @@ their own commit as one layout with no ECO, and the ECO stage runs on it only wi
 3.0 builds from commit e1a936c as before, since release 3.1 changes its RTL, flow and views only in later commits,
 and release 3.1 from commit 14b290b, since release 3.2 changes its flow and views only in later commits. Release 3.3
 builds with ``make signoff`` from its own commit, which rebuilds release 3.2 from commit 7928197 as the base of its
-layout.
+layout, and release 3.4 likewise from its own commit, which rebuilds release 3.3 from commit ec34f57 as its base.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +69,11 @@ layout.
      - two rules at the ports mended, on release 3.2's routed database taking on the new netlist
      - ``make signoff`` (release 3.2, then the new netlist on its layout)
      - ``release_3_3.rst``
+   * - 3.4
+     - d68e536
+     - the register port's take at a core reset's first edge mended, on release 3.3's routed database
+     - ``make signoff`` (release 3.3 on release 3.2, then the new netlist on its layout)
+     - ``release_3_4.rst``
 
 Runs
 ----
@@ -591,21 +596,21 @@ Runs
    * - 3.0, DRC with the kit's extra rules
      - 2530b1f, the frozen layout
      - sign-off DRC alone
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - 0 (862 rules)
      - 39,172
      - ``release_3_0.rst``
    * - 3.0, ``.ci/run`` with an empty home folder
      - e1a936c, clean clone
      - make test: function checks, bench lanes, flow through placement, mouth count, early sign-off, equivalence of the placed netlist; passed in 13 min 28 s
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 39,172
      - ``release_3_0.rst``
    * - Release 3.0
@@ -621,11 +626,11 @@ Runs
    * - 3.0 documents, ``.ci/run`` with an empty home folder
      - 6479786, clean clone
      - make test passed in 12 min 2 s
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 39,172
      - ``release_3_0.rst``
    * - 3.1, RTL clock gates with release 3.0's tree options
@@ -711,21 +716,21 @@ Runs
    * - 3.1, DRC with the kit's extra rules
      - a3c189b, the final layout
      - sign-off DRC alone, 47 min
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - 0 (862 rules)
      - 38,257
      - ``release_3_1.rst``
    * - 3.1, ``.ci/run`` with an empty home folder
      - 14b290b, clean clone
      - make test: function checks, bench lanes, flow through placement, mouth count, early sign-off, equivalence of the placed netlist; passed in 12 min 2 s
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 38,257
      - ``release_3_1.rst``
    * - Release 3.1
@@ -741,31 +746,31 @@ Runs
    * - 3.1, ``make test-prove-release``
      - d425c6e, clean clone
      - the five unequal cases end in counterexamples, 55 min 28 s
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - ``release_3_1.rst``
    * - 3.1 documents, ``.ci/run`` with an empty home folder
      - 2b5e390, clean clone
      - make test passed in 10 min 20 s
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 38,257
      - ``release_3_1.rst``
    * - 3.0 and 3.1 rebuilt for the split
      - e1a936c and 14b290b, clean checkouts
      - ``make gds views``; Liberty models equal to the committed ones byte for byte
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 38,257 (3.1)
      - ``release_3_2.rst``
    * - 3.2 attempt A: release 3.0's interface copied, 16x leaf tree, chains up the tree
@@ -801,11 +806,11 @@ Runs
    * - 3.2 attempt F: release 3.1's tree cells with A's copy
      - uncommitted
      - routed clock stage; 17 tree levels, about 0.45 ns late; stopped
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 38,257
      - ``release_3_2.rst``
    * - 3.2 attempt G: release 3.1's tree, chain ends and port buffer places, routed clock stage
@@ -851,21 +856,21 @@ Runs
    * - 3.2 attempt I3: trunk taps for every gate
      - uncommitted
      - routed clock stage; taps missed by up to 0.16 ns and did not settle; stopped
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 38,257
      - ``release_3_2.rst``
    * - 3.2 attempt I4: taps for port gates more than 0.1 ns off, four passes
      - uncommitted
      - routed clock stage; taps 350 to 380 um from the gate missed by up to 0.56 ns; stopped
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 38,257
      - ``release_3_2.rst``
    * - 3.2 attempt I5: four passes, taps within 200 um
@@ -891,11 +896,11 @@ Runs
    * - 3.2, ``.ci/run`` with an empty home folder
      - e09843c, clean clone
      - make test passed in 12 min 32 s
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 38,257
      - ``release_3_2.rst``
    * - Release 3.2
@@ -942,11 +947,11 @@ Runs
    * - 3.3, ``.ci/run`` with an empty home folder
      - f40b98f, clean clone
      - make test passed in 7 min 16 s
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 38,517
      - ``release_3_3.rst``
    * - Release 3.3
@@ -959,3 +964,46 @@ Runs
      - 0 (590 rules)
      - 38,517
      - ``release_3_3.rst``
+   * - 3.4 layout, working folder
+     - f1a3935 with the layout base of 386f556, uncommitted then
+     - sign-off and own items; the frozen check found no base at the old path, the models and the record
+       differed from the committed ones; the drop-in check failed on the Liberty models (481, 350, 473 tables)
+     - +0.093 (setup, func, slow)
+     - 0.000
+     - +0.098 (func, fast)
+     - 0
+     - 0 (862 rules)
+     - 38,385
+     - ``release_3_4.rst``
+   * - 3.4 record run
+     - c60f973, clean clone
+     - sign-off, SIGNOFF PASS (31 passed), 24.78 mW; own items 16 of 17, the drop-in check failed on the Liberty
+       models
+     - +0.093 (setup, func, slow)
+     - 0.000
+     - +0.098 (func, fast)
+     - 0
+     - 0 (862 rules)
+     - 38,385
+     - ``release_3_4.rst``
+   * - Release 3.4
+     - d68e536, clean clone
+     - sign-off with the release bars, SIGNOFF PASS (32 passed); own items 16 of 17, the drop-in check failed on the
+       Liberty models
+     - +0.093 (setup, func, slow)
+     - 0.000
+     - +0.098 (func, fast)
+     - 0
+     - 0 (590 rules)
+     - 38,385
+     - ``release_3_4.rst``
+   * - 3.4, ``.ci/run`` with an empty home folder
+     - c60f973, clean clone
+     - make test passed in 8 min 40 s
+     -
+     -
+     -
+     -
+     -
+     - 38,385
+     - ``release_3_4.rst``
