@@ -1007,3 +1007,13 @@ Runs
      -
      - 38,385
      - ``release_3_4.rst``
+   * - 3.4 documents, ``.ci/run`` with an empty home folder
+     - 8b1cae4, clean clone
+     - make test passed in 6 min 33 s
+     -
+     -
+     -
+     -
+     -
+     - 38,385
+     - ``release_3_4.rst``
